@@ -1,0 +1,478 @@
+Nankeen-M13 interface
+=====================
+
+``m13_rx`` takes bytes of twelve DS3 or E3 lines from the line-interface block, finds their frames, takes them apart down to DS1 (or E1) tributaries and hands tributary bytes to the DS1 mapper. It is configured through one node on a daisy-chained register ring. This page says what you see at every port and register, fully enough to verify the block from.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Rate in ``func``
+     - Rate in ``shift``
+     - Domain
+   * - ``clk``
+     - 80 MHz (12.5 ns)
+     - 20 MHz
+     - every unit except the ring node
+   * - ``ring_clk``
+     - 25 MHz (40 ns)
+     - 20 MHz
+     - ring node
+
+The clocks are asynchronous to each other. The ring protocol below assumes that ``clk`` runs at least twice as fast as ``ring_clk``. Both clocks must run while their resets are asserted.
+
+``rst_n`` and ``ring_rst_n`` are active low and asynchronous at the pins. Each passes through a two-flop synchronizer in its own domain for both assertion and release, so the logic enters reset two or three edges after the pin falls and leaves it two or three edges after the pin rises. A reset pulse must be at least three cycles of its own clock wide. With ``test_mode`` at 1 the synchronizers are bypassed, and the pins reset the logic directly.
+
+What a reset of one domain does:
+
+* ``rst_n`` clears the framers, accumulators, queues, alarms, counters and configuration. Line bytes that arrive during the reset are dropped and not counted, ``ds1_valid`` stays low, and the ring node keeps forwarding every frame. A ring access to this node during the core reset, or one whose handshake the core reset cut, is answered with status ``NOT_READY`` and has no effect.
+* ``ring_rst_n`` clears the ring node, which then forwards nothing (``ring_out_valid`` stays low) and ignores ``ring_in_*``. The core keeps framing with its configuration. A register access that the core had already started completes in the core, and its answer is discarded.
+* SRAM contents are never reset and never read before the design has written them since the reset. No byte, count or state from before a reset ever reaches a port.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     -
+     - core clock and reset
+   * - ``ring_clk``, ``ring_rst_n``
+     - in
+     - 1
+     -
+     - ring clock and reset
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - 1 bypasses the reset synchronizers; 0 in functional use
+   * - ``li_valid``
+     - in
+     - 1
+     - ``clk``
+     - a line byte is present
+   * - ``li_chan``
+     - in
+     - 4
+     - ``clk``
+     - line number of the byte, 0 to 11; 12 to 15 are dropped and counted
+   * - ``li_data``
+     - in
+     - 8
+     - ``clk``
+     - line byte, bit 7 received first
+   * - ``ds1_valid``
+     - out
+     - 1
+     - ``clk``
+     - a tributary byte is offered
+   * - ``ds1_trib``
+     - out
+     - 9
+     - ``clk``
+     - tributary number, 0 to 335
+   * - ``ds1_data``
+     - out
+     - 8
+     - ``clk``
+     - tributary byte, bit 7 received first
+   * - ``ds1_ready``
+     - in
+     - 1
+     - ``clk``
+     - the DS1 mapper takes the byte
+   * - ``ring_in_valid``, ``ring_in_sof``, ``ring_in_data[7:0]``
+     - in
+     - 10
+     - ``ring_clk``
+     - register ring input
+   * - ``ring_out_valid``, ``ring_out_sof``, ``ring_out_data[7:0]``
+     - out
+     - 10
+     - ``ring_clk``
+     - register ring output
+   * - ``scan_en``, ``scan_in[7:0]``
+     - in
+     - 9
+     - both
+     - scan enable and chain inputs, 0 in functional use
+   * - ``scan_out[7:0]``
+     - out
+     - 8
+     - both
+     - chain outputs, 0 in functional use before scan insertion
+
+The top has one parameter, ``UPD_BITS``, the bits of a line taken in one context update. Only 8 is built. Elaboration stops with an error for any other value.
+
+Line input
+----------
+
+A byte is taken at every rising edge of ``clk`` at which ``li_valid`` is 1. The bus has no ready, so every byte must be accepted, including bytes of one line in consecutive cycles and one byte every cycle for as long as the line-interface block sends. Bit 7 of ``li_data`` is the earliest bit of the line. A byte with ``li_chan`` from 12 to 15 is dropped and counts in ``DROPPED``. A byte of a line whose ``LINE_CFG.ENABLE`` is 0 is dropped without a count.
+
+Tributaries and DS1 output
+--------------------------
+
+A line holds 28 tributary numbers. Tributary ``t`` is ``28 * line + 4 * ds2 + ds1``, with ``ds2`` from 0 to 6 and ``ds1`` from 0 to 3 for a DS3 line, and ``ds2`` (the E2) from 0 to 3 and ``ds1`` (the E1) from 0 to 3 for an E3 line. Tributary numbers 16 to 27 of an E3 line are never used.
+
+``ds1_valid``, ``ds1_trib`` and ``ds1_data`` come from flops. A byte transfers at a rising edge of ``clk`` at which ``ds1_valid`` and ``ds1_ready`` are both 1. While ``ds1_valid`` is 1 and ``ds1_ready`` is 0, the three outputs hold. ``ds1_valid`` may rise whether or not ``ds1_ready`` is 1.
+
+A tributary's bytes are consecutive pieces of its DS1 (or E1) bit stream, in order, with nothing missing and nothing repeated, from the first whole byte after its DS2 (or E2) reached the in-frame state. Bit 7 of the byte is the earliest bit. The DS1 is not framed by this block, so its byte boundaries are arbitrary. The bytes of different tributaries interleave in an order that depends on the line phases, and you must not rely on it.
+
+A tributary's stream restarts (at a new, arbitrary byte boundary) after its DS2 leaves and re-enters frame, after its line leaves and re-enters frame, after a write to its ``LINE_CFG``, and after ``rst_n``. A restart may lose the bits around it, and bytes already queued before the restart are still delivered.
+
+Each tributary has a queue of six bytes in the block, and all tributaries share an output FIFO of 16 bytes. When ``ds1_ready`` stays low, the queues fill. A byte that finds its tributary's queue full is dropped and counts in ``DS1_OVERFLOW``, and the tributary's stream then has a gap at that byte. When ``ds1_ready`` returns, the queued bytes drain in order, so after an overflow a tributary's bytes are in order with exactly the dropped bytes missing. A queue drains by up to two bytes each time its tributary is updated, which is about every 414 cycles with twelve DS3 lines at the nominal rate, and by one byte an update while the output FIFO is nearly full. A full queue therefore drains within about 2,500 cycles of ``ds1_ready`` returning.
+
+Frame formats
+-------------
+
+Line modes are set per line in ``LINE_CFG.MODE``.
+
+DS3 M23 and C-bit parity
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The DS3 formats are those of ANSI T1.107, Digital Hierarchy - Formats Specifications, in its clauses on the DS3 M-frame (M23 application) and the C-bit parity application. The M-frame has 4,760 bits in seven subframes of 680 bits. A subframe has eight blocks of 85 bits, each an overhead bit followed by 84 information bits. The information bits carry the seven DS2s bit by bit in turn, DS2 0 first after each overhead bit.
+
+.. list-table:: Overhead bit of each block
+   :header-rows: 1
+
+   * - Subframe
+     - Block 1
+     - Block 2
+     - Block 3
+     - Block 4
+     - Block 5
+     - Block 6
+     - Block 7
+     - Block 8
+   * - 1
+     - X
+     - F = 1
+     - C
+     - F = 0
+     - C
+     - F = 0
+     - C
+     - F = 1
+   * - 2
+     - X
+     - F
+     - C
+     - F
+     - C
+     - F
+     - C
+     - F
+   * - 3, 4
+     - P
+     - F
+     - C
+     - F
+     - C
+     - F
+     - C
+     - F
+   * - 5, 6, 7
+     - M = 0, 1, 0
+     - F
+     - C
+     - F
+     - C
+     - F
+     - C
+     - F
+
+The F-bits are 1, 0, 0, 1 in every subframe. Both P-bits equal the XOR of the 4,704 information bits of the previous M-frame. The X-bits are not checked.
+
+In M23 mode, the three C-bits of subframe ``i`` (``i`` from 1 to 7) carry the stuffing decision for DS2 ``i - 1``: the majority of the three (two or three ones) means that the DS2's stuff bit in that subframe is a stuff bit and is removed. The stuff bit of DS2 ``i - 1`` is its information bit in block 8 of subframe ``i``, which is the ``i``-th information bit after that block's F-bit.
+
+In C-bit parity mode, every DS2 stuff bit is a stuff bit and is removed, whatever the C-bits say. The three C-bits of subframe 3 (CP-bits) must equal the P-bits of the same M-frame, and each M-frame in which the majority of them differs from the P-bit value counts one ``CP_ERRORS``. The three C-bits of subframe 4 are the FEBE bits, and each M-frame in which they are not all 1 counts one ``FEBE``. The other C-bits are not checked.
+
+In both DS3 modes, each M-frame in which either P-bit differs from the parity of the previous M-frame counts one ``P_ERRORS``. The first M-frame after the line enters frame is not checked.
+
+M12 (DS2)
+~~~~~~~~~
+
+The DS2 format is the M12 format of ANSI T1.107, in its clause on the DS2 format. The M12 frame has 1,176 bits in four subframes of 294 bits. A subframe has six blocks of 49 bits, each an overhead bit followed by 48 information bits, which carry the four DS1s bit by bit in turn, DS1 0 first.
+
+.. list-table:: Overhead bit of each block
+   :header-rows: 1
+
+   * - Subframe
+     - Block 1
+     - Block 2
+     - Block 3
+     - Block 4
+     - Block 5
+     - Block 6
+   * - 1 to 4
+     - M = 0, 1, 1, X
+     - C
+     - F = 0
+     - C
+     - C
+     - F = 1
+
+The C-bits of subframe ``i`` carry the stuffing decision for DS1 ``i - 1`` by majority. Its stuff bit is its information bit in block 6 of subframe ``i``, the ``i``-th information bit after that block's F-bit. DS1 1 and DS1 3 are carried inverted, and the block inverts them back. X is not checked.
+
+G.751 E3
+~~~~~~~~
+
+The E3 format is that of ITU-T G.751, Digital multiplex equipments operating at the third order bit rate of 34 368 kbit/s and the fourth order bit rate of 139 264 kbit/s and using positive justification, in its clause on the 34 368 kbit/s frame structure. The frame has 1,536 bits in four sets of 384. The tributary bits carry the four E2s bit by bit in turn, E2 0 first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Set
+     - Bits
+     - Contents
+   * - I
+     - 1 to 10
+     - frame alignment signal 1111010000
+   * - I
+     - 11, 12
+     - alarm and national bits, not checked
+   * - I
+     - 13 to 384
+     - tributary bits
+   * - II, III
+     - 1 to 4
+     - first and second justification control bits, one for each E2
+   * - II, III
+     - 5 to 384
+     - tributary bits
+   * - IV
+     - 1 to 4
+     - third justification control bits
+   * - IV
+     - 5 to 8
+     - justification opportunity bits, one for each E2
+   * - IV
+     - 9 to 384
+     - tributary bits
+
+The majority of an E2's three control bits decides whether its opportunity bit is a stuff bit and is removed. Note that the third control bits and the opportunity bits can share one line byte, so the decision must use the control bits of that same byte.
+
+G.742 E2
+~~~~~~~~
+
+The E2 format is that of ITU-T G.742, Second order digital equipment operating at 8448 kbit/s and using positive justification, in its clause on the frame structure. The frame has 848 bits in four sets of 212, laid out as the E3 frame: set I has the alignment signal 1111010000, two service bits and 200 tributary bits; sets II and III have four control bits and 208 tributary bits; set IV has four control bits, four opportunity bits and 204 tributary bits. The tributary bits carry the four E1s bit by bit in turn.
+
+Frame alignment
+---------------
+
+Each line and each DS2 (or E2) is either out of frame or in frame. A line leaves the out-of-frame state only through the hunt, and enters it after a reset, after a write to its ``LINE_CFG`` and when the loss rule below is met. The DS2s of a line are out of frame while their line is out of frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - In frame when
+     - Out of frame when
+   * - DS3
+     - the hunt has found the F-bit pattern and the M-bits 0, 1, 0 of one M-frame, and the next M-frame has all its F-bits and M-bits right
+     - 3 of the last 8 F-bits are in error, or the M-bits of 3 consecutive M-frames hold an error
+   * - E3
+     - the alignment signal is found in 3 consecutive frames
+     - the alignment signal is in error in 4 consecutive frames
+   * - DS2
+     - the hunt has found the alternating F-bits and the M-bits 0, 1, 1, and the next M12 frame has all its F-bits and M-bits right
+     - 2 of any 4 consecutive F-bits are in error
+   * - E2
+     - the alignment signal is found in 3 consecutive frames
+     - the alignment signal is in error in 4 consecutive frames
+
+A clean DS3 line reaches the in-frame state within 8 M-frames (38,080 line bits) of the end of a reset, and a clean E3 line within 20 frames. A clean DS2 reaches it within 8 M12 frames of its line entering frame, and a clean E2 within 20 frames. These bounds hold with the default hunt thresholds.
+
+Each F-bit error of an in-frame DS3 line (each bit of the alignment signal in error for E3) counts one ``F_ERRORS`` of that line. Each F-bit error of an in-frame DS2 (each alignment-signal bit in error for E2) counts one ``DS2_F_ERRORS`` of its line.
+
+Alarms
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Alarm
+     - Declared
+     - Cleared
+   * - OOF (line)
+     - on entering the out-of-frame state
+     - on entering the in-frame state
+   * - LOF (line)
+     - when OOF has lasted ``LOF_SET`` whole frame periods
+     - when the line has been in frame for ``LOF_SET`` whole frame periods
+   * - AIS (line)
+     - at the end of a frame period with fewer than 3 zero bits
+     - at the end of a frame period with 3 or more zero bits
+   * - OOF (DS2)
+     - while the DS2 or its line is out of frame
+     - on the DS2 entering frame
+   * - AIS (DS2)
+     - at the end of a DS2 frame period with fewer than 3 zero bits, while the DS2 is out of frame and its line in frame
+     - at the end of a DS2 frame period with 3 or more zero bits, or on the DS2 entering frame
+
+A frame period is counted in line bytes of that line: 595 for DS3 and 192 for E3. A DS2 frame period is counted in the DS2's own bytes after DS3 stuff removal: 147 for DS2 and 106 for E2. AIS of a line is judged whether it is in frame or not.
+
+Register ring
+-------------
+
+The ring carries frames of exactly eight bytes, each marked at its first byte by ``ring_in_sof``. ``ring_in_valid`` is 1 on every byte of a frame, and the eight bytes of a frame arrive on eight consecutive ``ring_clk`` cycles. Bytes with ``ring_in_valid`` at 0 are ignored. A frame must start at least 16 cycles after the start of the one before.
+
+.. list-table:: Ring frame
+   :header-rows: 1
+
+   * - Byte
+     - In
+     - Out
+   * - 0
+     - hop count
+     - hop count minus 1 (modulo 256)
+   * - 1
+     - command: 0x01 read, 0x02 write, anything else no access
+     - command in bits 3:0, status in bits 7:4
+   * - 2, 3
+     - register address, high byte first
+     - unchanged
+   * - 4 to 7
+     - write data, most significant byte first
+     - read data for an executed read, else unchanged
+
+The node forwards every frame 24 ``ring_clk`` cycles after it enters, byte for byte, with ``ring_out_valid`` and ``ring_out_sof`` as they came in. It changes only the bytes that the table names. A frame whose hop count enters as 0 is for this node. The node executes its command and writes the status into byte 1. All other frames leave with bits 7:4 of byte 1 as they came.
+
+.. list-table:: Status
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Meaning
+   * - 0x8
+     - ``OK``
+     - the access was executed
+   * - 0x9
+     - ``NOT_READY``
+     - the core was in reset, or a core reset cut the access. A write may have been lost. The read data bytes are unchanged.
+   * - 0xA
+     - ``BUSY``
+     - the previous access was still in progress, so this one was not executed. The read data bytes are unchanged.
+   * - 0xB
+     - ``NO_REGISTER``
+     - the address holds no register, nothing was written, and a read returns 0
+   * - 0xC
+     - ``NO_COMMAND``
+     - the command byte named no access
+
+A read of a counter clears it (see Registers), so a ``NOT_READY`` or ``BUSY`` read never clears a counter.
+
+The node starts an access when the frame's byte 7 has arrived. With frames 16 or more cycles apart and ``clk`` at least twice ``ring_clk``, an access is always finished before byte 1 of its frame leaves, so ``BUSY`` does not occur. Frames closer together than 16 cycles may get ``BUSY``. If the access is still unanswered when byte 1 must leave, which only a stopped core clock causes, the status is ``NOT_READY``.
+
+Registers
+---------
+
+Registers are 32 bits wide, at word addresses. Bits that the table does not name read 0 and ignore writes. Writes to read-only registers are ignored, with status ``OK``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x0000
+     - ``ID``
+     - read
+     - 0x4D133001
+     - block identifier
+   * - 0x0001
+     - ``SCRATCH``
+     - read, write
+     - 0
+     - 32 bits with no effect
+   * - 0x0002
+     - ``HUNT``
+     - read, write
+     - 0x0000102C
+     - 3:0 ``DS3_HUNT`` subframes in the DS3 hunt pass (0 and 1 act as 2), 7:4 ``DS2_HUNT`` M12 frames in the DS2 hunt pass (0 acts as 1), 15:8 ``LOF_SET`` frame periods (0 acts as 1)
+   * - 0x0010 + n
+     - ``LINE_CFG`` n (n from 0 to 11)
+     - read, write
+     - 0
+     - 1:0 ``MODE`` (0 M23, 1 C-bit parity, 2 E3, 3 reserved, which acts as line disabled), 2 ``ENABLE``. Every write restarts the line's hunt and its DS2s and tributaries, even if the value is unchanged.
+   * - 0x0020 + n
+     - ``LINE_STATUS`` n
+     - read
+     - 0x7F1
+     - 0 OOF, 1 LOF, 2 AIS, 10:4 OOF of DS2 0 to 6, 17:11 AIS of DS2 0 to 6
+   * - 0x0030 + n
+     - ``F_ERRORS`` n
+     - read, clears
+     - 0
+     - 15:0 count
+   * - 0x0040 + n
+     - ``P_ERRORS`` n
+     - read, clears
+     - 0
+     - 15:0 count
+   * - 0x0050 + n
+     - ``CP_ERRORS`` n
+     - read, clears
+     - 0
+     - 15:0 count
+   * - 0x0060 + n
+     - ``FEBE`` n
+     - read, clears
+     - 0
+     - 15:0 count
+   * - 0x0070 + n
+     - ``DS2_F_ERRORS`` n
+     - read, clears
+     - 0
+     - 15:0 count
+   * - 0x0080
+     - ``DROPPED``
+     - read, clears
+     - 0
+     - 15:0 line bytes dropped for a channel of 12 to 15
+   * - 0x0081
+     - ``DS1_OVERFLOW``
+     - read, clears
+     - 0
+     - 15:0 tributary bytes dropped at a full queue
+
+``LINE_STATUS`` reads 0x7F1 for a DS3 line that is disabled, or out of frame after reset, because its DS2 bits read 1 for OOF while the line is out of frame. For an E3 line, bits 10:8 and 17:15 read 0.
+
+Counters stop at 0xFFFF. A read returns the count of every event up to the cycle before the read is executed in the core and clears the counter in the same cycle. An event in that cycle is kept, so the counter reads 1 afterwards. No event is lost or counted twice.
+
+Order where requests meet
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - counter read and a counted event in one cycle
+     - the event counts in the next read
+   * - two ring accesses in flight
+     - the second gets ``BUSY`` unless the first has finished, and is then not executed
+   * - ring access and core reset
+     - ``NOT_READY``; a read has no effect, a write may have been lost and the core reset clears the registers anyway
+   * - ring access and ring reset
+     - the frame is lost with the node's reset; a core access in flight finishes and its answer is discarded
+   * - write to ``LINE_CFG`` and traffic on that line
+     - bytes in the cycle of the write and after belong to the restarted line
+   * - DS1 bytes of several tributaries ready together
+     - any order between tributaries; each tributary's own order is kept
+   * - the same tributary's queued bytes and a new byte
+     - the queued bytes leave first
