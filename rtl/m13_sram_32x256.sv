@@ -1,0 +1,36 @@
+// SRAM wrapper, 256 x 32
+module m13_sram_32x256 (
+  input  logic        clk,
+  input  logic        wr_en,
+  input  logic [7:0]  wr_addr,
+  input  logic [3:0]  wr_mask,
+  input  logic [31:0] wr_data,
+  input  logic        rd_en,
+  input  logic [7:0]  rd_addr,
+  output logic [31:0] rd_data
+);
+
+  logic [31:0] dout0_unused;
+  logic [31:0] dout1;
+
+  // Port 0 writes only, port 1 reads only
+  sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
+    .clk0   (clk),
+    .csb0   (~wr_en),
+    .web0   (1'b0),
+    .wmask0 (wr_mask),
+    .addr0  (wr_addr),
+    .din0   (wr_data),
+    .dout0  (dout0_unused),
+    .clk1   (clk),
+    .csb1   (~rd_en),
+    .addr1  (rd_addr),
+    .dout1  (dout1)
+  );
+
+  // Capture read data at the next rising edge, with no logic ahead of the flop
+  always_ff @(posedge clk) begin
+    rd_data <= dout1;
+  end
+
+endmodule
