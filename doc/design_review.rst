@@ -1,0 +1,110 @@
+Nankeen-M13 design review
+=========================
+
+The plan was reviewed before any design work. The first review took only the requirements and the plan as first written, and worked concrete cases through them in three passes over the whole design: ordinary operation, limits and errors and mode changes, and the budgets. Each finding came with a failing case, and the plan was changed as the fix column says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Each DS1 update wrote the queue tail and each output byte wrote the queue head in the DS1 context RAM, 1.62 writes a cycle at twelve DS3 lines and 1.94 at one line byte a cycle, against one write port.
+     - serious
+     - Queues drain only on DS1 updates, each moving up to two queued bytes into an output FIFO in flops, so the context word gets one read-modify-write an update.
+     - backpressure, saturation
+   * - R2
+     - With all 84 DS2s in one M12 phase, 84 groups finish within 84 cycles and need 336 cycles of the buffer stage, a backlog of 63 groups that a small FIFO would drop.
+     - serious
+     - Finished groups wait in a ring of six groups in each DS2's words of the DS2 hunt RAM, written a byte at a time with the mask. Pending counts and stuff tags are in flops (84 x 9 bits).
+     - workload, saturation
+   * - R3
+     - At ``UPD_BITS`` = 16 the 16-bit accumulators overflow, and half of the DS3 hunt updates straddle two words because a subframe has 85 slots.
+     - moderate
+     - The 16-bit option was specified with 32-bit accumulators, 16-bit DS2 items and a straddling hunt update that skips its second half-word. It is not built (S5).
+     - first synthesis cell count
+   * - R4
+     - A ring reset in mid-handshake cleared the request fields after the core had seen the request, so the core wrote 0 to address 0. A core reset cleared the answer after the ring had seen the acknowledge, so the ring returned 0 as a good read.
+     - serious
+     - Request and answer fields are flops without reset, loaded only while the handshake is idle. A side takes a request only after it has seen the request low since its reset, the ring node answers ``NOT_READY`` while the core is in reset, and a new request is raised only while the acknowledge is low.
+     - core_reset, ring_reset
+   * - R5
+     - SRAM words were read before they were written: a DS2's second hunting byte after reset, a DS2 leaving frame that read its half-filled group as candidate bits, and a mode write that made an E3 hunt read DS3 candidate slots as a match list.
+     - moderate
+     - Every hunt starts with a pass that writes each of its key's words before it reads any, counted in the key's context. A group is read only after all its bytes are written.
+     - errors, e3_mixed, defaults, and every bench run, because the SRAM model starts with random contents
+   * - R6
+     - A reset asserted 0.2 ns before a clock edge cleared ``ds1_valid`` and the 17 data and tributary flops at different times, so the DS1 mapper could take a byte on the wrong tributary. ``ring_out_*`` had the same fault.
+     - moderate
+     - Each reset is synchronized in its own domain for both assertion and release, with both clocks running during reset. Test mode bypasses the synchronizers.
+     - core_reset, ring_reset, and the sign-off crossings check
+   * - R7
+     - The cell limit of 74,000 is twice the estimate, so it passes a netlist that the planned outline cannot hold at 45%. At 74,000 cells of the planned average size placement would start near 55%.
+     - serious as raised
+     - None. The limit is twice the estimate because synthesis settings alone move the count by half. The outline follows the synthesized area, and the die-area goal set at RTL freeze binds it.
+     - first synthesis cell count
+   * - R8
+     - The SRAM read path has about 4.6 ns, not 5.5, after the 10% derate on the typical view and the capture setup. The read-data pins drive at most 27.6 fF, and the address and mask pins carry a 0.04 ns slew limit that no cell meets at ss.
+     - moderate
+     - Budget restated, and capture flops placed within about 150 um of their pins. The address and mask pins are listed as macro pins with a reason, the constraints set a slew limit that can be met, and the flow reads a run-time copy of the views.
+     - placed timing at ss
+   * - R9
+     - The fullest-accumulator rule sent the same DS2 on consecutive line bytes 415 times in 296,242 sends, which made the whole DS2 update a one-cycle loop.
+     - moderate
+     - A DS2 that sent a byte in the last three cycles is skipped. An assertion in the DS2 engine checks the spacing of one DS2's inputs in every run.
+     - saturation, and the assertion in every bench run
+   * - R10
+     - The DS3 loop budget used 0.6 ns clock to output and 0.35 ns setup, where the library gives 0.75 ns and 0.71 ns for sdfrtp_1 at ss, so about 10.2 ns remain for logic, not 10.6.
+     - moderate
+     - Budget restated with the library figures, leaving about 2.5 ns of margin.
+     - placed timing at ss
+   * - R11
+     - The plan said an E3 byte can hold up to 12 overhead bits. A byte has 8, and the 12-bit header spans two bytes.
+     - moderate
+     - The E3 frame table gives an 8-bit overhead mask.
+     - e3_mixed
+
+The same review recomputed the outline, a macro packing with channels of 60 um or more, the 74 pins against the edges, the RAM depths, the throughput table, the M23, M12, G.751 and G.742 frame arithmetic and the 16-bit accumulators at ``UPD_BITS`` = 8, and found them sound.
+
+A second review of the plan found the cases below. Each fix was taken into the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - A core reset clears the DS1 queues and the DS2 framers, but their state is in SRAM words that are never initialized, so stale queue lengths or in-frame states replay after a reset or at power-up.
+     - serious
+     - A valid flag for each key, in flops and cleared by reset, so that no word is used before it has been written since the reset.
+     - core_reset, and gate-level runs from random starts
+   * - S2
+     - A full DS1 queue (head h, length 6) reads and writes the same bit-buffer address in one update.
+     - serious
+     - Every bit-buffer write is issued one cycle after the reads of its update.
+     - backpressure, with the SRAM model stopping on a read and a write of one address in one cycle
+   * - S3
+     - A core reset of two cycles while the ring node's request is high leaves the core ignoring the request and the ring node waiting, so both sides hang.
+     - serious
+     - A core reset indication flop, set by reset and cleared only after the core has seen the request low. While it is set the ring node answers ``NOT_READY`` and drops its request.
+     - core_reset
+   * - S4
+     - E3 stuff removal decided from the old context and missed the third control bit when it shares a byte with the opportunity bit.
+     - serious
+     - The decision adds the current byte's control bits to the stored votes, for G.751 in the DS3 engine and for G.742 in the DS2 engine.
+     - e3_mixed
+   * - S5
+     - At ``UPD_BITS`` = 16 one DS2 item can need writes to two group words in one cycle, and the DS2 hunt RAM has one write port.
+     - moderate
+     - Not built. Elaboration rejects ``UPD_BITS`` = 16, and the fix for that option (a queue for the second write) stays in the plan.
+     - first synthesis cell count, at ``UPD_BITS`` = 8
+
+The bench and flow runs in the last columns close each case when they pass. None of them has run yet.
