@@ -197,9 +197,9 @@ The F-bits are 1, 0, 0, 1 in every subframe. Both P-bits equal the XOR of the 4,
 
 In M23 mode, the three C-bits of subframe ``i`` (``i`` from 1 to 7) carry the stuffing decision for DS2 ``i - 1``: the majority of the three (two or three ones) means that the DS2's stuff bit in that subframe is a stuff bit and is removed. The stuff bit of DS2 ``i - 1`` is its information bit in block 8 of subframe ``i``, which is the ``i``-th information bit after that block's F-bit.
 
-In C-bit parity mode, every DS2 stuff bit is a stuff bit and is removed, whatever the C-bits say. The three C-bits of subframe 3 (CP-bits) must equal the P-bits of the same M-frame, and each M-frame in which the majority of them differs from the P-bit value counts one ``CP_ERRORS``. The three C-bits of subframe 4 are the FEBE bits, and each M-frame in which they are not all 1 counts one ``FEBE``. The other C-bits are not checked.
+In C-bit parity mode, every DS2 stuff bit is a stuff bit and is removed, whatever the C-bits say. The three C-bits of subframe 3 (CP-bits) carry the same parity as the P-bits. Each M-frame in which the majority of them differs from the XOR of the previous M-frame's information bits, as computed by the block, counts one ``CP_ERRORS``, so an error in a P-bit alone counts no ``CP_ERRORS``. The three C-bits of subframe 4 are the FEBE bits, and each M-frame in which they are not all 1 counts one ``FEBE``. The other C-bits are not checked.
 
-In both DS3 modes, each M-frame in which either P-bit differs from the parity of the previous M-frame counts one ``P_ERRORS``. The first M-frame after the line enters frame is not checked.
+In both DS3 modes, each M-frame in which either P-bit differs from the parity of the previous M-frame counts one ``P_ERRORS``. The first M-frame after the line enters frame is not checked for P or CP errors.
 
 M12 (DS2)
 ~~~~~~~~~
@@ -374,7 +374,7 @@ The node forwards every frame 24 ``ring_clk`` cycles after it enters, byte for b
 
 A read of a counter clears it (see Registers), so a ``NOT_READY`` or ``BUSY`` read never clears a counter.
 
-The node starts an access when the frame's byte 7 has arrived. With frames 16 or more cycles apart and ``clk`` at least twice ``ring_clk``, an access is always finished before byte 1 of its frame leaves, so ``BUSY`` does not occur. Frames closer together than 16 cycles may get ``BUSY``. If the access is still unanswered when byte 1 must leave, which only a stopped core clock causes, the status is ``NOT_READY``.
+The node starts an access when the frame's byte 7 has arrived. After ``rst_n`` rises, the node still answers ``NOT_READY`` until it has seen that the core left reset, which takes up to 6 ``ring_clk`` cycles, so an access that starts within 6 cycles of the rise may get ``NOT_READY``. After ``ring_rst_n`` rises, the node takes ``ring_in_*`` from its third ``ring_clk`` edge on, and a frame whose first byte came earlier is dropped whole. With frames 16 or more cycles apart and ``clk`` at least twice ``ring_clk``, an access is always finished before byte 1 of its frame leaves, so ``BUSY`` does not occur. Frames closer together than 16 cycles may get ``BUSY``. If the access is still unanswered when byte 1 must leave, which only a stopped core clock causes, the status is ``NOT_READY``.
 
 Registers
 ---------
