@@ -372,7 +372,7 @@ The node forwards every frame 24 ``ring_clk`` cycles after it enters, byte for b
      - ``NO_COMMAND``
      - the command byte named no access
 
-A read of a counter clears it (see Registers), so a ``NOT_READY`` or ``BUSY`` read never clears a counter.
+A read of a counter clears it (see Registers). An access answered ``BUSY``, ``NO_COMMAND`` or ``NOT_READY`` during a core reset is never executed, so such a read never clears a counter. An access that a stopped core clock left unanswered (status ``NOT_READY``, see below) stays requested and is executed when the clock runs again, so such a read may clear its counter.
 
 The node starts an access when the frame's byte 7 has arrived. After ``rst_n`` rises, the node still answers ``NOT_READY`` until it has seen that the core left reset, which takes up to 6 ``ring_clk`` cycles, so an access that starts within 6 cycles of the rise may get ``NOT_READY``. After ``ring_rst_n`` rises, the node takes ``ring_in_*`` from its third ``ring_clk`` edge on, and a frame whose first byte came earlier is dropped whole. With frames 16 or more cycles apart and ``clk`` at least twice ``ring_clk``, an access is always finished before byte 1 of its frame leaves, so ``BUSY`` does not occur. Frames closer together than 16 cycles may get ``BUSY``. If the access is still unanswered when byte 1 must leave, which only a stopped core clock causes, the status is ``NOT_READY``.
 
