@@ -27,3 +27,8 @@ endef
 define prove
 	$(EQUIV) --config $(1) 2>&1 | tee $(2)
 endef
+
+# Simulation on THREADS threads, for the project's own checks
+define simulate_pinned
+	$(SIM) sim --threads $(THREADS) --build-threads $(THREADS) -f $(1) --top $(2) --seed $(3) 2>&1 | tee $(4)
+endef
