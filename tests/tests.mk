@@ -1,0 +1,79 @@
+# Project checks beyond sign-off
+
+CHECKS := build/checks
+CHECK_PNR ?= $(or $(FLOW_OUT),build/pnr)
+
+# Latest layout stage present, unless named on the command line
+CHECK_ODB ?= $(lastword $(wildcard $(addprefix $(CHECK_PNR)/,3_place.odb 4_cts.odb 5_route.odb final.odb)))
+CHECK_DEF ?= $(lastword $(wildcard $(addprefix $(CHECK_PNR)/,3_place.def 4_cts.def 5_route.def final.def)))
+
+.PHONY: checks check-scan check-xprop check-hold-buffers check-clocks check-cases
+
+checks: check-xprop check-scan check-hold-buffers check-clocks
+
+# Unknown outputs after reset, on the RTL
+XPROP_SEED ?= 1
+XPROP_SWAP ?=
+XPROP_OUT ?= $(CHECKS)/xprop
+
+check-xprop:
+	python3 scripts/xprop_test.py prepare --out $(XPROP_OUT) $(XPROP_SWAP:%=--swap %)
+	$(call simulate_pinned,$(XPROP_OUT)/files.f,xprop_tb,$(XPROP_SEED),$(XPROP_OUT)/sim.log) \
+	  || echo "simulator exit $$?" >> $(XPROP_OUT)/sim.log
+	python3 scripts/xprop_test.py judge $(XPROP_OUT)/sim.log
+
+# Scan shift on the stitched netlist
+SCAN_DB ?= $(CHECK_ODB)
+SCAN_CHAINS ?= $(CHECK_PNR)/scan_chains.txt
+SCAN_OUT ?= $(CHECKS)/scan
+SCAN_NETLIST ?= $(SCAN_OUT)/m13_rx_stitched.v
+SCAN_WRITE ?= 1
+SCAN_SEED ?= 1
+
+check-scan:
+	@test -n "$(SCAN_DB)" || { echo "check-scan: no layout database in $(CHECK_PNR)"; exit 1; }
+	@mkdir -p $(SCAN_OUT)
+	@echo "check-scan: netlist of $(SCAN_DB)"
+	if [ "$(SCAN_WRITE)" = 1 ]; then \
+	  NETLIST_DB=$(SCAN_DB) NETLIST_OUT=$(SCAN_NETLIST) \
+	    $(call place_and_route,flow/write_netlist.tcl,$(SCAN_OUT)/write_netlist.log); \
+	fi
+	python3 scripts/scan_shift_test.py prepare --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
+	  --seed $(SCAN_SEED) --out $(SCAN_OUT)
+	$(call simulate_pinned,$(SCAN_OUT)/files.f,scan_shift_tb,$(SCAN_SEED),$(SCAN_OUT)/sim.log) \
+	  || echo "simulator exit $$?" >> $(SCAN_OUT)/sim.log
+	python3 scripts/scan_shift_test.py judge $(SCAN_OUT)/sim.log --chains $(SCAN_CHAINS)
+
+# Hold buffer area
+HOLD_DEF ?= $(CHECK_DEF)
+
+check-hold-buffers:
+	@test -n "$(HOLD_DEF)" || { echo "check-hold-buffers: no layout DEF in $(CHECK_PNR)"; exit 1; }
+	python3 scripts/check_hold_buffers.py $(HOLD_DEF)
+
+# Clock arrival at the port registers and SRAM clock pins, at both corners
+CLOCK_DB ?= $(lastword $(wildcard $(addprefix $(CHECK_PNR)/,4_cts.odb 5_route.odb final.odb)))
+CLOCK_OUT ?= $(CHECKS)/clocks
+CLOCK_CORNERS ?= slow fast
+
+check-clocks:
+	@test -n "$(CLOCK_DB)" || { echo "check-clocks: no database with a clock tree in $(CHECK_PNR)"; exit 1; }
+	@mkdir -p $(CLOCK_OUT)
+	for corner in $(CLOCK_CORNERS); do \
+	  rm -f $(CLOCK_OUT)/clock_report_$$corner.txt; \
+	  CLOCK_DB=$(CLOCK_DB) CLOCK_CORNER=$$corner CLOCK_REPORT=$(CLOCK_OUT)/clock_report_$$corner.txt \
+	    $(call place_and_route,flow/clock_report.tcl,$(CLOCK_OUT)/clock_report_$$corner.log); \
+	done
+	python3 scripts/check_clock_report.py $(CLOCK_CORNERS:%=$(CLOCK_OUT)/clock_report_%.txt)
+
+# Each check must fail on its faulty input
+check-cases:
+	@echo "check-cases: each check below must fail"
+	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-xprop XPROP_OUT=$(CHECKS)/cases/xprop \
+	  XPROP_SWAP=rtl/m13_reset_sync.sv=tests/cases/xprop_reset_sync_stuck.sv
+	@test -f $(SCAN_OUT)/m13_rx_stitched.v || { echo "check-cases: run check-scan first"; exit 1; }
+	python3 tests/cases/scan_skip_flop.py $(SCAN_OUT)/m13_rx_stitched.v $(SCAN_CHAINS) $(CHECKS)/cases/scan/m13_rx_stitched.v
+	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-scan SCAN_WRITE=0 SCAN_OUT=$(CHECKS)/cases/scan
+	! python3 scripts/check_hold_buffers.py tests/cases/hold_buffers_heavy.def
+	! python3 scripts/check_clock_report.py tests/cases/clock_report_late_sram.txt
+	@echo "check-cases: every check failed on its faulty input"
