@@ -24,11 +24,11 @@ Clocks and resets
 
 The clocks are asynchronous to each other. The ring protocol below assumes that ``clk`` runs at least twice as fast as ``ring_clk``. Both clocks must run while their resets are asserted.
 
-``rst_n`` and ``ring_rst_n`` are active low and asynchronous at the pins. Each passes through a two-flop synchronizer in its own domain for both assertion and release, so the logic enters reset two or three edges after the pin falls and leaves it two or three edges after the pin rises. A reset pulse must be at least three cycles of its own clock wide. With ``test_mode`` at 1 the synchronizers are bypassed, and the pins reset the logic directly.
+``rst_n`` and ``ring_rst_n`` are active low and asynchronous at the pins. Each passes through a two-flop synchronizer in its own domain for both assertion and release, so the logic enters reset two or three edges after the pin falls and leaves it two or three edges after the pin rises. A reset pulse must be at least two cycles of its own clock wide. With ``test_mode`` at 1 the synchronizers are bypassed, and the pins reset the logic directly.
 
 What a reset of one domain does:
 
-* ``rst_n`` clears the framers, accumulators, queues, alarms, counters and configuration. Line bytes that arrive during the reset are dropped and not counted, ``ds1_valid`` stays low, and the ring node keeps forwarding every frame. A ring access to this node during the core reset, or one whose handshake the core reset cut, is answered with status ``NOT_READY`` and has no effect.
+* ``rst_n`` clears the framers, accumulators, queues, alarms, counters and configuration. Line bytes that arrive during the reset are dropped and not counted, ``ds1_valid`` stays low, and the ring node keeps forwarding every frame. A ring access to this node during the core reset, or one whose handshake the core reset cut, is answered with status ``NOT_READY``. Such an access may have been executed just before or just after the reset, so read a register back after a ``NOT_READY`` write.
 * ``ring_rst_n`` clears the ring node, which then forwards nothing (``ring_out_valid`` stays low) and ignores ``ring_in_*``. The core keeps framing with its configuration. A register access that the core had already started completes in the core, and its answer is discarded.
 * SRAM contents are never reset and never read before the design has written them since the reset. No byte, count or state from before a reset ever reaches a port.
 
@@ -361,7 +361,7 @@ The node forwards every frame 24 ``ring_clk`` cycles after it enters, byte for b
      - the access was executed
    * - 0x9
      - ``NOT_READY``
-     - the core was in reset, or a core reset cut the access. A write may have been lost. The read data bytes are unchanged.
+     - the core was in reset during the access, or a stopped core clock left it unanswered. The access may or may not have been executed. The read data bytes are unchanged.
    * - 0xA
      - ``BUSY``
      - the previous access was still in progress, so this one was not executed. The read data bytes are unchanged.
@@ -372,7 +372,7 @@ The node forwards every frame 24 ``ring_clk`` cycles after it enters, byte for b
      - ``NO_COMMAND``
      - the command byte named no access
 
-A read of a counter clears it (see Registers). An access answered ``BUSY``, ``NO_COMMAND`` or ``NOT_READY`` during a core reset is never executed, so such a read never clears a counter. An access that a stopped core clock left unanswered (status ``NOT_READY``, see below) stays requested and is executed when the clock runs again, so such a read may clear its counter.
+A read of a counter clears it (see Registers). An access answered ``BUSY`` or ``NO_COMMAND`` is never executed, so such a read never clears a counter. An access answered ``NOT_READY`` may have been executed, so such a read may have cleared its counter. An access that a stopped core clock left unanswered stays requested and is executed when the clock runs again.
 
 The node starts an access when the frame's byte 7 has arrived. After ``rst_n`` rises, the node still answers ``NOT_READY`` until it has seen that the core left reset, which takes up to 6 ``ring_clk`` cycles, so an access that starts within 6 cycles of the rise may get ``NOT_READY``. After ``ring_rst_n`` rises, the node takes ``ring_in_*`` from its third ``ring_clk`` edge on, and a frame whose first byte came earlier is dropped whole. With frames 16 or more cycles apart and ``clk`` at least twice ``ring_clk``, an access is always finished before byte 1 of its frame leaves, so ``BUSY`` does not occur. Frames closer together than 16 cycles may get ``BUSY``. If the access is still unanswered when byte 1 must leave, which only a stopped core clock causes, the status is ``NOT_READY``.
 
@@ -467,7 +467,7 @@ Order where requests meet
    * - two ring accesses in flight
      - the second gets ``BUSY`` unless the first has finished, and is then not executed
    * - ring access and core reset
-     - ``NOT_READY``; a read has no effect, a write may have been lost and the core reset clears the registers anyway
+     - ``NOT_READY``; the access may or may not have been executed, and the first access that starts 6 ``ring_clk`` cycles or more after ``rst_n`` rises is executed normally
    * - ring access and ring reset
      - the frame is lost with the node's reset; a core access in flight finishes and its answer is discarded
    * - write to ``LINE_CFG`` and traffic on that line

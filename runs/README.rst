@@ -1,0 +1,38 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. The record named in the last column gives the cause, the fix and the report lines. WNS and TNS are setup slack at ss_100C_1v60 from the stage's own timing, hold is the worst hold slack at ff_n40C_1v95 where the stage times it, and area is the standard-cell area without taps and fill unless the row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - 1
+     - 248a417 with the DS2 engine and buffer stage of dac1e79 in progress
+     - synthesis
+     - +0.02 (estimate)
+     - not timed
+     - not timed
+     - none
+     - none
+     - 357,295 um2, 32,667 cells
+     - `First synthesis and placement <r01_first_placement.rst>`_
+   * - 2
+     - same netlist as run 1
+     - global placement, legalized
+     - +1.988
+     - 0
+     - not timed
+     - none
+     - none
+     - 45.57% on the L
+     - `First synthesis and placement <r01_first_placement.rst>`_
