@@ -65,7 +65,7 @@ if {[llength $gates]} {
 }
 puts "synth: [llength $gates] clock gates kept"
 
-synthesize
+synthesize -stages $out/stages
 report_results
 report_results > $out/results.txt
 write_netlist $out/$top.v
