@@ -1,4 +1,4 @@
-# Layout stages through global placement
+# Layout stages
 
 FLOW_NETLIST ?= build/syn/m13_rx.v
 FLOW_SDC ?= constraints/m13_rx_func.sdc
@@ -19,6 +19,7 @@ define run_stage
 endef
 
 .PHONY: layout-floorplan layout-scan layout-place layout-check layout-picture layout-faults
+.PHONY: layout-cts layout-route layout-eco layout-finish
 
 layout-floorplan: $(FLOW_OUT)/1_floorplan.odb
 layout-scan: $(FLOW_OUT)/2_scan.odb
@@ -41,3 +42,39 @@ layout-picture: $(FLOW_OUT)/3_place.odb
 
 layout-faults: $(FLOW_OUT)/3_place.odb
 	python3 tests/cases/floorplan_faults.py $(FLOW_OUT)/3_place.def
+
+# Clock tree, routing, ECO and finish
+layout-cts: $(FLOW_OUT)/4_cts.odb
+layout-route: $(FLOW_OUT)/5_route.odb
+layout-eco: $(FLOW_OUT)/7_eco.odb
+layout-finish: $(FLOW_OUT)/final.gds
+
+$(FLOW_OUT)/4_cts.odb: flow/cts.tcl $(FLOW_SCRIPTS) $(FLOW_OUT)/3_place.odb
+	$(call run_stage,cts)
+
+$(FLOW_OUT)/5_route.odb: flow/route.tcl $(FLOW_SCRIPTS) $(FLOW_OUT)/4_cts.odb
+	$(call run_stage,route)
+
+# The ECO round puts diodes at the gates that a sign-off antenna report names, if one is given
+ECO_ANTENNA_REPORT ?=
+export ECO_ANTENNA_REPORT
+
+$(FLOW_OUT)/7_eco.odb: flow/eco.tcl $(FLOW_SCRIPTS) $(FLOW_OUT)/5_route.odb
+	$(call run_stage,eco)
+
+$(FLOW_OUT)/6_final.odb: flow/finish.tcl $(FLOW_SCRIPTS) $(FLOW_OUT)/5_route.odb $(wildcard $(FLOW_OUT)/7_eco.odb)
+	$(call run_stage,finish)
+
+# Stream the GDS from the kit's cell and macro layouts
+PDK_REF := $(PDK_ROOT)/sky130A/libs.ref
+SRAM_MASTERS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_1kbyte_1rw1r_8x1024_8
+SRAM_LEFS := $(foreach master,$(SRAM_MASTERS),$(firstword $(wildcard $(FLOW_KIT)/$(master).lef) $(PDK_REF)/sky130_sram_macros/lef/$(master).lef))
+
+$(FLOW_OUT)/final.gds: $(FLOW_OUT)/6_final.odb scripts/gds_merge.py
+	python3 scripts/gds_merge.py $(FLOW_OUT)/final.def $@ \
+	  --map $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map \
+	  --lef $(PDK_REF)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
+	  --lef $(PDK_REF)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
+	  $(foreach lef,$(SRAM_LEFS),--lef $(lef)) \
+	  $(foreach master,$(SRAM_MASTERS),--gds $(PDK_REF)/sky130_sram_macros/gds/$(master).gds) \
+	  --gds $(PDK_REF)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds 2>&1 | tee $(FLOW_OUT)/gds_merge.log

@@ -100,3 +100,66 @@ set wire_rc_clock_layer met3
 set place_density 0.60
 set place_seed 1
 set timing_corner ss_100C_1v60
+
+# Corners after placement
+set fast_lib $pdk_ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set layout_sdc [expr {[info exists ::env(FLOW_LAYOUT_SDC)] ? $::env(FLOW_LAYOUT_SDC) : "$root/constraints/m13_rx_layout.sdc"}]
+# The lpflow cells need supplies that the grid does not carry, so repairs never pick them.
+set extra_dont_use {sky130_fd_sc_hd__lpflow_*}
+
+# Wire estimates per corner, in kohm and pF per um, as {resistance capacitance} for each layer.
+# They are the technology LEF's values scaled to the extraction that sign-off uses (max rules at
+# ss, min rules at ff). On the first routed layout that extraction held 2.1 and 1.7 times the
+# capacitance and 1.3 and 1.0 times the resistance of the global-route estimate from the LEF.
+set wire_rc_slow {
+  met1 {1.161e-3 1.78e-4}
+  met2 {1.161e-3 1.64e-4}
+  met3 {2.04e-4 1.80e-4}
+  met4 {2.04e-4 1.59e-4}
+}
+set wire_rc_fast {
+  met1 {8.93e-4 1.44e-4}
+  met2 {8.93e-4 1.32e-4}
+  met3 {1.57e-4 1.46e-4}
+  met4 {1.57e-4 1.29e-4}
+}
+
+# Clock tree
+set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
+set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set cts_cluster_size 20
+set cts_cluster_diameter 60
+set cts_port_buffer sky130_fd_sc_hd__clkbuf_16
+set cts_port_buffer_offset 5.0
+
+# Repair after the clock tree
+# Repairs keep a tenth of each slew and load limit in hand, because the routed extraction put
+# one net 10 ps over 0.75 ns that the global-route estimate had passed.
+set slew_margin 10
+set cap_margin 10
+set setup_margin 0.05
+set hold_margin 0.05
+set hold_area_limit 0.08
+set hold_buffer_percent 15
+
+# Global route
+# Most of met1 and met2 is kept back for pin access and the rails, and routing starts only
+# if setup misses by less than the allowance at global route.
+set route_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+set antenna_diode sky130_fd_sc_hd__diode_2
+set antenna_margin 30
+set route_setup_allowance 0.1
+
+# Detailed route
+set route_bottom_layer met1
+set route_top_layer met4
+set route_seed 1
+
+# Extraction, with the rules that sign-off takes for ss and ff
+set rc_max $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+set rc_min $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+
+# Finish
+# Routed rows take fill cells alone, because decap cells placed after routing can break spacing to wires.
+set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+set netlist_skip_cells [concat $fill_cells $tap_master]

@@ -55,16 +55,21 @@ name = "*"
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 10
 
+# The run-time LEF copies give each SRAM input pin an antenna gate area, which the kit's
+# LEF lacks, so that the antenna check sees the nets into the macros
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/m13_sram_model.v"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/models/m13_sram_model.v"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+lef = "build/kit/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 model = ["tb/models/m13_sram_model.v"]
 
 # scan is stitched by the layout flow
@@ -73,3 +78,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace plain flops and the chains are stitched after the first global placement"
+
+# The kit's SRAM views put a 0.04 ns slew limit on the address and mask pins, which no
+# cell of the library meets at the slow corner. These pins are held to the SDC's limit.
+[[timing.macro_pin]]
+name = ["*u_macro/addr0", "*u_macro/addr1", "*u_macro/wmask0"]
+reason = "the typical-only SRAM view sets 0.04 ns on address and mask pins, below any cell's output slew at ss_100C_1v60; the SDC's 0.75 ns limit binds instead"
