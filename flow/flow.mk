@@ -55,14 +55,21 @@ $(FLOW_OUT)/4_cts.odb: flow/cts.tcl $(FLOW_SCRIPTS) $(FLOW_OUT)/3_place.odb
 $(FLOW_OUT)/5_route.odb: flow/route.tcl $(FLOW_SCRIPTS) $(FLOW_OUT)/4_cts.odb
 	$(call run_stage,route)
 
-# The ECO round puts diodes at the gates that a sign-off antenna report names, if one is given
-ECO_ANTENNA_REPORT ?=
+# Antenna check of the routed design by OpenROAD
+ANTENNA_CHECK ?= openroad -no_init -exit
+$(FLOW_OUT)/5_route_antenna.rpt: flow/antenna_check.tcl $(FLOW_SCRIPTS) $(FLOW_OUT)/5_route.odb
+	@rm -f $@
+	$(ANTENNA_CHECK) flow/antenna_check.tcl 2>&1 | tee $(FLOW_OUT)/antenna_check.log
+	@test -f $@ || { echo "flow: the antenna check wrote no report"; exit 1; }
+
+# The ECO round repairs what still fails and puts a diode at each gate that the antenna report names
+ECO_ANTENNA_REPORT ?= $(FLOW_OUT)/5_route_antenna.rpt
 export ECO_ANTENNA_REPORT
 
-$(FLOW_OUT)/7_eco.odb: flow/eco.tcl $(FLOW_SCRIPTS) $(FLOW_OUT)/5_route.odb
+$(FLOW_OUT)/7_eco.odb: flow/eco.tcl $(FLOW_SCRIPTS) $(FLOW_OUT)/5_route.odb $(FLOW_OUT)/5_route_antenna.rpt
 	$(call run_stage,eco)
 
-$(FLOW_OUT)/6_final.odb: flow/finish.tcl $(FLOW_SCRIPTS) $(FLOW_OUT)/5_route.odb $(wildcard $(FLOW_OUT)/7_eco.odb)
+$(FLOW_OUT)/6_final.odb: flow/finish.tcl $(FLOW_SCRIPTS) $(FLOW_OUT)/7_eco.odb
 	$(call run_stage,finish)
 
 # Stream the GDS from the kit's cell and macro layouts

@@ -36,3 +36,53 @@ Each row is one run of the flow that decided something. The record named in the 
      - none
      - 45.57% on the L
      - `First synthesis and placement <r01_first_placement.rst>`_
+   * - 3
+     - same netlist as run 1
+     - detailed route
+     - +0.272 (extracted)
+     - 0
+     - +0.020
+     - 42 edges over adjusted capacity
+     - 13
+     - not recorded
+     - `Clock tree and routing <r02_back_end.rst>`_
+   * - 4
+     - same netlist as run 1
+     - GDS
+     - +0.647 (extracted)
+     - 0
+     - +0.074
+     - 112 edges over adjusted capacity
+     - 13
+     - not recorded
+     - `Clock tree and routing <r02_back_end.rst>`_
+   * - 5
+     - same netlist as run 1
+     - GDS
+     - +1.101 (extracted)
+     - 0
+     - +0.062
+     - 107 edges over adjusted capacity
+     - 13
+     - not recorded
+     - `Clock tree and routing <r02_back_end.rst>`_
+   * - 6
+     - same netlist as run 1
+     - GDS
+     - +1.362 (extracted)
+     - 0
+     - +0.070
+     - 109 edges over adjusted capacity
+     - 13
+     - about 480,000 um2, 40,445 cells
+     - `Clock tree and routing <r02_back_end.rst>`_
+   * - 7
+     - same netlist as run 1
+     - antenna ECO, GDS
+     - +1.501 (sign-off)
+     - 0
+     - +0.065 (sign-off)
+     - 109 edges over adjusted capacity
+     - 13 (router), 0 (sign-off)
+     - about 480,000 um2
+     - `Clock tree and routing <r02_back_end.rst>`_
