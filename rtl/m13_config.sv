@@ -197,12 +197,10 @@ module m13_config (
       end else if (!req_seen) begin
         reg_ack <= 1'b0;
       end
-
-      // Check that the answer holds while the acknowledge is raised
-      if (reg_ack && $past(reg_ack)) begin
-        answer_stable : assert ($stable({reg_rdata, reg_found}));
-      end
     end
   end
+
+  // Check that the answer holds while the acknowledge is raised
+  answer_stable : assert property (@(posedge clk) disable iff (!rst_n) reg_ack && $past(reg_ack) |-> $stable({reg_rdata, reg_found}));
 
 endmodule

@@ -227,12 +227,10 @@ module m13_ring_node (
           pending <= 1'b0;
         end
       end
-
-      // Check that the request fields hold while the request is raised
-      if (reg_req && $past(reg_req)) begin
-        request_stable : assert ($stable({reg_addr, reg_wdata, reg_write}));
-      end
     end
   end
+
+  // Check that the request fields hold while the request is raised
+  request_stable : assert property (@(posedge ring_clk) disable iff (!ring_rst_n) reg_req && $past(reg_req) |-> $stable({reg_addr, reg_wdata, reg_write}));
 
 endmodule

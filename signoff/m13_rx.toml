@@ -84,3 +84,34 @@ reason = "scan flops replace plain flops and the chains are stitched after the f
 [[timing.macro_pin]]
 name = ["*u_macro/addr0", "*u_macro/addr1", "*u_macro/wmask0"]
 reason = "the typical-only SRAM view sets 0.04 ns on address and mask pins, below any cell's output slew at ss_100C_1v60; the SDC's 0.75 ns limit binds instead"
+
+# Crossings between clk and ring_clk, and the asynchronous resets
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.reg_ack", "u_config.reg_in_reset", "u_ring_node.reg_req"]
+reason = "request, acknowledge and the core-reset flag of the register handshake, each through a two-flop m13_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage1"]
+modes = ["func"]
+reason = "the core reset pin reaches only its two-flop synchronizer while test_mode is 0"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.stage1"]
+modes = ["func"]
+reason = "the ring reset pin reaches only its two-flop synchronizer while test_mode is 0"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.reg_found", "u_config.reg_rdata"]
+reason = "the answer is loaded only when the core executes, held while the acknowledge is high, and taken by the ring node only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.reg_wdata", "u_ring_node.reg_write", "u_ring_node.reg_addr"]
+reason = "the request fields are loaded only while the handshake is idle, held while the request is high, and used by the core only after the synchronized request"
