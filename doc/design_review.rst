@@ -3,6 +3,8 @@ Nankeen-M13 design review
 
 The plan was reviewed before any design work. The first review took only the requirements and the plan as first written, and worked concrete cases through them in three passes over the whole design: ordinary operation, limits and errors and mode changes, and the budgets. Each finding came with a failing case, and the plan was changed as the fix column says.
 
+The last column of both tables names what covers each case: a bench run (a test of the testbench, named as in its ``+test`` argument), a flow run with its record, or a sign-off check. Every bench run passed at commit ca3dcf2 (``signoff run signoff/m13_rx.toml --only lock,design,bench``). The flow runs used the netlist of the first synthesis, which predates the final DS2 engine. The sign-off ``crossings`` and ``gatesim`` checks have not been run yet.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 34 8 34 20
@@ -26,7 +28,7 @@ The plan was reviewed before any design work. The first review took only the req
      - At ``UPD_BITS`` = 16 the 16-bit accumulators overflow, and half of the DS3 hunt updates straddle two words because a subframe has 85 slots.
      - moderate
      - The 16-bit option was specified with 32-bit accumulators, 16-bit DS2 items and a straddling hunt update that skips its second half-word. It is not built (S5).
-     - first synthesis cell count
+     - run 1, `First synthesis and placement <../runs/r01_first_placement.rst>`__
    * - R4
      - A ring reset in mid-handshake cleared the request fields after the core had seen the request, so the core wrote 0 to address 0. A core reset cleared the answer after the ring had seen the acknowledge, so the ring returned 0 as a good read.
      - serious
@@ -36,22 +38,22 @@ The plan was reviewed before any design work. The first review took only the req
      - SRAM words were read before they were written: a DS2's second hunting byte after reset, a DS2 leaving frame that read its half-filled group as candidate bits, and a mode write that made an E3 hunt read DS3 candidate slots as a match list.
      - moderate
      - Every hunt starts with a pass that writes each of its key's words before it reads any, counted in the key's context. A group is read only after all its bytes are written.
-     - errors, e3_mixed, defaults, and every bench run, because the SRAM model starts with random contents
+     - alarms, registers, e3_mixed, defaults, and every bench run, because the SRAM model starts with random contents
    * - R6
      - A reset asserted 0.2 ns before a clock edge cleared ``ds1_valid`` and the 17 data and tributary flops at different times, so the DS1 mapper could take a byte on the wrong tributary. ``ring_out_*`` had the same fault.
      - moderate
      - Each reset is synchronized in its own domain for both assertion and release, with both clocks running during reset. Test mode bypasses the synchronizers.
-     - core_reset, ring_reset, and the sign-off crossings check
+     - core_reset, ring_reset, and the sign-off ``crossings`` check
    * - R7
      - The cell limit of 74,000 is twice the estimate, so it passes a netlist that the planned outline cannot hold at 45%. At 74,000 cells of the planned average size placement would start near 55%.
      - serious as raised
      - None. The limit is twice the estimate because synthesis settings alone move the count by half. The outline follows the synthesized area, and the die-area goal set at RTL freeze binds it.
-     - first synthesis cell count
+     - runs 1 and 2, `First synthesis and placement <../runs/r01_first_placement.rst>`__
    * - R8
      - The SRAM read path has about 4.6 ns, not 5.5, after the 10% derate on the typical view and the capture setup. The read-data pins drive at most 27.6 fF, and the address and mask pins carry a 0.04 ns slew limit that no cell meets at ss.
      - moderate
      - Budget restated, and capture flops placed within about 150 um of their pins. The address and mask pins are listed as macro pins with a reason, the constraints set a slew limit that can be met, and the flow reads a run-time copy of the views.
-     - placed timing at ss
+     - SRAM read paths of run 2, `First synthesis and placement <../runs/r01_first_placement.rst>`__, and slew of run 7, `Clock tree and routing <../runs/r02_back_end.rst>`__
    * - R9
      - The fullest-accumulator rule sent the same DS2 on consecutive line bytes 415 times in 296,242 sends, which made the whole DS2 update a one-cycle loop.
      - moderate
@@ -61,12 +63,12 @@ The plan was reviewed before any design work. The first review took only the req
      - The DS3 loop budget used 0.6 ns clock to output and 0.35 ns setup, where the library gives 0.75 ns and 0.71 ns for sdfrtp_1 at ss, so about 10.2 ns remain for logic, not 10.6.
      - moderate
      - Budget restated with the library figures, leaving about 2.5 ns of margin.
-     - placed timing at ss
+     - setup at ss of runs 2 and 7, `First synthesis and placement <../runs/r01_first_placement.rst>`__ and `Clock tree and routing <../runs/r02_back_end.rst>`__
    * - R11
      - The plan said an E3 byte can hold up to 12 overhead bits. A byte has 8, and the 12-bit header spans two bytes.
      - moderate
      - The E3 frame table gives an 8-bit overhead mask.
-     - e3_mixed
+     - e3_mixed, errors
 
 The same review recomputed the outline, a macro packing with channels of 60 um or more, the 74 pins against the edges, the RAM depths, the throughput table, the M23, M12, G.751 and G.742 frame arithmetic and the 16-bit accumulators at ``UPD_BITS`` = 8, and found them sound.
 
@@ -85,12 +87,12 @@ A second review of the plan found the cases below. Each fix was taken into the p
      - A core reset clears the DS1 queues and the DS2 framers, but their state is in SRAM words that are never initialized, so stale queue lengths or in-frame states replay after a reset or at power-up.
      - serious
      - A valid flag for each key, in flops and cleared by reset, so that no word is used before it has been written since the reset.
-     - core_reset, and gate-level runs from random starts
+     - core_reset, and the sign-off ``gatesim`` check from random starts
    * - S2
      - A full DS1 queue (head h, length 6) reads and writes the same bit-buffer address in one update.
      - serious
      - Every bit-buffer write is issued one cycle after the reads of its update.
-     - backpressure, with the SRAM model stopping on a read and a write of one address in one cycle
+     - backpressure, with the SRAM model reporting an error on a read and a write of one address in one cycle
    * - S3
      - A core reset of two cycles while the ring node's request is high leaves the core ignoring the request and the ring node waiting, so both sides hang.
      - serious
@@ -105,6 +107,6 @@ A second review of the plan found the cases below. Each fix was taken into the p
      - At ``UPD_BITS`` = 16 one DS2 item can need writes to two group words in one cycle, and the DS2 hunt RAM has one write port.
      - moderate
      - Not built. Elaboration rejects ``UPD_BITS`` = 16, and the fix for that option (a queue for the second write) stays in the plan.
-     - first synthesis cell count, at ``UPD_BITS`` = 8
+     - run 1 at ``UPD_BITS`` = 8, `First synthesis and placement <../runs/r01_first_placement.rst>`__
 
-The bench and flow runs in the last columns close each case when they pass. None of them has run yet.
+The built design departs from the reviewed plan in a few places, which the plan gives under Unit details. The largest is that the DS1 context RAM is cleared by a sweep after reset instead of by the valid flags of S1. These departures have not been reviewed yet.

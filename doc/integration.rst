@@ -16,7 +16,7 @@ Ports and sides
    * - Line input
      - ``li_valid``, ``li_chan[3:0]``, ``li_data[7:0]`` in
      - ``clk``
-     - both notch edges, near the inner corner
+     - ``li_data`` on the notch floor and ``li_valid`` and ``li_chan`` on the notch wall, each from 20 um off the inner corner at a 4.6 um pitch
    * - DS1 output
      - ``ds1_valid``, ``ds1_trib[8:0]``, ``ds1_data[7:0]`` out, ``ds1_ready`` in
      - ``clk``
@@ -24,11 +24,11 @@ Ports and sides
    * - Ring in
      - ``ring_in_valid``, ``ring_in_sof``, ``ring_in_data[7:0]`` in
      - ``ring_clk``
-     - bottom
+     - bottom, within 400 um around the middle between the DS2 and DS3 hunt RAMs
    * - Ring out
      - ``ring_out_valid``, ``ring_out_sof``, ``ring_out_data[7:0]`` out
      - ``ring_clk``
-     - bottom
+     - bottom, with the ring inputs
    * - Scan
      - ``scan_en``, ``scan_in[7:0]`` in, ``scan_out[7:0]`` out
      - both, in shift
@@ -38,19 +38,19 @@ Ports and sides
      -
      - bottom
 
-That is 74 signal pins. The exact pin positions are in the pin order file that comes with the hand-off views.
+That is 74 signal pins. Pins on the bottom edge and the notch floor are on met2, and pins on the left edge and the notch wall are on met3. The floorplan stage places the pins. Their exact positions will be in the pin order file of the hand-off views.
 
 Clocks
 ------
 
 ``clk`` runs at 80 MHz and ``ring_clk`` at 25 MHz. The two are asynchronous, and every crossing inside the block passes a synchronizer or a held handshake. The ring protocol needs ``clk`` to run at least twice as fast as ``ring_clk``. In scan shift both clocks run at 20 MHz with ``test_mode`` and ``scan_en`` at 1. Chains 0 to 6 shift on ``clk`` and chain 7 on ``ring_clk``.
 
-The block's constraints assume that each clock port is driven by a sky130_fd_sc_hd__clkbuf_8, every other input by a sky130_fd_sc_hd__buf_2, and every output sees 10 fF. With weaker drivers or larger loads the port budgets below no longer hold.
+The block's constraints assume that each clock port is driven by a sky130_fd_sc_hd__clkbuf_8, every other input by a sky130_fd_sc_hd__buf_2, and every output sees 10 fF. With weaker drivers or larger loads the port budgets below no longer hold. Inside the block each clock pin drives one sky130_fd_sc_hd__clkbuf_16 at the root of its tree.
 
 Port budgets
 ------------
 
-The budgets are the time that the neighbor takes outside the block, counted from the clock edge. The minimum delay on every port is 0 ns.
+The budgets are the time that the neighbor takes outside the block. They are counted from the clock edge as it reaches the block's registers, taken as the mean arrival of the block's clock tree. The minimum delay on every port is 0 ns.
 
 .. list-table::
    :header-rows: 1
@@ -75,18 +75,18 @@ The budgets are the time that the neighbor takes outside the block, counted from
      - 18 ns of 40
    * - ``scan_in``, ``scan_out``
      - input, output
-     - half the shift period
+     - half the period of the chain's clock (``clk`` for chains 0 to 6, ``ring_clk`` for chain 7), 25 ns in shift
 
 ``ds1_valid``, ``ds1_trib`` and ``ds1_data`` come straight from flops. The line bus has no ready, so the line-interface block can send one byte every cycle and the block takes it.
 
 Notch and power
 ---------------
 
-The notch is about 1,445 x 965 um at the current estimate, and the final figure follows the synthesized area at RTL freeze. It holds no rows, wires or power grid of the block, so the line-interface block can fill it.
+At the placement stage the die is an L of about 2,983 x 1,988 um with a notch of about 1,491 x 996 um, sized from the netlist of the first synthesis. The final figures follow the synthesized area at RTL freeze. The notch holds no rows, wires or power grid of the block, so the line-interface block can fill it.
 
-The block routes its signals on met1 to met4. Its power grid uses met1 rails, met4 straps and met5 straps over the whole L, and its supply pins are those met5 straps. Met5 carries nothing else of the block, and the rest of met5 over the block belongs to the chip. Connect the chip's grid to every met5 strap.
+The block routes its signals on met1 to met4. Its power grid uses met1 rails, met4 straps at a 54.4 um pitch and 1.6 um met5 straps at a 27.2 um pitch over the whole L, and its supply pins (``VPWR``, ``VGND``) are those met5 straps. Met5 carries nothing else of the block, and the rest of met5 over the block belongs to the chip. Connect the chip's grid to every met5 strap.
 
-Static IR drop inside the block is held to 3% of the supply on each rail, measured from its met5 supply pins. The chip's own drop up to those pins adds to it, so it must come out of the chip's budget, not the block's.
+Static IR drop inside the block is held to 3% of the supply on each rail, measured from its met5 supply pins. The chip's own drop up to those pins adds to it, so it must come out of the chip's budget, not the block's. The IR-drop analysis has not been run yet.
 
 SRAM estimates
 --------------
@@ -96,7 +96,7 @@ The six SRAM macros have only typical-corner views (1.8 V, 25 C). Their timing i
 Reset rules
 -----------
 
-* Drive ``rst_n`` and ``ring_rst_n`` low for at least three cycles of their own clock, with that clock running. They are asynchronous at the pins and synchronized inside the block.
+* Drive ``rst_n`` and ``ring_rst_n`` low for at least two cycles of their own clock, with that clock running. They are asynchronous at the pins and synchronized inside the block.
 * Either reset can be asserted alone. A core reset leaves the ring forwarding frames, and an access to this block answers ``NOT_READY`` until the core has left reset. A ring reset leaves the core framing with its configuration.
 * Hold ``test_mode`` and ``scan_en`` at 0 in functional use. ``test_mode`` at 1 bypasses the reset synchronizers for the tester.
 * The SRAMs are never reset. After power-up, assert ``rst_n`` once, and nothing from before it reaches a port.
@@ -128,4 +128,4 @@ Hand-off views
    * - Cell list
      - ``scripts/cell_list.py``, which derives the approved cells from the installed library, and ``scripts/check_cells.py``, which checks a netlist against them
 
-The views are written only by the full flow, from a clean checkout through routing and sign-off. They have not been produced yet.
+The views are written only by the full flow, from a clean checkout through routing and sign-off. So far the flow writes the GDS, the routed netlist and the SPEF, and only from the netlist of the first synthesis, on which DRC, LVS, IR drop and power have not been run. No stage writes the LEF abstract, the Liberty model or the pin order file yet, and no make target gathers the views.

@@ -1,18 +1,18 @@
 Nankeen-M13 plan
 ================
 
-``m13_rx`` is the receive framer and M13 demultiplexer for twelve DS3 or G.751 E3 lines. It is one flat sky130A block in sky130_fd_sc_hd with about 37,000 standard cells and six SRAM macros, and it closes at 80 MHz on the restricted cell list. This page is the specification of its structure, memories, clocking and floorplan. What you see at the ports and registers is given in the interface specification, and this page does not repeat it.
+``m13_rx`` is the receive framer and M13 demultiplexer for twelve DS3 or G.751 E3 lines. It is one flat sky130A block in sky130_fd_sc_hd with about 37,000 standard cells after scan and six SRAM macros, and it must close at 80 MHz on the restricted cell list. This page is the specification of its structure, memories, clocking and floorplan. What you see at the ports and registers is given in the interface specification, and this page does not repeat it.
 
 Data flow
 ---------
 
-Bytes of the twelve lines arrive from the line-interface block at the notch of the L-shaped outline. The line input stage registers them at the pins and turns the channel number into a one-hot line select. The DS3 engine takes one line byte a cycle. It reads that line's context from flops, hunts or tracks the M-frame (or the G.751 frame), checks P-bit and C-bit parity, votes the C-bits, removes stuff bits and steers the information bits into the line's seven DS2 accumulators (four E2 accumulators for an E3 line).
+Bytes of the twelve lines arrive from the line-interface block at the notch of the L-shaped outline. The line input stage registers them at the pins and then registers them again with a one-hot line select decoded from the channel number. The DS3 engine takes one line byte a cycle. It reads that line's context from flops, hunts or tracks the M-frame (or the G.751 frame), checks P-bit and C-bit parity, votes the C-bits, removes stuff bits and steers the information bits into the line's seven DS2 accumulators (four E2 accumulators for an E3 line).
 
 For each line byte, the line passes at most one DS2 byte to the DS2 engine, so that engine takes at most one a cycle. It does the same work for the M12 frame (G.742 for E2) and writes the payload, eight slots at a time, into a ring of six 32-slot groups that each DS2 keeps in the DS2 hunt RAM. A finished group holds 8 slots of each of the four DS1s.
 
-The buffer stage picks DS2s with finished groups round robin, reads one group at a time and turns it into four DS1 updates, one a cycle. Each update adds the DS1's 8 slots (7 where the group holds its stuffed slot) to a partial byte. Finished bytes go to a shared output FIFO, or to a six-byte queue for the tributary while the FIFO is full or the queue is not empty. The FIFO feeds the ``ds1_`` port at the left edge.
+The buffer stage picks DS2s with finished groups round robin, reads one group at a time into a queue of four groups and turns each group into four DS1 updates, one a cycle. Each update adds the DS1's 8 slots (7 where the group holds its stuffed slot) to a partial byte. Finished bytes go to a shared output FIFO, or to a six-byte queue for the tributary while the FIFO is full or the queue is not empty. The FIFO feeds the ``ds1_`` port at the left edge.
 
-The alarm stage takes events from both engines and keeps OOF, LOF and AIS for every line and DS2 and the error counters. The ring node sits on the ``ring_clk`` domain, forwards ring frames and passes its own accesses to the configuration unit in the core by a request and acknowledge handshake.
+The alarm stage takes events from both engines and keeps LOF and AIS for every line and the error counters. Line OOF is part of the DS3 engine's line context, and the OOF and AIS flags of every DS2 sit with the DS2 engine's key flags. The ring node sits on the ``ring_clk`` domain, forwards ring frames and passes its own accesses to the configuration unit in the core by a request and acknowledge handshake.
 
 Clocking and reset
 ------------------
@@ -45,24 +45,32 @@ The handshake between the domains survives either reset:
 * A side takes a request only after it has seen the request low since its own reset ended, and a new request is raised only while the acknowledge is low.
 * A core reset indication flop is set by ``rst_n`` and cleared only after the core has seen the request low. The ring node samples it with the acknowledge. While it shows the core in reset, the node answers ``NOT_READY`` and drops its request. Without it, a core reset of two cycles while the request is high would leave the core ignoring the request and the ring node waiting for an acknowledge.
 
-SRAM contents are never reset. A valid flag for each key of the DS2 context RAM (84) and of the DS1 context RAM (336) is held in flops and cleared by ``rst_n``. A key whose flag is clear reads as its reset value, and its first write sets the flag. A sweep of the RAMs after reset was not chosen, because the line bus cannot be stalled while it runs. The hunt RAMs rely on a first pass that writes each of a key's words before it reads any, counted in the key's context, so no hunt reads a word left from before a reset, a loss of frame or a mode write.
+SRAM contents are never reset, and each RAM keeps stale words out in its own way:
+
+* A valid flag for each key of the DS2 context RAM (84) is held in flops and cleared by ``rst_n`` and by a restart of the key's line. A key whose flag is clear reads as its start value, and its first write sets the flag.
+* The buffer stage writes 0 to all 336 words of the DS1 context RAM in the 336 cycles after ``rst_n`` and takes no group until this sweep is done. No DS2 can reach frame in that time, so the sweep holds up no data and never stalls the line bus.
+* The hunt RAMs rely on a first pass that writes each of a key's words before it reads any, counted in the key's context, so no hunt reads a word left from before a reset, a loss of frame or a mode write.
+* A payload group is read only after all four of its bytes have been written.
 
 Pipeline
 --------
 
-The stages are the pin register, the DS3 context update, the overhead and hunt stage, the accumulator update, the DS2 engine and the buffer stage (each several stages deep), and an output register at the pins. The line bus has no ready, so every stage must take one item a cycle with no bubble, including a line whose bytes come back to back.
+The stages are the pin register, the select register, the DS3 context update, the check stage with the hunt RAM pipeline beside it, the accumulator update, the DS2 engine and the buffer stage (each several stages deep), and an output register at the pins. Unit details gives the stages of each unit. The line bus has no ready, so every stage must take one item a cycle with no bubble, including a line whose bytes come back to back.
 
 DS3 context loop
 ~~~~~~~~~~~~~~~~
 
 A line's context is read, updated and written in one cycle, because the next byte may belong to the same line. Only what the next byte needs is in that loop:
 
-* the 12:1 context read mux, selected by the one-hot select registered at the pins
-* the position advance, with the position kept as subframe (0 to 6), block (0 to 7) and bit in block (0 to 84) for DS3, and as set and bit for E3, so that the 4,760-bit wrap needs no wide compare
-* the frame-table decode that finds the overhead bits of this byte (at most one for DS3, an 8-bit mask for E3, whose 12-bit set I header spans two bytes)
+* the 12:1 context read mux, selected by the one-hot select from the line input stage
+* the position advance, with the position kept as subframe (0 to 6), block (0 to 7) and bit in block (0 to 84) for DS3, and as set and byte in set for E3, so that the 4,760-bit wrap needs no wide compare
+* the decode of the DS3 overhead bit of this byte (at most one) and of the E3 control bits that feed the vote
 * the C-bit vote count and the mod-7 steering index
+* the hunt slot and pass counts and the switch to verification when the candidate's slot comes round
 
-Payload extraction, parity accumulation, alarm events and hunt RAM addresses are computed one stage later from a registered copy of the old context. Without four-input gates, wide decodes are two levels of three-input gates.
+Payload extraction, the frame checks, parity, alarm events and hunt RAM operations are computed one stage later, in the check stage, from a registered copy of the old context. The E3 overhead mask (8 bits, because the 12-bit set I header spans two bytes) is decoded there too. Without four-input gates, wide decodes are two levels of three-input gates.
+
+The check stage writes its own 16-bit field of the context one cycle late, and a byte of the same line that follows directly takes that field from the check stage's output. The check stage's decisions (entering frame, a failed verification, a loss of frame and the block correction in verification) also overwrite the state fields one cycle late. A byte of the same line that is in the loop in that cycle is then left unchecked and carries no payload. This keeps the frame checks out of the one-cycle loop. The dropped checks cost nothing, because the line is then out of frame or has just entered it, and a line that enters frame restarts its DS2s.
 
 Accumulator rule
 ~~~~~~~~~~~~~~~~
@@ -72,12 +80,12 @@ The 84 DS2 accumulators hold up to 16 bits each and form a second one-cycle loop
 DS2 read-modify-write
 ~~~~~~~~~~~~~~~~~~~~~
 
-The accumulator rule means that one DS2 reaches the DS2 engine at most once in any four cycles. The DS2 engine issues the write of a DS2 context word no later than three cycles after its read, so the next read of that DS2 always sees the written word. It needs no forwarding and no one-cycle loop.
+The accumulator rule means that one DS2 reaches the DS2 engine at most once in any four cycles. The DS2 engine presents the write of a DS2 context word three cycles after its read, so the next read of that DS2 always sees the written word. The RAM word needs no forwarding and there is no one-cycle loop. Only the key flags in flops, which are looked up when an item enters and updated when it leaves, are taken from the leaving item when the same key enters in that cycle.
 
 Queues and output FIFO
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The four updates of a group go to four different DS1s, and two updates of one DS1 are at least four cycles apart. The DS1 context word therefore has the same write-within-three-cycles rule and no forwarding. Queues drain only on updates. Every DS1 update moves up to two queued bytes of its DS1 to the output FIFO while the FIFO has room, so the queue pointers live only in the context word and the word gets one read-modify-write an update. The output FIFO holds 16 bytes with their tributary numbers (17 bits an entry) in flops.
+The four updates of a group go to four different DS1s, and two updates of one DS1 are at least four cycles apart. The DS1 context word therefore has the same write-within-three-cycles rule and no forwarding. Queues drain only on updates. Every DS1 update moves up to two queued bytes of its DS1 to the output FIFO while the FIFO has room, so the queue pointers live only in the context word and the word gets one read-modify-write an update. The output FIFO holds 16 bytes with their tributary numbers (17 bits an entry) in flops, and its free count already subtracts the bytes that updates in flight will push.
 
 A queue left full by a ``ds1_ready`` stall loses one byte net an update (two out, at most one in). A DS1 is updated every 414 cycles on average at twelve nominal DS3 lines (336 / 0.812) and every 347 cycles at one line byte a cycle, so a full queue empties in six updates, about 2,100 cycles at one line byte a cycle and 2,500 at the nominal rate.
 
@@ -98,27 +106,27 @@ Every macro is used as one write port (port 0) and one read port (port 1). Read 
    * - DS3 hunt
      - sky130_sram_2kbyte_1rw1r_32x512_8
      - 12 lines
-     - 85 half-word slots, a value bit and a failed bit for each position of the 680-bit M-subframe, at half-word 85 x line + slot (510 words)
-     - one word read, one half-word write with the byte mask
-     - write two or more cycles after the read, and no forwarding, because a slot returns only after 85 bytes of its line
+     - 85 half-words from half-word 85 x line (510 words in all). For DS3 each half-word is a slot holding a value bit and a failed bit for each of 8 positions of the 680-bit M-subframe. For E3 each of 64 half-words holds two byte slots of 8 flags.
+     - one word read, one half-word write (DS3) or one byte write (E3) with the byte mask
+     - write presented three cycles after the read, and no forwarding, because a slot returns only a pass later
    * - DS2 hunt
      - sky130_sram_2kbyte_1rw1r_32x512_8
      - 84 DS2 (48 E2)
-     - 6 words, one bit for each of the 147 F-bit phases while hunting, a ring of six payload groups in frame
+     - 6 words at word x 84 + DS2. While an M12 DS2 hunts, words 0 to 4 hold one alive bit for each of the 147 F-bit phases. In frame the six words are a ring of payload groups.
      - one read and one write while hunting, one masked byte write by the DS2 engine and one group read by the buffer stage in frame
-     - hunt write within three cycles of its read and no forwarding, with group reads only of finished groups
+     - hunt write three cycles after its read and no forwarding, with group reads only of finished groups
    * - DS2 context
      - sky130_sram_1kbyte_1rw1r_32x256_8
      - 84
-     - one word: position, state, C-bit vote, stuff flag, partial payload byte, group byte index
+     - one word, laid out as in Unit details
      - one read, one write
-     - write within three cycles of its read, no forwarding
+     - write three cycles after its read, no forwarding
    * - DS1 context
      - sky130_sram_2kbyte_1rw1r_32x512_8
      - 336
-     - one word: partial byte and its bit count, queue head and length, overflow
+     - one word: partial byte and its bit count, queue head and length
      - one read, one write an update
-     - write within three cycles of its read, no forwarding
+     - write three cycles after its read, no forwarding
    * - DS1 bit buffers
      - two sky130_sram_1kbyte_1rw1r_8x1024_8
      - 336
@@ -126,15 +134,15 @@ Every macro is used as one write port (port 0) and one read port (port 1). Read 
      - each RAM one write and one read
      - write one cycle after the reads of its update
 
-A 43-word base for each line of the DS3 hunt RAM would need 516 words, so the lines are packed by half-word.
+The DS3 hunt RAM places slots 0 to 42 at the even offsets 0 to 84 of a line's half-words and slots 43 to 84 at the odd offsets 1 to 83, so that consecutive slots of a line sit in different words. A 43-word base for each line would need 516 words, so the lines are packed by half-word.
 
-The macro's read data are undefined when port 1 reads the word that port 0 writes in the same cycle, and the testbench's SRAM model stops on it. The units avoid it as follows:
+The macro's read data are undefined when port 1 reads the word that port 0 writes in the same cycle, and the testbench's SRAM model reports an error and returns unknown data on it. The units avoid it as follows:
 
-* In the DS3 hunt RAM two slots share a word, and the last slot of an even-numbered line shares its word with the first slot of the next line. The DS3 engine writes a slot at least two cycles after reading it, so a line's own later reads fall in other words. When a read would still meet the write of its word (the shared word at a line boundary), the read and that byte's hunt update are dropped, which at worst lengthens that line's hunt. A write is never dropped, so every first pass completes.
+* In the DS3 hunt RAM the highest half-word of an even-numbered line shares its word with the lowest half-word of the next line. A line's own writes fall in words that its reads of the next few cycles do not touch. When a read would still meet the write of its word (the shared word at a line boundary), the read and that slot's hunt update are dropped, which at worst lengthens that line's hunt. A first-pass write is never dropped, so every first pass completes.
 * In the bit buffers a full queue (head h, length 6) reads slot h and writes its new byte to slot h in the same update. Every bit-buffer write is therefore issued one cycle after the reads of its update. The next cycle's reads belong to another DS1 and use other addresses.
 * The context RAMs are read and written only at the key of one DS2 or DS1, and a key returns no sooner than four cycles later.
 
-Hunt reads of the DS2 hunt RAM take its read port first, and the buffer stage reads a group in any other cycle. A hunting DS2 uses at most one read a byte and an in-frame DS2 needs one group read for every four of its bytes, so the read port always has room. A hunting byte whose update does not fit one access may skip it, which only lengthens the hunt. Finished groups wait in the rings, at most two for each DS2, so a burst of 84 groups (every DS2 in one M12 phase) waits in the RAM and not in flops. The ring pointers, pending counts and stuffed-slot tags take 84 x 9 bits of flops. One tag for each DS2 suffices because pending groups span at most 192 payload slots and stuff opportunities are 288 slots apart.
+Hunt reads of the DS2 hunt RAM take its read port first, and the buffer stage reads a group in any other cycle. A hunting DS2 uses at most one read a byte and an in-frame DS2 needs one group read for every four of its bytes, so the read port always has room. A hunting byte reads the word that its first bit falls in. Its bits past that word stay in the context word, and the next byte, which reads the next word, checks them. Finished groups wait in the rings, so a burst of 84 groups (every DS2 in one M12 phase) waits in the RAM and not in flops. An assertion checks at every commit that a ring holds no more than five pending groups, so the group being written is never read. The ring read index, pending count, stuffed-slot tag and fresh mark take 84 x 17 bits of flops in the buffer stage, and the write index sits with the DS2 engine's key flags. One tag for each DS2 suffices because pending groups span at most 192 payload slots and stuff opportunities are 288 slots apart.
 
 Throughput
 ----------
@@ -206,7 +214,7 @@ DS3 loop budget
    * - Margin
      - 2.56
 
-About 10.2 ns is left for logic and wire, and the plan leaves about 2.5 ns of it unused.
+About 10.2 ns is left for logic and wire, and the plan leaves about 2.5 ns of it unused. A trial synthesis of the DS3 engine alone put 12 gate levels in the context loop. The placed design of run 2 met the clock at ss with +1.988 ns of slack (runs record First synthesis and placement).
 
 SRAM read budget
 ~~~~~~~~~~~~~~~~
@@ -236,6 +244,8 @@ Outline
 
 The starting utilization of 45% is counted as the flow and sign-off count it. That is standard cells (with taps) plus macros over the core area of the L, at the start of placement. The six macros take 1,450,875 um2 (three 683.1 x 416.54 um, one 479.78 x 397.5 um, two 455.3 x 446.46 um), so the core area of the L is (cell area + 1,450,875 um2) / 0.45. At the estimate of 0.43 mm2 of standard cells this is 4.18 mm2. The L is a 1.5:1 bounding box with its top-right quarter notched, so its area is 0.75 x 1.5 H x H for a height H. A height of 1,928 um gives 4.18 mm2, so the bounding box is about 2,890 x 1,930 um and the notch about 1,445 x 965 um. The macros take about a third of the core. Counting standard cells alone over the area that the macros leave would give an L of about 2.4 mm2 with arms about 730 um high, too small to hold the macros with channels on every side. The die-area goal is fixed at RTL freeze from the synthesized area.
 
+The floorplan stage applies the same rule to the synthesized netlist, counting every flop at the size of its scan twin and adding the taps. For the netlist of the first synthesis it gave a die of 2,982.64 x 1,988.32 um with a notch of 1,491.32 x 995.52 um, 45.02% of the L at the floorplan and 45.57% after placement (run 2, runs record First synthesis and placement).
+
 Every macro has pins on all four edges, so each side that faces logic gets a channel of at least 60 um, and a side with pin escape only gets at least 20 um. The DS1 column stacks 417 + 446 + 446 um of macros in 1,930 um of height, and the bottom arm holds three 683 um wide macros and the 100 to 150 um DS1 pin channel in 2,890 um of width, so every channel can get its 60 um with room to spare.
 
 Floorplan
@@ -249,43 +259,66 @@ Floorplan
      - Contents
    * - DS3
      - bottom arm under the notch
-     - DS3 hunt RAM low with its read port (top edge) facing up, and the line input stage and DS3 engine between it and the notch's bottom edge, around the inner corner
+     - DS3 hunt RAM (R0) centred under the notch at the height of the DS1 column's foot, with the read port's pins on its top edge facing the notch. The line input stage and the DS3 engine are placed between it and the notch floor, around the inner corner.
    * - DS2
      - middle, left of the inner corner
-     - DS2 hunt RAM in the bottom arm, DS2 context RAM in the upper arm mirrored so that its read port faces down, DS2 engine between them
+     - DS2 hunt RAM just below the arm boundary and DS2 context RAM just above it, mirrored (MX) so that its read port faces down, with a 200 um channel between them for the DS2 engine. Both are centred between the DS1 column and the inner corner.
    * - DS1
      - a column along the left edge through both arms
-     - DS1 context RAM and the two bit buffers stacked, buffer logic in the channels, output stage and ``ds1_`` pins in a 100 to 150 um channel along the left edge
+     - the two bit buffers and, above them, the DS1 context RAM, stacked 120 um from the left core edge. The buffer logic is in the channels, and the output stage and ``ds1_`` pins are in the 120 um channel along the left edge.
    * - Ring and alarm
      - bottom edge, middle
-     - ring node, reset synchronizers, alarm stage
+     - ring pins between the DS2 and DS3 hunt RAMs. The ring node, reset synchronizers and alarm stage have no region and are placed by the placer.
 
 .. list-table:: Pin sides
    :header-rows: 1
 
    * - Pins
      - Side
-   * - ``li_`` (13)
-     - both notch edges, near the inner corner
+   * - ``li_data`` (8)
+     - notch floor, from 20 um right of the inner corner at a 4.6 um pitch
+   * - ``li_valid``, ``li_chan`` (5)
+     - notch wall, from 20 um above the inner corner at a 4.6 um pitch
    * - ``ds1_`` (19)
      - left
    * - ``ring_in_``, ``ring_out_`` (20)
-     - bottom
+     - bottom, within 400 um centred between the DS2 and DS3 hunt RAMs
    * - ``scan_`` (17)
      - bottom
    * - clocks, resets and ``test_mode`` (5)
      - bottom
 
-That is 74 signal pins. The notch holds no rows, wires or grid. Macro ports 0 are on the left and bottom edges and ports 1 on the right and top.
+That is 74 signal pins. Pins on the bottom edge and the notch floor are on met2, and pins on the left edge and the notch wall on met3. The notch holds no rows, wires or grid. Macro ports 0 are on the left and bottom edges and ports 1 on the right and top.
 
-Signals route on met1 to met4. The power grid has met1 rails, met4 straps outside the macros and met5 straps over the whole L, tied to the macros' met4 supply pins. Met5 carries the grid and nothing else, and the block's supply pins are its met5 straps. Static IR drop is held to 3% of the supply on each rail (54 mV at 1.80 V). The analysis adds 5 mW to each SRAM on top of its Liberty power, which is an estimate and pessimistic, and the SRAM power comes from typical-only views, so the IR-drop figures are estimates.
+Signals route on met1 to met4. The power grid has met1 rails, met4 straps at a 54.4 um pitch outside the macros and 1.6 um met5 straps at a 27.2 um pitch over the whole L, tied to the macros' met4 supply pins. Met5 carries the grid and nothing else, and the block's supply pins are its met5 straps. Static IR drop is held to 3% of the supply on each rail (54 mV at 1.80 V). The analysis adds 5 mW to each SRAM on top of its Liberty power, which is an estimate and pessimistic, and the SRAM power comes from typical-only views, so the IR-drop figures are estimates.
 
 Scan and clock gating
 ---------------------
 
-Every flop is a scan flop, in eight chains. Chains 0 to 6 hold the ``clk`` flops and are balanced within one flop. Chain 7 holds the ``ring_clk`` flops, because the cell list has no lockup latch to join the domains. No chain ends on the first stage of a synchronizer. The scan ports stand in the RTL with their outputs tied low until scan insertion.
+Every flop is a scan flop, in eight chains. Chains 0 to 6 hold the ``clk`` flops and are balanced within one flop. Chain 7 holds the ``ring_clk`` flops, because the cell list has no lockup latch to join the domains. No chain ends on the first stage of a synchronizer. The scan ports stand in the RTL with their outputs tied low. The layout flow swaps every flop for its scan twin after the floorplan and stitches the chains in the order of a first placement.
 
-Clock gates (sky130_fd_sc_hd__sdlclkp, behind a wrapper) sit on the DS3 engine, the DS2 engine, the buffer stage and the alarm stage, and the DS3 line contexts have one gate for each line. The test enable of every gate is ``scan_en``, so every flop shifts.
+Every clock gate is a sky130_fd_sc_hd__sdlclkp_2 behind the ``m13_clock_gate`` wrapper, 28 in all:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Gates
+     - Enabled while
+   * - DS3 engine
+     - 1 for the engine, 1 for each line context, 1 for each line's accumulators (25)
+     - for the engine, a byte, hunt operation, item or event is in flight. For a line context, the line's byte, check, candidate or restart is due. For a line's accumulators, the line's byte is in the accumulator stage.
+   * - DS2 engine
+     - 1
+     - an item, RAM access, group event or line restart is in flight
+   * - Buffer stage
+     - 1
+     - the sweep runs, a group event arrives, a group is pending or in flight, or the FIFO or output register holds a byte
+   * - Alarm stage
+     - 1
+     - an event, counter read or restart is due
+
+The enables in the DS3 engine and the alarm stage are also high while ``rst_n`` is low, so their gated flops are cleared even in a simulation that starts with the reset already low. The buffer stage's gate is open through the sweep after reset, and the DS2 engine's enable has no reset term. The test enable of every gate is ``scan_en``, so every flop shifts. The DS2 engine's RAMs and the buffer stage's RAMs are clocked from their unit's gated clock, and the DS3 hunt RAM from ``clk``. Synthesis keeps all 28 gates.
 
 Cell list
 ---------
@@ -302,46 +335,240 @@ The foundry's yield review approved a restricted list, and every stage must keep
 Size
 ----
 
-The block is planned at about 37,000 cells after scan, an estimate, with ``UPD_BITS`` (the bits of a line taken in one context update) at 8. The cell count at the first synthesis, after scan, corrects the planned size if it is far off, and no cell is added or removed to reach it.
+The block is planned at about 37,000 cells after scan, an estimate, with ``UPD_BITS`` (the bits of a line taken in one context update) at 8. The cell count at the first synthesis, after scan, corrects the planned size if it is far off, and no cell is added or removed to reach it. The figures measured so far are below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - Cells after synthesis
+     - 32,117, of which 8,482 are registers
+     - synthesis of the RTL of dac1e79
+   * - Standard-cell area after synthesis
+     - 355,020 um2 (1,805,895 um2 less 1,450,875 um2 of macros)
+     - the same synthesis
+   * - Standard cells after placement, with scan and without taps
+     - 36,602
+     - run 2, on the netlist of the first synthesis (32,667 cells)
+   * - Utilization of the L after placement
+     - 45.57%
+     - run 2
+   * - Gate levels in the DS3 context loop
+     - 12
+     - trial synthesis of the DS3 engine alone
 
 ``UPD_BITS`` = 16 is not built, and elaboration stops with an error on it. At 16 every byte-wide engine path doubles and the engine loads halve, but one 16-bit DS2 item can need writes to two group words in one cycle, and the DS2 hunt RAM has one write port. That option would need a queue for the second write, with 32-bit accumulators, 16-bit DS2 items and a DS3 hunt update that skips the second of two half-words in different words.
 
 Unit details
 ------------
 
-Each subsection states what the plan fixes for one unit. The hunt algorithms and the layouts of the context words are added with the unit's RTL.
+Each subsection gives the stages, the state and the hunt of one unit as built. Stage names follow the RTL.
 
 Line input stage
 ~~~~~~~~~~~~~~~~
 
-The stage registers ``li_valid``, ``li_chan`` and ``li_data`` at the pins and decodes the channel into the one-hot line select of the DS3 loop. Channels 12 to 15 are dropped and counted, and bytes of a disabled line are dropped. During a core reset every byte is dropped.
+The first stage registers ``li_valid``, ``li_chan`` and ``li_data`` at the pins. The second decodes the channel into the one-hot line select of the DS3 loop and registers it with the byte, the line number and the line's mode. A byte is dropped when its channel is 12 to 15, when its line is disabled and when the line's mode is the reserved value 3, and only the first case counts in ``DROPPED``. During a core reset every byte is dropped.
 
 DS3 engine
 ~~~~~~~~~~
 
-The engine holds the 12 line contexts and the 84 accumulators in flops and uses the DS3 hunt RAM. The F-bits sit at the same places in every M-subframe, so a position that holds an F-bit never changes value, and a position stays a candidate while it has not changed. After a pass of 12 subframes (the default ``DS3_HUNT``) about 0.3 random positions survive beside the four true ones, which are 170 bits apart with the values 1, 0, 0, 1, and the verify state then checks the M-bits. The E3 hunt keeps a list of FAS matches in the same space. For G.751 lines the third control bits and the opportunity bits can share one byte, so the stuff decision adds the current byte's control bits to the votes stored in the context.
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - Context
+     - reads the line's context through the 12:1 mux, advances it by one byte and writes it back
+   * - Check
+     - classifies the overhead bits, checks the F, M, P and CP bits and the E3 alignment signal, marks the payload bits with their DS2, sets up the hunt RAM operation, and writes the check field and its decisions into the context
+   * - Hunt 1 to 3
+     - presents the hunt RAM read in hunt 1 (cycle c), compares the slot in hunt 3 when the data arrive (c + 2) and presents the write in the next cycle (c + 3)
+   * - Accumulate
+     - reads the line's seven accumulators, appends up to two bits to each and picks the byte to send
+   * - Item
+     - registers the DS2 byte with its key (7 x line + DS2)
+
+Each line context is 78 bits of flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - DS3 line
+     - E3 line
+   * - state
+     - 3
+     - first pass, hunt, verify, confirm or in frame, with bit 2 set while out of frame
+     - first pass, hunt, verify or in frame
+   * - sub
+     - 3
+     - subframe (0 to 6)
+     - bit 0 selects the part of the frame being hunted
+   * - blk
+     - 3
+     - block (0 to 7)
+     - set (0 to 3)
+   * - pos
+     - 7
+     - bit in block (0 to 84) of the next byte's first bit
+     - byte in set (0 to 47)
+   * - phase
+     - 3
+     - DS2 of the next information bit (the mod-7 steering index)
+     - offset of the byte's first bit in the set
+   * - vote
+     - 8
+     - C-bit count of the subframe (bits 1:0)
+     - a 2-bit control-bit count for each E2
+   * - slot, pass
+     - 8, 5
+     - hunt slot (0 to 84) and pass
+     - hunt slot (0 to 191) and pass
+   * - hist
+     - 9
+     - not used
+     - the last 9 bits before the byte, for alignment signals across bytes
+   * - cand_valid, cand_excl
+     - 2
+     - candidate found, candidate to be marked failed
+     - candidate found
+   * - cand_slot, cand_bit
+     - 11
+     - candidate position
+     - candidate position
+   * - check
+     - 16
+     - F-bit history, M-bit counts and parity, written by the check stage
+     - bad-frame counts, written by the check stage
+
+A DS3 line's 85 hunt slots are the 85 bytes of one M-subframe, counted from the byte at which the hunt started. The first pass writes the value of each of the 680 positions with no failures. Each of the next ``DS3_HUNT`` passes reads the slot, marks failed every position whose value changed, and writes the new values back. F-bit positions never change, so they survive, and a random position survives 12 passes with a probability of 2^-12. In the last pass the first surviving position with value 1 becomes the candidate, and the line switches to verification when that slot comes round in the next pass. With no candidate the hunt starts again with a first pass.
+
+Verification takes the candidate as the F-bit of block 2. When the next F-bit is also 1, the candidate was the F-bit of block 8 and the block count moves back by two. The M-bits 0, 1, 0 must then appear within ten X, P and M bits, and the confirm state checks every F-bit and M-bit to the end of the next M-frame before the line enters frame. A candidate that fails sends the line back to the last hunt pass with the candidate marked, so that its position is marked failed at its next read and selection runs again on the survivors. A loss of frame starts a first pass.
+
+The E3 hunt keeps a flag for each bit at which the alignment signal ends, for every byte of one part of the 192-byte frame at a time (bytes 0 to 127 from the start of the hunt, then bytes 128 to 191). The flags of a byte are one byte lane of the hunt RAM, 128 lanes in the line's first 64 half-words. The first frame writes the flags seen. The second frame ANDs in the flags of the same bytes and takes the first survivor as the candidate, and the line enters frame when the signal is found there again in the third frame. A candidate that misses sends the hunt back to comparing flags for another frame. With no survivor the hunt starts again a frame later on the other part of the frame. This replaces the planned list of matches, because the flags fit the DS3 layout of 85 half-words a line, so both modes share the RAM layout and the compare-and-write pipeline.
+
+For G.751 lines the third control bits and the opportunity bits can share one byte, so the stuff decision adds the current byte's control bits to the votes stored in the context.
+
+The 84 accumulators are in flops, each a 16-bit buffer with a 5-bit count and a pointer to the half that is sent next. A byte that carries no payload (its line out of frame, or the byte left unchecked) empties its line's accumulators. The send follows the accumulator rule, and ties go to the lower DS2. Assertions check that no DS2 is sent twice within three cycles and that no accumulator would hold more than 16 bits.
 
 DS2 engine
 ~~~~~~~~~~
 
-The engine takes one DS2 byte a cycle and uses the DS2 hunt RAM and the DS2 context RAM. The M12 F-bits alternate 0 and 1 at 147-bit spacing, so 147 bits hold a DS2 hunt when the two phase orders are tried in turn. An in-frame DS2's payload is written a byte at a time into the current group of its ring with the byte mask, and its partial byte waits in the context word. DS1 1 and DS1 3 are inverted back. An assertion in the RTL checks that one DS2's inputs are at least four cycles apart. For G.742 the stuff decision adds the current byte's control bits to the stored votes, as in the DS3 engine.
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - S0
+     - looks up the key's flags, taking them from S4 when the same key leaves S4 in that cycle
+   * - S1
+     - decodes the line and mode, and gives the hunt RAM read port to a hunting key or else to the buffer stage
+   * - S2
+     - presents the context read and the hunt RAM read, reverses the bits and counts zeros
+   * - S3
+     - holds the item while the reads complete
+   * - S4
+     - updates the context and the key's flags from the read data, the byte and the old flags
+   * - S5
+     - presents the context write and any hunt RAM write, three cycles after the reads, and sends events to the alarm and buffer stages
+
+Each key has in flops a valid flag, a hunt-read flag, its ring word index (3 bits), OOF and AIS, 588 flops in all. The context word has five layouts, and the key's OOF flag tells the in-frame layouts from the others:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Fields and bits
+   * - M12 in frame
+     - subframe 31:30, block 29:27, bits to the next overhead bit 26:21, C-bit votes 20:19, good F-bits 18:17, group slot 15:11, partial byte 10:4
+   * - M12 hunt
+     - state 31:29, word 28:26, offset 25:21, window 20:18, frames left 17:14, phase order 13, deferred bits 12:6, survivors 5:4, zeros 3:2
+   * - M12 M-bit search and verify
+     - state 31:29, subframe 28:27, block 26:24, gap 23:18, last two M-bits 17:16, M-bit count 15:13, zeros 12:11
+   * - E2 in frame
+     - set 31:30, bit in set 29:22, first control bits 21:18, errored frames 17:16, group slot 15:11, partial byte 10:4, second control bits 3:0
+   * - E2 out of frame
+     - state 31:29, set 28:27, bit in set 26:19, alignment error 18, history 17:9, byte count 8:2, zeros 1:0
+
+The M12 F-bits alternate 0 and 1 at 147-bit spacing, so the M12 hunt keeps an alive bit for each of the 147 phases in the DS2's hunt words 0 to 4 (32 phases a word, 19 in word 4). Each byte reads and writes the word that its first bit falls in, and clears the phases whose bit differs from the value expected in the current 147-bit window. Bits past that word wait in the context and are checked by the next byte, so every phase is checked once in each window. The stored bits are the alive bits XORed with the phase order. A window that leaves no survivor means that the order is wrong, and changing the order makes every phase alive again without a write.
+
+The first pass takes one window and writes every hunt word. The DS2 then checks ``DS2_HUNT`` M12 frames, and further frames one at a time while two or more phases survive. With exactly one survivor at a frame end, the next byte that holds that phase starts the M-bit search. The search waits for three M-bits that end 0, 1, 1 and gives up after eight. The DS2 then checks every F-bit and M-bit to the end of the next M12 frame and enters frame at the M-bit that follows.
+
+The E2 hunt follows one candidate alignment at a time and uses no hunt RAM. It slides a 17-bit window (9 bits of history and the byte) along the E2 until the alignment signal appears, then checks the signal at the same place in the next two frames and enters frame after both. A miss returns to the search from the byte that missed. This needs no RAM, and the defaults bench run checks the 20-frame bound of the interface specification with it.
+
+An in-frame DS2 writes its payload a byte at a time into the current group word of its ring with the byte mask, and keeps the partial byte in the context word. DS1 1 and DS1 3 of an M12 DS2 are inverted back. The fourth byte of a group commits it and moves the ring word on. The stuffed slot of a group goes to the buffer stage as a tag (the DS1 lanes, the slot and the group index). For G.742 the stuff decision adds the current byte's control bits to the stored votes, as in the DS3 engine. An out-of-frame DS2 shows AIS when a frame period holds fewer than three zeros.
+
+A restart of a line (a ``LINE_CFG`` write, or the DS3 line entering frame) clears the flags of its seven keys and drops the line's items from the pipeline for five cycles. A concurrent assertion checks that one key's items are at least four cycles apart.
 
 Buffer stage
 ~~~~~~~~~~~~
 
-The stage picks a DS2 with a pending group round robin, reads the group and issues four DS1 updates, one a cycle. Each update makes one read-modify-write of the DS1 context word, one bit-buffer write (one cycle after the reads) and up to two bit-buffer reads, one from each RAM. A byte that finds its queue full is dropped and counted. The output FIFO and the ``ds1_`` output register are in flops.
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - P
+     - picks a line round robin, and in it the next DS2 with a pending group
+   * - Q
+     - looks up the DS2's ring read index, tag and fresh mark
+   * - R
+     - requests the group read on the DS2 hunt RAM until it is granted
+   * - G1 to G3
+     - carries the read, and puts the group into a queue of four groups in flops
+   * - U0
+     - issues one DS1 update a cycle from the head group, taking the DS1's 8 slots and dropping a tagged stuffed slot
+   * - U1
+     - presents the DS1 context read
+   * - U2
+     - holds the update while the read completes
+   * - U3
+     - packs the bits into the partial byte, and decides whether a finished byte goes to the FIFO or the queue or is dropped, and how many queued bytes drain
+   * - U4
+     - presents the context write and the two bit-buffer reads
+   * - U5
+     - presents the queue tail write
+   * - U6
+     - pushes up to two bytes into the output FIFO
+
+Only one pick is in flight, and a pick waits while four groups are queued or being read. A pick is cancelled when its DS2 is flushed or restarts.
+
+.. list-table:: DS1 context word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 6:0
+     - partial byte
+   * - 9:7
+     - bits in the partial byte
+   * - 12:10
+     - queue head
+   * - 15:13
+     - queue length
+   * - 31:16
+     - 0
+
+The plan's overflow field is not in the word, because an overflow is counted in ``DS1_OVERFLOW`` by the alarm stage. The first group of a DS2 after it enters frame carries a fresh mark, and its updates drop the partial byte left in the DS1 context word. The bit buffers need no clearing, because only slots inside a queue's length are read. Assertions check the ring room at each commit and the FIFO room.
 
 Alarm stage
 ~~~~~~~~~~~
 
-The stage keeps OOF, LOF and AIS for each line and each DS2 and the 16-bit error counters, from events of both engines. A counter read and an event in one cycle follow the order in the interface specification.
+The stage registers the events of the line input stage, both engines and the buffer stage for one cycle and updates the counters in the next. Each kind of line counter (F, P, CP, FEBE and DS2 F errors) has one 16-bit saturating adder shared by the 12 lines. A counter read clears the counter and keeps an event of the same cycle.
+
+For each line the stage keeps the position in the frame period (595 bytes for DS3, 192 for E3), a zero count, a run count and the LOF and AIS flags. A line shows AIS when a frame period holds fewer than three zeros, and LOF changes after ``LOF_SET`` whole periods in the opposite frame state. The status word takes line OOF from the DS3 engine and the DS2 OOF and AIS flags from the DS2 engine, and shows every DS2 of an out-of-frame line out of frame.
 
 Ring node
 ~~~~~~~~~
 
-The node runs on ``ring_clk``. It forwards every ring frame, executes the frames addressed to it through the request and acknowledge handshake, and writes the status. It answers ``NOT_READY`` while the core reset indication shows the core in reset.
+The node is a delay line of 23 stages and the output register, so every frame leaves 24 ``ring_clk`` cycles after it arrives. Byte 0 of a frame reaches stage 7 when byte 7 has arrived. There the node decrements byte 0, and for a frame addressed to it with a known command it loads the request fields and raises the request. A frame that starts no access gets its status at that stage (``NO_COMMAND``, ``NOT_READY`` or ``BUSY``). The status and read data of an executed access are patched at stage 15, which byte 1 reaches after the core has answered when ``clk`` runs at least twice as fast as ``ring_clk``.
+
+The acknowledge and the core reset indication reach the node through two-flop synchronizers. The request drops on the acknowledge or the core reset indication, and the node answers ``NOT_READY`` while that indication is set.
 
 Configuration
 ~~~~~~~~~~~~~
 
-The unit holds the line modes, enables and hunt thresholds and serves counter reads in the core domain. A write to ``LINE_CFG`` restarts that line's hunt, its DS2s and its tributaries.
+The unit synchronizes the request, decodes the address in one cycle and executes the access in the next. It then raises the acknowledge, with the answer held in flops until the request is seen low. It holds ``SCRATCH``, ``HUNT`` and a ``LINE_CFG`` word for each line. A write to ``LINE_CFG`` pulses that line's restart for one cycle, which restarts its hunt, its DS2s and its tributaries. Status and counter reads go to the alarm stage's read port. The core reset indication stays set after ``rst_n`` until two cycles have passed and the request has been seen low, because the request synchronizer reads 0 for those two cycles whatever the request is.
