@@ -18,6 +18,14 @@ define run_stage
 	@echo "flow: $(1) ended at $$(date +%T)"
 endef
 
+# Content stamps
+# A stage reruns when the content of its inputs changes, never for a new date alone, because
+# the build folder may come back from an earlier session with a new checkout beside it.
+$(FLOW_OUT)/stamps/%.sum: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $* changed"; fi
+
 .PHONY: layout-floorplan layout-scan layout-place layout-check layout-picture layout-faults
 .PHONY: layout-cts layout-route layout-eco layout-finish
 
@@ -25,13 +33,16 @@ layout-floorplan: $(FLOW_OUT)/1_floorplan.odb
 layout-scan: $(FLOW_OUT)/2_scan.odb
 layout-place: $(FLOW_OUT)/3_place.odb
 
-$(FLOW_OUT)/1_floorplan.odb: flow/floorplan.tcl $(FLOW_SCRIPTS) $(FLOW_NETLIST) $(FLOW_SDC)
+$(FLOW_OUT)/stamps/floorplan.sum: flow/floorplan.tcl $(FLOW_SCRIPTS) $(FLOW_NETLIST) $(FLOW_SDC)
+$(FLOW_OUT)/1_floorplan.odb: $(FLOW_OUT)/stamps/floorplan.sum
 	$(call run_stage,floorplan)
 
-$(FLOW_OUT)/2_scan.odb: flow/scan.tcl $(FLOW_SCRIPTS) $(FLOW_OUT)/1_floorplan.odb
+$(FLOW_OUT)/stamps/scan.sum: flow/scan.tcl $(FLOW_SCRIPTS) $(FLOW_OUT)/1_floorplan.odb
+$(FLOW_OUT)/2_scan.odb: $(FLOW_OUT)/stamps/scan.sum
 	$(call run_stage,scan)
 
-$(FLOW_OUT)/3_place.odb: flow/place.tcl $(FLOW_SCRIPTS) $(FLOW_OUT)/2_scan.odb
+$(FLOW_OUT)/stamps/place.sum: flow/place.tcl $(FLOW_SCRIPTS) $(FLOW_OUT)/2_scan.odb
+$(FLOW_OUT)/3_place.odb: $(FLOW_OUT)/stamps/place.sum
 	$(call run_stage,place)
 
 layout-check: $(FLOW_OUT)/3_place.odb
@@ -49,15 +60,18 @@ layout-route: $(FLOW_OUT)/5_route.odb
 layout-eco: $(FLOW_OUT)/7_eco.odb
 layout-finish: $(FLOW_OUT)/final.gds
 
-$(FLOW_OUT)/4_cts.odb: flow/cts.tcl $(FLOW_SCRIPTS) $(FLOW_OUT)/3_place.odb
+$(FLOW_OUT)/stamps/cts.sum: flow/cts.tcl $(FLOW_SCRIPTS) $(FLOW_OUT)/3_place.odb
+$(FLOW_OUT)/4_cts.odb: $(FLOW_OUT)/stamps/cts.sum
 	$(call run_stage,cts)
 
-$(FLOW_OUT)/5_route.odb: flow/route.tcl $(FLOW_SCRIPTS) $(FLOW_OUT)/4_cts.odb
+$(FLOW_OUT)/stamps/route.sum: flow/route.tcl $(FLOW_SCRIPTS) $(FLOW_OUT)/4_cts.odb
+$(FLOW_OUT)/5_route.odb: $(FLOW_OUT)/stamps/route.sum
 	$(call run_stage,route)
 
 # Antenna check of the routed design by OpenROAD
 ANTENNA_CHECK ?= openroad -no_init -exit
-$(FLOW_OUT)/5_route_antenna.rpt: flow/antenna_check.tcl $(FLOW_SCRIPTS) $(FLOW_OUT)/5_route.odb
+$(FLOW_OUT)/stamps/antenna_check.sum: flow/antenna_check.tcl $(FLOW_SCRIPTS) $(FLOW_OUT)/5_route.odb
+$(FLOW_OUT)/5_route_antenna.rpt: $(FLOW_OUT)/stamps/antenna_check.sum
 	@rm -f $@
 	$(ANTENNA_CHECK) flow/antenna_check.tcl 2>&1 | tee $(FLOW_OUT)/antenna_check.log
 	@test -f $@ || { echo "flow: the antenna check wrote no report"; exit 1; }
@@ -66,10 +80,12 @@ $(FLOW_OUT)/5_route_antenna.rpt: flow/antenna_check.tcl $(FLOW_SCRIPTS) $(FLOW_O
 ECO_ANTENNA_REPORT ?= $(FLOW_OUT)/5_route_antenna.rpt
 export ECO_ANTENNA_REPORT
 
-$(FLOW_OUT)/7_eco.odb: flow/eco.tcl $(FLOW_SCRIPTS) $(FLOW_OUT)/5_route.odb $(FLOW_OUT)/5_route_antenna.rpt
+$(FLOW_OUT)/stamps/eco.sum: flow/eco.tcl $(FLOW_SCRIPTS) $(FLOW_OUT)/5_route.odb $(FLOW_OUT)/5_route_antenna.rpt
+$(FLOW_OUT)/7_eco.odb: $(FLOW_OUT)/stamps/eco.sum
 	$(call run_stage,eco)
 
-$(FLOW_OUT)/6_final.odb: flow/finish.tcl $(FLOW_SCRIPTS) $(FLOW_OUT)/7_eco.odb
+$(FLOW_OUT)/stamps/finish.sum: flow/finish.tcl $(FLOW_SCRIPTS) $(FLOW_OUT)/7_eco.odb
+$(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/stamps/finish.sum
 	$(call run_stage,finish)
 
 # Stream the GDS from the kit's cell and macro layouts
@@ -77,7 +93,8 @@ PDK_REF := $(PDK_ROOT)/sky130A/libs.ref
 SRAM_MASTERS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_1kbyte_1rw1r_8x1024_8
 SRAM_LEFS := $(foreach master,$(SRAM_MASTERS),$(firstword $(wildcard $(FLOW_KIT)/$(master).lef) $(PDK_REF)/sky130_sram_macros/lef/$(master).lef))
 
-$(FLOW_OUT)/final.gds: $(FLOW_OUT)/6_final.odb scripts/gds_merge.py
+$(FLOW_OUT)/stamps/gds.sum: $(FLOW_OUT)/6_final.odb scripts/gds_merge.py
+$(FLOW_OUT)/final.gds: $(FLOW_OUT)/stamps/gds.sum
 	python3 scripts/gds_merge.py $(FLOW_OUT)/final.def $@ \
 	  --map $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map \
 	  --lef $(PDK_REF)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \

@@ -717,8 +717,8 @@ module m13_buffer_stage (
     .rd_data (buf_rd_data1)
   );
 
-  // Enable the clock while anything is pending or in flight
-  assign gate_enable = !sweep_done || (pending_nz != '0) || (cand_valid != '0)
+  // Enable the clock while anything is pending or in flight, and during reset
+  assign gate_enable = !rst_n || !sweep_done || (pending_nz != '0) || (cand_valid != '0)
                        || p_valid || q_valid || r_valid || g1_valid || g2_valid || g3_valid
                        || (queue_count != 3'd0) || u1_valid || u2_valid || u3_valid
                        || u4_valid || u5_valid || u6_valid || ctx_wr_en || buf_rd_en

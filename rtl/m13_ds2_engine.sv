@@ -1056,8 +1056,9 @@ module m13_ds2_engine (
 
   assign grp_rd_data = hunt_rd_data;
 
-  // Enable the clock while anything is in flight
-  assign gate_enable = item_valid || p1_valid || p2_valid || p3_valid || p4_valid
+  // Enable the clock while anything is in flight, and during reset, so that a reset that is
+  // already low when simulation starts still reaches the gated flops
+  assign gate_enable = !rst_n || item_valid || p1_valid || p2_valid || p3_valid || p4_valid
                        || ctx_rd_en || ctx_wr_en || hunt_rd_en || hunt_rd_late || hunt_wr_en
                        || grp_rd_req || ev2_valid || grp_commit || grp_tag || grp_flush || grp_start
                        || (line_restart != '0) || (restart_d1 != '0) || (restart_d2 != '0)
