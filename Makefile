@@ -7,6 +7,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 
 PDK_ROOT ?= /opt/pdk
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 BUILD := build
 KIT := $(BUILD)/kit
 SYN := $(BUILD)/syn
@@ -19,7 +20,7 @@ SRAM_VIEW := _TT_1p8V_25C.lib
 RTL := $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(wildcard rtl/*.sv))
 SDC := $(wildcard constraints/*.sdc)
 
-.PHONY: all kit synth floorplan place bench signoff ci FORCE
+.PHONY: all kit synth place bench signoff ci check-cell-list check-floorplan FORCE
 
 all: kit synth
 
@@ -32,8 +33,8 @@ $(BUILD)/%/inputs.sum: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: inputs changed"; fi
 
 # Cell list and run-time SRAM views
-KIT_FILES := $(KIT)/dont_use.txt $(KIT)/approved.txt $(MACROS:%=$(KIT)/%$(SRAM_VIEW)) $(MACROS:%=$(KIT)/%.lef)
-inputs_kit = Makefile scripts/cell_list.py $(CELLS)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+KIT_FILES := $(KIT)/dont_use.txt $(KIT)/approved.txt $(KIT)/npc_padding.txt $(MACROS:%=$(KIT)/%$(SRAM_VIEW)) $(MACROS:%=$(KIT)/%.lef)
+inputs_kit = Makefile scripts/cell_list.py scripts/npc_edge_cells.py $(CELLS)/gds/sky130_fd_sc_hd.gds $(CELLS)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
 	$(wildcard $(CELLS)/spice/*.spice $(CELLS)/lef/*.lef) \
 	$(MACROS:%=$(SRAMS)/lib/%$(SRAM_VIEW)) $(MACROS:%=$(SRAMS)/lef/%.lef)
 
@@ -44,6 +45,7 @@ inputs_kit = Makefile scripts/cell_list.py $(CELLS)/lib/sky130_fd_sc_hd__ss_100C
 $(KIT_FILES) &: $(KIT)/inputs.sum
 	python3 scripts/cell_list.py --pdk-root $(PDK_ROOT) --out $(KIT) > $(KIT)/cell_list.log
 	grep "^cell_list" $(KIT)/cell_list.log
+	$(KLAYOUT_PYTHON) scripts/npc_edge_cells.py $(CELLS)/gds/sky130_fd_sc_hd.gds $(KIT)/npc_padding.txt
 	for macro in $(MACROS); do \
 	    grep -q 'max_transition *: *0\.04 *;' $(SRAMS)/lib/$${macro}$(SRAM_VIEW); \
 	    sed '/max_transition *: *0\.04 *;/d' $(SRAMS)/lib/$${macro}$(SRAM_VIEW) > $(KIT)/$${macro}$(SRAM_VIEW); \
@@ -64,7 +66,29 @@ $(SYN)/m13_rx.v: $(SYN)/inputs.sum
 
 synth: $(SYN)/m13_rx.v
 
-# Later stages
-floorplan place bench signoff ci:
-	@echo "$@: this stage has no recipe yet" >&2
-	@exit 1
+# Layout stages, own checks and equivalence
+include flow/flow.mk
+-include tests/tests.mk
+-include tools/equiv.mk
+
+place: kit synth layout-place
+
+check-cell-list: kit
+	python3 scripts/check_cells.py tests/cases/check_cells_nand4.v --approved $(KIT)/approved.txt > $(BUILD)/check_cells_bad.log; \
+	    status=$$?; cat $(BUILD)/check_cells_bad.log; \
+	    if [ $$status -ne 1 ]; then echo "check-cell-list: the check passed a netlist that holds a removed cell"; exit 1; fi
+	@echo "check-cell-list: the check fails on the bad netlist, as it must"
+
+check-floorplan: layout-check
+
+# Sign-off
+SIGNOFF_CONFIG := signoff/m13_rx.toml
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+signoff:
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full
+
+ci:
+	scripts/ci_steps.sh

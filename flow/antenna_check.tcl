@@ -13,7 +13,7 @@ require_file $routed "routed DEF"
 say "reading $routed"
 read_def $routed
 
-set report $out_dir/5_route_antenna.rpt
+set report $out_dir/5_route_openroad_antenna.rpt
 check_antennas -report_file $report
 require_file $report "antenna report"
 say "wrote $report"

@@ -129,3 +129,22 @@ proc scan_twin {master} {
   }
   return $larger
 }
+
+# Pad the cells whose npc meets their edge at an odd height, and conb_1, during legalization.
+# Such a cell beside another leaves a notch under the npc spacing (npc.2), which fill closes.
+proc pad_odd_edges {sites} {
+  set masters {sky130_fd_sc_hd__conb_1}
+  set listing $::kit_dir/npc_padding.txt
+  require_file $listing "npc padding list"
+  set stream [open $listing]
+  foreach name [split [string trim [read $stream]] "\n"] {
+    if {[[ord::get_db] findMaster $name] ne "NULL"} {
+      lappend masters $name
+    }
+  }
+  close $stream
+  set_placement_padding -masters [lsort -unique $masters] -left $sites -right $sites
+  if {$sites > 0} {
+    say "padded [llength [lsort -unique $masters]] masters by $sites site on each side"
+  }
+}

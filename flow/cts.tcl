@@ -37,7 +37,7 @@ foreach corner {slow fast} {
 
 # Build the trees for clk and ring_clk
 say "building clock trees from $cts_buffers"
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+pad_odd_edges 1
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
 report_cts -out_file $out_dir/4_cts_tree.rpt
@@ -77,7 +77,7 @@ estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+pad_odd_edges 0
 global_connect
 
 # Hold the hold cells to their share of the standard-cell area

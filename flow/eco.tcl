@@ -130,10 +130,10 @@ foreach inst [$block getInsts] {
   }
 }
 say "[llength $changed] cells are new or resized"
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+pad_odd_edges 1
 detailed_placement
+pad_odd_edges 0
 check_placement
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name]} {

@@ -4,7 +4,7 @@ FLOW_NETLIST ?= build/syn/m13_rx.v
 FLOW_SDC ?= constraints/m13_rx_func.sdc
 FLOW_KIT ?= build/kit
 FLOW_OUT ?= build/pnr
-FLOW_SCRIPTS := flow/settings.tcl flow/common.tcl $(wildcard constraints/*.sdc) $(wildcard $(FLOW_KIT)/dont_use.txt)
+FLOW_SCRIPTS := flow/settings.tcl flow/common.tcl $(wildcard constraints/*.sdc) $(wildcard $(FLOW_KIT)/dont_use.txt $(FLOW_KIT)/npc_padding.txt)
 export FLOW_NETLIST FLOW_SDC FLOW_KIT FLOW_OUT
 
 # Run one stage and fail unless it saved its database, which each stage does last
@@ -71,16 +71,16 @@ $(FLOW_OUT)/5_route.odb: $(FLOW_OUT)/stamps/route.sum
 # Antenna check of the routed design by OpenROAD
 ANTENNA_CHECK ?= openroad -no_init -exit
 $(FLOW_OUT)/stamps/antenna_check.sum: flow/antenna_check.tcl $(FLOW_SCRIPTS) $(FLOW_OUT)/5_route.odb
-$(FLOW_OUT)/5_route_antenna.rpt: $(FLOW_OUT)/stamps/antenna_check.sum
+$(FLOW_OUT)/5_route_openroad_antenna.rpt: $(FLOW_OUT)/stamps/antenna_check.sum
 	@rm -f $@
 	$(ANTENNA_CHECK) flow/antenna_check.tcl 2>&1 | tee $(FLOW_OUT)/antenna_check.log
 	@test -f $@ || { echo "flow: the antenna check wrote no report"; exit 1; }
 
 # The ECO round repairs what still fails and puts a diode at each gate that the antenna report names
-ECO_ANTENNA_REPORT ?= $(FLOW_OUT)/5_route_antenna.rpt
+ECO_ANTENNA_REPORT ?= $(FLOW_OUT)/5_route_openroad_antenna.rpt
 export ECO_ANTENNA_REPORT
 
-$(FLOW_OUT)/stamps/eco.sum: flow/eco.tcl $(FLOW_SCRIPTS) $(FLOW_OUT)/5_route.odb $(FLOW_OUT)/5_route_antenna.rpt
+$(FLOW_OUT)/stamps/eco.sum: flow/eco.tcl $(FLOW_SCRIPTS) $(FLOW_OUT)/5_route.odb $(FLOW_OUT)/5_route_openroad_antenna.rpt
 $(FLOW_OUT)/7_eco.odb: $(FLOW_OUT)/stamps/eco.sum
 	$(call run_stage,eco)
 

@@ -27,11 +27,11 @@ insert_buffer -buffer_cell $scan_enable_buffer -net $scan_enable -buffer_name sc
   -location [list [expr {[$scan_box xMin] / 1000.0}] [expr {[$scan_box yMax] / 1000.0 + 5.0}]]
 repair_design -case_ports
 
-# Legalize, keeping tie cells apart from their neighbours
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# Legalize, keeping tie cells and odd npc edges apart from their neighbours
+pad_odd_edges 1
 detailed_placement
 check_placement
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+pad_odd_edges 0
 global_connect
 check_power_grid -net $power_net
 check_power_grid -net $ground_net

@@ -40,7 +40,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer share} $route_adjustments {
   set_global_routing_layer_adjustment $layer $share
 }
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+pad_odd_edges 1
 
 # Route globally and keep the congestion report
 say "global route"
@@ -63,7 +63,7 @@ global_route -end_incremental
 say "repairing antennas with $antenna_diode"
 repair_antennas $antenna_diode -ratio_margin $antenna_margin
 check_placement
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+pad_odd_edges 0
 global_connect
 
 # Judge the global route before detailed routing

@@ -1,0 +1,43 @@
+#!/usr/bin/env bash
+# Continuous integration steps
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=""
+mkdir -p build/ci
+
+# Run one step and keep its log
+step() {
+    local name=$1
+    shift
+    echo "ci: step $name: $*"
+    local start=$SECONDS
+    if "$@" > "build/ci/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "ci: step $name passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "ci: step $name FAILED in $((SECONDS - start)) s, last lines of build/ci/$name.log:"
+        tail -n 30 "build/ci/$name.log"
+    fi
+}
+
+# Sign-off passes with PASS, OPEN or PARTIAL, all exit 0
+step model python3 model/test_model.py
+step kit make kit
+step cell_list_fails_on_bad_input make check-cell-list
+step signoff_function signoff run signoff/m13_rx.toml --only lock,design,bench --out build/signoff/ci_function
+step place make place
+step floorplan make check-floorplan
+step equivalence make equivalence
+step placed_cells python3 scripts/check_cells.py build/equiv/m13_rx_placed.v --approved build/kit/approved.txt
+step xprop make check-xprop
+step scan_shift make check-scan
+step signoff_early signoff run signoff/m13_rx.toml --early build/pnr/3_place.def --out build/signoff/ci_early
+
+echo "ci: failed steps:${failures:- none}"
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
