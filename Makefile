@@ -74,8 +74,8 @@ include flow/flow.mk
 place: kit synth layout-place
 
 check-cell-list: kit
-	python3 scripts/check_cells.py tests/cases/check_cells_nand4.v --approved $(KIT)/approved.txt > $(BUILD)/check_cells_bad.log; \
-	    status=$$?; cat $(BUILD)/check_cells_bad.log; \
+	status=0; python3 scripts/check_cells.py tests/cases/check_cells_nand4.v --approved $(KIT)/approved.txt \
+	    > $(BUILD)/check_cells_bad.log || status=$$?; cat $(BUILD)/check_cells_bad.log; \
 	    if [ $$status -ne 1 ]; then echo "check-cell-list: the check passed a netlist that holds a removed cell"; exit 1; fi
 	@echo "check-cell-list: the check fails on the bad netlist, as it must"
 

@@ -68,7 +68,8 @@
       "+test=stopped_clock",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=defaults"
+      "+test=defaults",
+      "+test=restarts"
     ]
   },
   "spec": "doc/interface.rst",
