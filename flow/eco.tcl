@@ -14,9 +14,12 @@ foreach lib [sram_liberty_files] {
   read_liberty -corner slow $lib
   read_liberty -corner fast $lib
 }
-require_file $out_dir/5_route.odb "database"
-say "reading $out_dir/5_route.odb"
-read_db $out_dir/5_route.odb
+# Take the stage to repair and the name of the result from the make fragment
+set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "5_route"}]
+set eco_to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "7_eco"}]
+require_file $out_dir/$eco_from.odb "database"
+say "reading $out_dir/$eco_from.odb"
+read_db $out_dir/$eco_from.odb
 set ::clock_tree_built 1
 set sdc_file $layout_sdc
 read_constraints
@@ -43,14 +46,14 @@ foreach {layer share} $route_adjustments {
 # Extract as sign-off does, ss with max RC and ff with min RC
 say "extracting the routed design"
 extract_parasitics -ext_model_file $rc_max
-write_spef $out_dir/7_eco_before_max.spef
+write_spef $out_dir/${eco_to}_before_max.spef
 extract_parasitics -ext_model_file $rc_min
-write_spef $out_dir/7_eco_before_min.spef
-read_spef -corner slow $out_dir/7_eco_before_max.spef
-read_spef -corner fast $out_dir/7_eco_before_min.spef
+write_spef $out_dir/${eco_to}_before_min.spef
+read_spef -corner slow $out_dir/${eco_to}_before_max.spef
+read_spef -corner fast $out_dir/${eco_to}_before_min.spef
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-report_check_types -max_slew -max_capacitance -violators > $out_dir/7_eco_before.rpt
+report_check_types -max_slew -max_capacitance -violators > $out_dir/${eco_to}_before.rpt
 
 # Note each cell's master, place and status, and each net's pins
 set before [dict create]
@@ -109,9 +112,20 @@ if {$antenna_report ne ""} {
     if {$inst eq "NULL" || $net eq "NULL"} {
       error "$stage: $pin_name on $net_name from $antenna_report is not in the design"
     }
-    set diode [odb::dbInst_create $block $diode_master eco_antenna_[incr diodes]]
+    set diode [odb::dbInst_create $block $diode_master ${eco_to}_antenna_[incr diodes]]
     [$diode findITerm DIODE] connect $net
-    $diode setLocation {*}[$inst getLocation]
+    # Put the diode at the pin itself, because a macro's origin can lie far from its pin
+    set pin [$inst findITerm [file tail $pin_name]]
+    if {$pin eq "NULL"} {
+      error "$stage: $pin_name from $antenna_report is not a pin of [$inst getName]"
+    }
+    lassign [$pin getAvgXY] found pin_x pin_y
+    if {!$found} {
+      set box [$inst getBBox]
+      set pin_x [$box xMin]
+      set pin_y [$box yMin]
+    }
+    $diode setLocation $pin_x $pin_y
     $diode setPlacementStatus PLACED
     say "diode [$diode getName] beside $pin_name on $net_name"
   }
@@ -181,18 +195,18 @@ global_route -end_incremental
 repair_antennas $antenna_diode -ratio_margin $antenna_margin
 check_placement
 detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
-  -output_drc $out_dir/7_eco_drc.rpt -or_seed $route_seed -verbose 1
-check_antennas -report_file $out_dir/7_eco_antenna.rpt
-save_stage 7_eco
+  -output_drc $out_dir/${eco_to}_drc.rpt -or_seed $route_seed -verbose 1
+check_antennas -report_file $out_dir/${eco_to}_antenna.rpt
+save_stage $eco_to
 
 # Time the result as before
 extract_parasitics -ext_model_file $rc_max
-write_spef $out_dir/7_eco_max.spef
+write_spef $out_dir/${eco_to}_max.spef
 extract_parasitics -ext_model_file $rc_min
-write_spef $out_dir/7_eco_min.spef
-read_spef -corner slow $out_dir/7_eco_max.spef
-read_spef -corner fast $out_dir/7_eco_min.spef
-set timing_report $out_dir/7_eco_timing.rpt
+write_spef $out_dir/${eco_to}_min.spef
+read_spef -corner slow $out_dir/${eco_to}_max.spef
+read_spef -corner fast $out_dir/${eco_to}_min.spef
+set timing_report $out_dir/${eco_to}_timing.rpt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $timing_report
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 >> $timing_report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_report

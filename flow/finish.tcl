@@ -5,11 +5,8 @@ source [file join [file dirname [file normalize [info script]]] settings.tcl]
 source $flow_dir/common.tcl
 set started [clock seconds]
 
-# Take the ECO database where one was made after the last route, else the routed one
-set source_stage 5_route
-if {[file exists $out_dir/7_eco.odb] && [file mtime $out_dir/7_eco.odb] >= [file mtime $out_dir/5_route.odb]} {
-  set source_stage 7_eco
-}
+# Take the database of the second ECO round
+set source_stage 8_eco
 read_stage $source_stage
 apply_dont_use
 set_dont_use $extra_dont_use

@@ -57,7 +57,7 @@ layout-faults: $(FLOW_OUT)/3_place.odb
 # Clock tree, routing, ECO and finish
 layout-cts: $(FLOW_OUT)/4_cts.odb
 layout-route: $(FLOW_OUT)/5_route.odb
-layout-eco: $(FLOW_OUT)/7_eco.odb
+layout-eco: $(FLOW_OUT)/8_eco.odb
 layout-finish: $(FLOW_OUT)/final.gds
 
 $(FLOW_OUT)/stamps/cts.sum: flow/cts.tcl $(FLOW_SCRIPTS) $(FLOW_OUT)/3_place.odb
@@ -68,23 +68,42 @@ $(FLOW_OUT)/stamps/route.sum: flow/route.tcl $(FLOW_SCRIPTS) $(FLOW_OUT)/4_cts.o
 $(FLOW_OUT)/5_route.odb: $(FLOW_OUT)/stamps/route.sum
 	$(call run_stage,route)
 
-# Antenna check of the routed design by OpenROAD
+# Antenna checks by OpenROAD and two ECO rounds
+# The first round repairs the routed design and puts a diode at each gate that OpenROAD's check
+# of it names; its own rerouting can break the rule again, so the result is checked and
+# repaired once more before fill.
 ANTENNA_CHECK ?= openroad -no_init -exit
-$(FLOW_OUT)/stamps/antenna_check.sum: flow/antenna_check.tcl $(FLOW_SCRIPTS) $(FLOW_OUT)/5_route.odb
-$(FLOW_OUT)/5_route_openroad_antenna.rpt: $(FLOW_OUT)/stamps/antenna_check.sum
-	@rm -f $@
-	$(ANTENNA_CHECK) flow/antenna_check.tcl 2>&1 | tee $(FLOW_OUT)/antenna_check.log
-	@test -f $@ || { echo "flow: the antenna check wrote no report"; exit 1; }
 
-# The ECO round repairs what still fails and puts a diode at each gate that the antenna report names
-ECO_ANTENNA_REPORT ?= $(FLOW_OUT)/5_route_openroad_antenna.rpt
-export ECO_ANTENNA_REPORT
+$(FLOW_OUT)/stamps/antenna_route.sum: flow/antenna_check.tcl $(FLOW_SCRIPTS) $(FLOW_OUT)/5_route.odb
+$(FLOW_OUT)/5_route_openroad_antenna.rpt: $(FLOW_OUT)/stamps/antenna_route.sum
+	$(call antenna_check,5_route)
 
 $(FLOW_OUT)/stamps/eco.sum: flow/eco.tcl $(FLOW_SCRIPTS) $(FLOW_OUT)/5_route.odb $(FLOW_OUT)/5_route_openroad_antenna.rpt
 $(FLOW_OUT)/7_eco.odb: $(FLOW_OUT)/stamps/eco.sum
-	$(call run_stage,eco)
+	ECO_FROM=5_route ECO_TO=7_eco ECO_ANTENNA_REPORT=$(FLOW_OUT)/5_route_openroad_antenna.rpt $(MAKE) --no-print-directory eco-round ECO_TARGET=$@
 
-$(FLOW_OUT)/stamps/finish.sum: flow/finish.tcl $(FLOW_SCRIPTS) $(FLOW_OUT)/7_eco.odb
+$(FLOW_OUT)/stamps/antenna_eco.sum: flow/antenna_check.tcl $(FLOW_SCRIPTS) $(FLOW_OUT)/7_eco.odb
+$(FLOW_OUT)/7_eco_openroad_antenna.rpt: $(FLOW_OUT)/stamps/antenna_eco.sum
+	$(call antenna_check,7_eco)
+
+$(FLOW_OUT)/stamps/eco2.sum: flow/eco.tcl $(FLOW_SCRIPTS) $(FLOW_OUT)/7_eco.odb $(FLOW_OUT)/7_eco_openroad_antenna.rpt
+$(FLOW_OUT)/8_eco.odb: $(FLOW_OUT)/stamps/eco2.sum
+	ECO_FROM=7_eco ECO_TO=8_eco ECO_ANTENNA_REPORT=$(FLOW_OUT)/7_eco_openroad_antenna.rpt $(MAKE) --no-print-directory eco-round ECO_TARGET=$@
+
+define antenna_check
+	@rm -f $@
+	ANTENNA_STAGE=$(1) $(ANTENNA_CHECK) flow/antenna_check.tcl 2>&1 | tee $(FLOW_OUT)/antenna_check_$(1).log
+	@test -f $@ || { echo "flow: the antenna check of $(1) wrote no report"; exit 1; }
+	@echo "flow: antenna check of $(1): $$(grep -c '^Net:' $@) nets named"
+endef
+
+.PHONY: eco-round
+eco-round:
+	@rm -f $(ECO_TARGET)
+	$(call place_and_route,flow/eco.tcl,$(FLOW_OUT)/$(notdir $(basename $(ECO_TARGET))).log)
+	@test -f $(ECO_TARGET) || { echo "flow: ECO round $(ECO_TARGET) failed"; exit 1; }
+
+$(FLOW_OUT)/stamps/finish.sum: flow/finish.tcl $(FLOW_SCRIPTS) $(FLOW_OUT)/8_eco.odb
 $(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/stamps/finish.sum
 	$(call run_stage,finish)
 

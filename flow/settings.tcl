@@ -163,3 +163,7 @@ set rc_min $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min
 # Routed rows take fill cells alone, because decap cells placed after routing can break spacing to wires.
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 set netlist_skip_cells [concat $fill_cells $tap_master]
+
+# Antenna check
+set antenna_platform $::env(FLOW_HOME)/platforms/sky130hd/lef
+set antenna_lefs [list $antenna_platform/sky130_fd_sc_hd.tlef $antenna_platform/sky130_fd_sc_hd_merged.lef]
