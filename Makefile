@@ -87,7 +87,10 @@ SIGNOFF_CONFIG := signoff/m13_rx.toml
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
-signoff:
+# Whole sign-off: the flow to GDS, the project's own checks, then the command
+signoff: kit synth layout-finish
+	python3 scripts/check_cells.py $(FLOW_OUT)/final.v --approved $(KIT)/approved.txt
+	$(MAKE) --no-print-directory check-floorplan checks
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full
 
 ci:

@@ -86,3 +86,23 @@ Each row is one run of the flow that decided something. The record named in the 
      - 13 (router), 0 (sign-off)
      - about 480,000 um2
      - `Clock tree and routing <r02_back_end.rst>`_
+   * - 8
+     - 2e555f0
+     - whole sign-off
+     - +1.596 (sign-off)
+     - 0
+     - +0.067 (sign-off)
+     - not recorded
+     - 1 (npc.2)
+     - 478,640 um2
+     - `First whole sign-off runs <r03_first_signoff.rst>`_
+   * - 9
+     - 2865927
+     - whole sign-off
+     - +1.220 (sign-off)
+     - 0
+     - +0.037 (sign-off)
+     - not recorded
+     - 0
+     - 484,676 um2
+     - `First whole sign-off runs <r03_first_signoff.rst>`_
