@@ -112,7 +112,7 @@ if {$antenna_report ne ""} {
     if {$inst eq "NULL" || $net eq "NULL"} {
       error "$stage: $pin_name on $net_name from $antenna_report is not in the design"
     }
-    set diode [odb::dbInst_create $block $diode_master ${eco_to}_antenna_[incr diodes]]
+    set diode [odb::dbInst_create $block $diode_master antenna_${eco_to}_[incr diodes]]
     [$diode findITerm DIODE] connect $net
     # Put the diode at the pin itself, because a macro's origin can lie far from its pin
     set pin [$inst findITerm [file tail $pin_name]]
