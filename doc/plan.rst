@@ -361,6 +361,11 @@ The block is planned at about 37,000 cells after scan, an estimate, with ``UPD_B
 
 ``UPD_BITS`` = 16 is not built, and elaboration stops with an error on it. At 16 every byte-wide engine path doubles and the engine loads halve, but one 16-bit DS2 item can need writes to two group words in one cycle, and the DS2 hunt RAM has one write port. That option would need a queue for the second write, with 32-bit accumulators, 16-bit DS2 items and a DS3 hunt update that skips the second of two half-words in different words.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit dd84d81, the last commit that changed rtl/. Its synthesis gives 32,102 cells (32,096 by the sign-off count), of which 8,482 are registers, and 1,805,822 um2 in all, which is 354,948 um2 of standard cells beside 1,450,874 um2 of macros. At 45% starting utilization on the L that sets the die at 2,978.50 x 1,985.60 um with a notch of 1,489.48 x 992.80 um, and an L core of 4.23 mm2. After the freeze an RTL change needs a reason from a report, a review or a failing test, and it is recorded with the run or test that asked for it.
+
 Unit details
 ------------
 

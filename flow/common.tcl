@@ -148,3 +148,29 @@ proc pad_odd_edges {sites} {
     say "padded [llength [lsort -unique $masters]] masters by $sites site on each side"
   }
 }
+
+# Read both corners, ss for setup and ff for hold, with the SRAM views in each
+proc read_both_corners {} {
+  define_corners slow fast
+  say "reading Liberty at ss_100C_1v60 and ff_n40C_1v95"
+  read_liberty -corner slow $::slow_lib
+  read_liberty -corner fast $::fast_lib
+  foreach lib [sram_liberty_files] {
+    read_liberty -corner slow $lib
+    read_liberty -corner fast $lib
+  }
+}
+
+# Scale the wire estimates of each corner to the sign-off extraction
+proc scale_wire_estimates {} {
+  foreach corner {slow fast} {
+    set table [set ::wire_rc_$corner]
+    dict for {layer values} $table {
+      set_layer_rc -corner $corner -layer $layer -resistance [lindex $values 0] -capacitance [lindex $values 1]
+    }
+    lassign [dict get $table $::wire_rc_signal_layer] resistance capacitance
+    set_wire_rc -corner $corner -signal -resistance $resistance -capacitance $capacitance
+    lassign [dict get $table $::wire_rc_clock_layer] resistance capacitance
+    set_wire_rc -corner $corner -clock -resistance $resistance -capacitance $capacitance
+  }
+}

@@ -6,14 +6,7 @@ source $flow_dir/common.tcl
 set started [clock seconds]
 
 # Load both corners, setup at ss and hold at ff
-define_corners slow fast
-say "reading Liberty at ss_100C_1v60 and ff_n40C_1v95"
-read_liberty -corner slow $slow_lib
-read_liberty -corner fast $fast_lib
-foreach lib [sram_liberty_files] {
-  read_liberty -corner slow $lib
-  read_liberty -corner fast $lib
-}
+read_both_corners
 require_file $out_dir/3_place.odb "database"
 say "reading $out_dir/3_place.odb"
 read_db $out_dir/3_place.odb
@@ -24,16 +17,7 @@ set_dont_use $extra_dont_use
 set block [ord::get_db_block]
 
 # Scale the wire estimates to the sign-off extraction
-foreach corner {slow fast} {
-  set table [set wire_rc_$corner]
-  dict for {layer values} $table {
-    set_layer_rc -corner $corner -layer $layer -resistance [lindex $values 0] -capacitance [lindex $values 1]
-  }
-  lassign [dict get $table $wire_rc_signal_layer] resistance capacitance
-  set_wire_rc -corner $corner -signal -resistance $resistance -capacitance $capacitance
-  lassign [dict get $table $wire_rc_clock_layer] resistance capacitance
-  set_wire_rc -corner $corner -clock -resistance $resistance -capacitance $capacitance
-}
+scale_wire_estimates
 
 # Build the trees for clk and ring_clk
 say "building clock trees from $cts_buffers"

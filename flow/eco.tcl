@@ -6,14 +6,7 @@ source $flow_dir/common.tcl
 set started [clock seconds]
 
 # Load both corners and the routed design
-define_corners slow fast
-say "reading Liberty at ss_100C_1v60 and ff_n40C_1v95"
-read_liberty -corner slow $slow_lib
-read_liberty -corner fast $fast_lib
-foreach lib [sram_liberty_files] {
-  read_liberty -corner slow $lib
-  read_liberty -corner fast $lib
-}
+read_both_corners
 # Take the stage to repair and the name of the result from the make fragment
 set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "5_route"}]
 set eco_to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "7_eco"}]
@@ -28,16 +21,7 @@ set_dont_use $extra_dont_use
 set block [ord::get_db_block]
 
 # Scale the wire estimates of new nets to the sign-off extraction
-foreach corner {slow fast} {
-  set table [set wire_rc_$corner]
-  dict for {layer values} $table {
-    set_layer_rc -corner $corner -layer $layer -resistance [lindex $values 0] -capacitance [lindex $values 1]
-  }
-  lassign [dict get $table $wire_rc_signal_layer] resistance capacitance
-  set_wire_rc -corner $corner -signal -resistance $resistance -capacitance $capacitance
-  lassign [dict get $table $wire_rc_clock_layer] resistance capacitance
-  set_wire_rc -corner $corner -clock -resistance $resistance -capacitance $capacitance
-}
+scale_wire_estimates
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer share} $route_adjustments {
   set_global_routing_layer_adjustment $layer $share
