@@ -68,6 +68,7 @@ synth: $(SYN)/m13_rx.v
 
 # Layout stages, own checks and equivalence
 include flow/flow.mk
+include flow/handoff.mk
 -include tests/tests.mk
 -include tools/equiv.mk
 
