@@ -116,3 +116,13 @@ Each row is one run of the flow that decided something. The record named in the 
      - 0
      - 484,684 um2
      - `First whole sign-off runs <r03_first_signoff.rst>`_
+   * - 11
+     - 7810f90 (layout of 4cdaf11)
+     - whole sign-off, SIGNOFF PASS
+     - +1.220 (sign-off)
+     - 0
+     - +0.037 (sign-off)
+     - not recorded
+     - 0
+     - 484,684 um2
+     - `Sign-off pass <r04_signoff_pass.rst>`_
