@@ -128,4 +128,4 @@ Hand-off views
    * - Cell list
      - ``scripts/cell_list.py``, which derives the approved cells from the installed library, and ``scripts/check_cells.py``, which checks a netlist against them
 
-The views are written only by the full flow, from a clean checkout through routing and sign-off. So far the flow writes the GDS, the routed netlist and the SPEF, and only from the netlist of the first synthesis, on which DRC, LVS, IR drop and power have not been run. No stage writes the LEF abstract, the Liberty model or the pin order file yet, and no make target gathers the views.
+You build the views with ``make handoff``, which writes them to ``build/handoff`` from the final database of the flow, with a manifest of their checksums. Each corner's timing model comes from a session with only that corner loaded and from constraints without the driving cells. The timing models leave out the crossing exceptions between the clocks (``set_max_delay`` with ``-to``), so time the crossings at the chip level by the synchronizer rules of the interface specification. The SPEF comes from the flow's own extraction, and sign-off extracts again with its own via resistances. The SDC is written by the layout tool after the clock tree and holds the functional mode only. The views were built from the layout that passed the whole sign-off run recorded in the run table, and no check has read the LEF or Liberty back.
