@@ -2,6 +2,7 @@
 """Layout picture"""
 
 import argparse
+import re
 import sys
 from pathlib import Path
 
@@ -19,6 +20,7 @@ STYLE = {
     "macros": (4, "#3f6fa8", "#1d3b63", 0),
     "pins": (5, "#d02020", "#d02020", 0),
     "die": (6, "#000000", "#202020", 1),
+    "congestion": (7, "#e0201a", "#a00000", 0),
 }
 
 
@@ -27,6 +29,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("png_file")
     parser.add_argument("--width", type=int, default=800)
+    parser.add_argument("--congestion", help="global-route congestion report whose gcells over capacity are drawn")
     parser.add_argument("--settings", default=str(Path(__file__).resolve().parent.parent / "flow" / "settings.tcl"))
     args = parser.parse_args()
 
@@ -65,6 +68,19 @@ def main():
     for kind, _net, layer, box in design.wires:
         if kind == "SPECIALNETS" and layer == "met5" and box[0] != box[2]:
             top.shapes(layers["straps"]).insert(db.DBox(box[0], box[1] - 0.8, box[2], box[3] + 0.8))
+
+    # Mark the gcells over capacity, widened so that single ones show
+    if args.congestion:
+        if not Path(args.congestion).exists():
+            sys.exit(f"layout_picture: {args.congestion} is missing")
+        text = Path(args.congestion).read_text()
+        entries = re.findall(r"violation type: (\w+) congestion.*?bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", text, re.S)
+        if text.count("violation type:") != len(entries):
+            sys.exit(f"layout_picture: {args.congestion} holds entries that are not congestion")
+        for _direction, *corners in entries:
+            box = db.DBox(*[float(value) for value in corners])
+            top.shapes(layers["congestion"]).insert(box.enlarged(10.0, 10.0))
+        print(f"layout_picture: {len(entries)} gcell edges over capacity marked", flush=True)
 
     # Render at the requested width, keeping the die's proportions
     view = lay.LayoutView()
