@@ -26,14 +26,28 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
 report_cts -out_file $out_dir/4_cts_tree.rpt
 
-# The tree's root stands amid its sinks, far from the clock pins on the bottom edge, and the
-# port's driver alone left a slew over the limit on that wire. Drive it from a buffer at each pin.
+# Buffer a clock port only where the tree's root stands far from its pin
+# A root amid its sinks left the port's driver a slew over the limit on that wire. A root
+# near the pin needs no second buffer, which would only add a stage to every clock path.
 foreach port {clk ring_clk} {
   set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+  set reach 0.0
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    set load [[$iterm getInst] getBBox]
+    set load_x [expr {([$load xMin] + [$load xMax]) / 2000.0}]
+    set load_y [expr {([$load yMin] + [$load yMax]) / 2000.0}]
+    set reach [expr {max($reach, abs($load_x - $pin_x) + abs($load_y - $pin_y))}]
+  }
+  if {$reach <= $cts_port_reach} {
+    say [format "%s: the tree's first cell is %.0f um from the pin, so the port is not buffered" $port $reach]
+    continue
+  }
   set location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMax] / 1000.0 + $cts_port_buffer_offset}]]
   insert_buffer -buffer_cell $cts_port_buffer -net $port -location $location \
     -buffer_name ${port}_port_buf -net_name ${port}_port_net
-  say "buffered $port at its pin with $cts_port_buffer"
+  say [format "%s: the tree's first cell is %.0f um from the pin, so the port is buffered with %s" $port $reach $cts_port_buffer]
 }
 detailed_placement
 

@@ -12,8 +12,81 @@ set_wire_estimates
 set block [ord::get_db_block]
 
 # Place for timing and routability from scratch, now that the chains are stitched
-say "timing-driven global placement at density $place_density"
-global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
+# The placer judges congestion by its own global routes, so it gets the router's layer
+# adjustments, and a cap on the density that swollen cells may reach, because without them
+# it packed the DS3 cluster to 88% and the router then overflowed there.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer share} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $share
+}
+
+# Thin the cells along every macro edge that carries signal pins
+# Global routing overflowed at the macro corners where two pin edges meet, so during global
+# placement a band along each such edge, corners included, is held to a lower density.
+# The bands go before legalization, because taps stand in them.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set escape_bands {}
+foreach inst [$block getInsts] {
+  if {![is_macro $inst]} {
+    continue
+  }
+  set macro [$inst getBBox]
+  lassign [lmap value [list [$macro xMin] [$macro yMin] [$macro xMax] [$macro yMax]] { expr {$value / double($dbu)} }] x0 y0 x1 y1
+  set spans [dict create]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set box [$iterm getBBox]
+    lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / double($dbu)} }] px0 py0 px1 py1
+    foreach {edge gap low high} [list left [expr {$px0 - $x0}] $py0 $py1 right [expr {$x1 - $px1}] $py0 $py1 \
+                                   bottom [expr {$py0 - $y0}] $px0 $px1 top [expr {$y1 - $py1}] $px0 $px1] {
+      if {$gap >= 1.0} {
+        continue
+      }
+      if {[dict exists $spans $edge]} {
+        lassign [dict get $spans $edge] old_low old_high
+        set low [expr {min($low, $old_low)}]
+        set high [expr {max($high, $old_high)}]
+      }
+      dict set spans $edge [list $low $high]
+    }
+  }
+  set near $macro_halo
+  set far [expr {$macro_halo + $pin_escape_depth}]
+  dict for {edge span} $spans {
+    if {$edge in {left right}} {
+      set low [expr {$y0 - $far}]
+      set high [expr {$y1 + $far}]
+    } else {
+      set low [expr {$x0 - $far}]
+      set high [expr {$x1 + $far}]
+    }
+    switch $edge {
+      left   { set region [list [expr {$x0 - $far}] $low [expr {$x0 - $near}] $high] }
+      right  { set region [list [expr {$x1 + $near}] $low [expr {$x1 + $far}] $high] }
+      bottom { set region [list $low [expr {$y0 - $far}] $high [expr {$y0 - $near}]] }
+      top    { set region [list $low [expr {$y1 + $near}] $high [expr {$y1 + $far}]] }
+    }
+    lassign $region rx0 ry0 rx1 ry1
+    set rx0 [expr {max($rx0, [$core xMin] / double($dbu))}]
+    set ry0 [expr {max($ry0, [$core yMin] / double($dbu))}]
+    set rx1 [expr {min($rx1, [$core xMax] / double($dbu))}]
+    set ry1 [expr {min($ry1, [$core yMax] / double($dbu))}]
+    if {$rx1 - $rx0 >= 1.0 && $ry1 - $ry0 >= 1.0} {
+      lappend escape_bands [create_blockage -region [list $rx0 $ry0 $rx1 $ry1] -max_density $pin_escape_density]
+    }
+  }
+}
+say "[llength $escape_bands] pin escape bands of $pin_escape_depth um, cells to $pin_escape_density%"
+
+say "timing-driven global placement at density $place_density, at most $place_max_density"
+global_placement -timing_driven -routability_driven -density $place_density -routability_max_density $place_max_density \
+  -routability_target_rc_metric $place_route_target -random_seed $place_seed
+foreach band $escape_bands {
+  odb::dbBlockage_destroy $band
+}
 
 # Buffer the ports and repair slew, load and fanout
 estimate_parasitics -placement

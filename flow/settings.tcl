@@ -40,6 +40,8 @@ set logic_channel 60
 set escape_channel 20
 set narrow_channel 100
 set macro_halo 2.0
+set pin_escape_depth 30
+set pin_escape_density 20
 set macro_top_pitch 6.9
 set macro_top_offset 1.5
 
@@ -97,7 +99,9 @@ set scan_enable_buffer sky130_fd_sc_hd__buf_4
 # Placement
 set wire_rc_signal_layer met2
 set wire_rc_clock_layer met3
-set place_density 0.60
+set place_density 0.50
+set place_max_density 0.80
+set place_route_target 0.8
 set place_seed 1
 set timing_corner ss_100C_1v60
 
@@ -126,11 +130,12 @@ set wire_rc_fast {
 
 # Clock tree
 set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
-set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
 set cts_cluster_size 20
-set cts_cluster_diameter 60
+set cts_cluster_diameter 120
 set cts_port_buffer sky130_fd_sc_hd__clkbuf_16
 set cts_port_buffer_offset 5.0
+set cts_port_reach 250
 
 # Repair after the clock tree
 # Repairs keep a tenth of each slew and load limit in hand, because the routed extraction put
@@ -144,8 +149,8 @@ set hold_buffer_percent 15
 
 # Global route
 # Most of met1 and met2 is kept back for pin access and the rails, and routing starts only
-# if setup misses by less than the allowance at global route.
-set route_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+# if setup misses by less than the allowance at global route. Placement takes the same shares.
+set route_adjustments {met1 0.40 met2 0.35 met3 0.1 met4 0.1}
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_margin 30
 set route_setup_allowance 0.1
