@@ -29,7 +29,7 @@ step() {
 step model python3 model/test_model.py
 step kit make kit
 step cell_list_fails_on_bad_input make check-cell-list
-step signoff_function signoff run signoff/m13_rx.toml --only lock,design,bench,mutants --out build/signoff/ci_function
+step signoff_function signoff run signoff/m13_rx.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 step place make place
 step floorplan make check-floorplan
 step equivalence make equivalence
