@@ -1,131 +1,429 @@
 Nankeen-M13 integration
 =======================
 
-``m13_rx`` is a flat hard block with the outline of an L, a 1.5:1 rectangle with its top-right quarter notched. The line-interface block sits in the notch and abuts the two notch edges, where the line input pins are. The DS1 mapper connects at the left edge, and the register ring, scan, clocks and resets come in at the bottom. This page tells you what the chip must provide around the block. Port and register behavior is given in the interface specification, and the structure and floorplan in the plan.
+``m13_rx`` is a flat hard block in sky130A (sky130_fd_sc_hd) with six SRAM macros and the outline of an L, a 1.5:1 rectangle with its top-right quarter notched. The line-interface block sits in the notch and abuts the two notch edges, where the line input pins are. The DS1 mapper connects at the left edge, and the register ring, scan, clocks and resets come in at the bottom. This guide tells you what the chip must provide around the block and how to use the hand-off views. Port and register behavior is given in the interface specification, and the structure and floorplan in the plan.
 
-Ports and sides
----------------
+Figures and their source
+------------------------
+
+Every figure below that comes from a run names it. Run 11 is the whole sign-off run of the run table (Runs) that gave SIGNOFF PASS, and "layout of run 11" means the routed layout that run judged, whose hand-off views ``make handoff`` writes. The layout will change again, so the figures are kept in one table per topic. You refresh all of them from a later run with::
+
+    python3 scripts/integration_figures.py --run build/signoff/full --views build/handoff --layout build/pnr
+
+which prints each table below from that run's ``report.json`` and timing folders, the hand-off views and the layout's scan chain list. The SPEF comparison comes from ``spef_comparison.txt`` and the timing model check from ``readback.txt`` in the hand-off folder.
+
+Hand-off views
+--------------
+
+You build the views with ``make handoff``. It writes them to ``build/handoff`` (``HANDOFF_OUT``) from the final database of the flow (``FLOW_OUT``) and takes the parasitics from the whole sign-off run in ``build/signoff/full`` (``HANDOFF_SIGNOFF``). It refuses a sign-off run whose report names another checksum of ``final.def`` than the layout's, so the SPEF always belongs to the layout it is handed over with. The views are taken from the database as it stands and never start a layout stage.
 
 .. list-table::
    :header-rows: 1
 
-   * - Interface
-     - Signals
-     - Clock
-     - Side
-   * - Line input
-     - ``li_valid``, ``li_chan[3:0]``, ``li_data[7:0]`` in
-     - ``clk``
-     - ``li_data`` on the notch floor and ``li_valid`` and ``li_chan`` on the notch wall, each from 20 um off the inner corner at a 4.6 um pitch
-   * - DS1 output
-     - ``ds1_valid``, ``ds1_trib[8:0]``, ``ds1_data[7:0]`` out, ``ds1_ready`` in
-     - ``clk``
-     - left
-   * - Ring in
-     - ``ring_in_valid``, ``ring_in_sof``, ``ring_in_data[7:0]`` in
-     - ``ring_clk``
-     - bottom, within 400 um around the middle between the DS2 and DS3 hunt RAMs
-   * - Ring out
-     - ``ring_out_valid``, ``ring_out_sof``, ``ring_out_data[7:0]`` out
-     - ``ring_clk``
-     - bottom, with the ring inputs
-   * - Scan
-     - ``scan_en``, ``scan_in[7:0]`` in, ``scan_out[7:0]`` out
-     - both, in shift
-     - bottom
-   * - Control
-     - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``test_mode`` in
-     -
-     - bottom
+   * - File
+     - Contents
+   * - ``m13_rx.gds``
+     - layout with the SRAM macros merged
+   * - ``m13_rx.lef``
+     - abstract with pins, obstructions over the L and the met5 supply straps
+   * - ``lib/m13_rx_<corner>.lib``
+     - timing model at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
+   * - ``spef/m13_rx_<corner>.spef``
+     - the extraction that sign-off timed, at each corner
+   * - ``m13_rx_func.sdc``, ``m13_rx_shift.sdc``
+     - constraints of both modes, written after the clock tree
+   * - ``m13_rx.v``
+     - routed netlist without fill and taps
+   * - ``m13_rx_pins.txt``
+     - every signal pin with its edge, layer and position
+   * - ``m13_rx_dont_use.tcl``, ``cell_list.py``, ``check_cells.py``
+     - the restricted cell list, the script that derives it and the script that checks a netlist against it
+   * - ``spef_comparison.txt``
+     - the sign-off extraction against the flow's own on the worst paths of each corner
+   * - ``readback.txt``
+     - the read-back of the LEF and each Liberty in a chip-side session
+   * - ``manifest.txt``
+     - size and checksum of every file above, with the checksums of the database and ``final.def``
 
-That is 74 signal pins. Pins on the bottom edge and the notch floor are on met2, and pins on the left edge and the notch wall are on met3. The floorplan stage places the pins. Their exact positions will be in the pin order file of the hand-off views.
+The boundary constraints for the chip are not generated. They are in ``constraints/m13_rx_boundary.sdc`` (see Boundary constraints).
+
+Outline and notch
+-----------------
+
+The die is the L below, in um from the block's origin (layout of run 11). The notch is 1,489.480 x 992.800 um, from x = 1,489.020 to 2,978.500 and y = 992.800 to 1,985.600. The LEF gives the bounding box as ``SIZE 2978.5 BY 1985.6`` and obstructs every layer from nwell to met5 over the two rectangles of the L only, so the notch carries no obstruction, pin or wire of the block and the line-interface block can fill it.
+
+======  =========  =========
+Corner  x (um)     y (um)
+======  =========  =========
+1       0.000      0.000
+2       0.000      1985.600
+3       1489.020   1985.600
+4       1489.020   992.800
+5       2978.500   992.800
+6       2978.500   0.000
+======  =========  =========
+
+Signal pins
+-----------
+
+The block has 74 signal pins. Pins on the bottom edge and the notch floor are on met2, and pins on the left edge and the notch wall are on met3. Each position below is the center of the pin shape, from the pin order file of the layout of run 11. The pin order file names the notch floor ``top`` and the notch wall ``right``, because each pin takes the nearest side of the outline. Pin shapes are 0.14 x 0.485 um on the bottom edge, 0.14 x 1.0 um on the notch floor, 0.8 x 0.3 um on the left edge and 1.0 x 0.3 um on the notch wall, and each touches the outline.
+
+Left edge (met3, x = 0.400 um, DS1 mapper):
+
+============  =========
+Pin           y (um)
+============  =========
+ds1_valid     1252.900
+ds1_ready     1258.340
+ds1_data[2]   1262.420
+ds1_data[6]   1263.780
+ds1_data[0]   1265.140
+ds1_data[3]   1267.860
+ds1_data[7]   1270.580
+ds1_data[1]   1271.940
+ds1_data[5]   1276.020
+ds1_data[4]   1280.100
+ds1_trib[3]   1308.660
+ds1_trib[6]   1314.100
+ds1_trib[7]   1319.540
+ds1_trib[0]   1339.940
+ds1_trib[8]   1341.300
+ds1_trib[1]   1346.740
+ds1_trib[5]   1348.100
+ds1_trib[2]   1352.180
+ds1_trib[4]   1353.540
+============  =========
+
+Bottom edge (met2, y = 0.242 um):
+
+================  =========
+Pin               x (um)
+================  =========
+scan_in[0]        40.710
+scan_in[1]        41.630
+scan_in[2]        42.550
+scan_in[3]        43.470
+scan_out[5]       603.750
+scan_out[1]       605.590
+scan_out[4]       606.510
+scan_out[7]       607.430
+scan_out[6]       608.350
+scan_out[0]       610.190
+scan_out[2]       612.030
+scan_out[3]       612.950
+ring_in_data[5]   1423.470
+ring_in_data[6]   1424.390
+ring_in_data[7]   1425.310
+ring_in_data[4]   1426.230
+ring_in_sof       1427.150
+ring_in_valid     1428.070
+ring_in_data[1]   1433.590
+ring_clk          1434.510
+ring_in_data[0]   1447.390
+ring_in_data[3]   1452.910
+ring_in_data[2]   1462.110
+ring_out_sof      1465.790
+ring_out_data[1]  1471.310
+ring_out_data[5]  1472.230
+ring_out_data[7]  1474.070
+ring_out_valid    1475.910
+ring_out_data[0]  1477.750
+ring_out_data[6]  1478.670
+ring_out_data[4]  1480.510
+ring_out_data[2]  1481.430
+ring_out_data[3]  1482.350
+ring_rst_n        1483.270
+test_mode         1545.830
+rst_n             1605.630
+clk               1613.910
+scan_en           1709.590
+scan_in[4]        2935.030
+scan_in[5]        2935.950
+scan_in[6]        2936.870
+scan_in[7]        2937.790
+================  =========
+
+Notch wall (met3, x = 1488.520 um, line-interface block):
+
+============  =========
+Pin           y (um)
+============  =========
+li_chan[0]    1012.860
+li_chan[1]    1017.620
+li_chan[2]    1021.700
+li_chan[3]    1026.460
+li_valid      1031.220
+============  =========
+
+Notch floor (met2, y = 992.300 um, line-interface block):
+
+============  =========
+Pin           x (um)
+============  =========
+li_data[0]    1509.030
+li_data[1]    1513.630
+li_data[2]    1518.230
+li_data[3]    1522.830
+li_data[4]    1527.430
+li_data[5]    1532.030
+li_data[6]    1536.630
+li_data[7]    1541.230
+============  =========
+
+Supply pins and metal
+---------------------
+
+The block routes its signals on met1 to met4. Its grid uses met1 rails, met4 straps at a 54.4 um pitch and met5 straps over the whole L, and its supply pins are those met5 straps. Met5 carries nothing else of the block, and the rest of met5 over the block belongs to the chip. Connect the chip's grid to every strap, because the IR-drop figures below assume a source on each one.
+
+====  ================================================================================
+Pin   met5 straps (LEF of the layout of run 11)
+====  ================================================================================
+VPWR  71 horizontal straps, 1.6 um wide, 27.2 um pitch, the first centered at y = 48.96 um
+VGND  71 horizontal straps, 1.6 um wide, 27.2 um pitch, the first centered at y = 35.36 um
+====  ================================================================================
+
+The straps run from x = 20.24 um to 2,958.26 um below the notch and to 1,487.42 um beside it, so VPWR and VGND alternate every 13.6 um.
 
 Clocks
 ------
 
-``clk`` runs at 80 MHz and ``ring_clk`` at 25 MHz. The two are asynchronous, and every crossing inside the block passes a synchronizer or a held handshake. The ring protocol needs ``clk`` to run at least twice as fast as ``ring_clk``. In scan shift both clocks run at 20 MHz with ``test_mode`` and ``scan_en`` at 1. Chains 0 to 6 shift on ``clk`` and chain 7 on ``ring_clk``.
+``clk`` runs at 80 MHz and ``ring_clk`` at 25 MHz. The two are asynchronous, and every crossing inside the block passes a synchronizer or a held handshake. The ring protocol needs ``clk`` to run at least twice as fast as ``ring_clk``. In scan shift both clocks run at 20 MHz with ``test_mode`` and ``scan_en`` at 1.
 
-The block's constraints assume that each clock port is driven by a sky130_fd_sc_hd__clkbuf_8, every other input by a sky130_fd_sc_hd__buf_2, and every output sees 10 fF. With weaker drivers or larger loads the port budgets below no longer hold. Inside the block each clock pin drives one sky130_fd_sc_hd__clkbuf_16 at the root of its tree.
+Inside the block each clock pin drives one sky130_fd_sc_hd__clkbuf_16 at the root of its tree. The table gives the arrival of the rising edge at the register clock pins, counted from the block's clock pin, with the SRAM clock pins and clock gates left out. Port skew is the largest distance of a register on a port path from the mean, which sign-off holds to 3% of the period or 500 ps, whichever is larger.
+
+============  ========  =========  ========  ========  ======  =====  =========
+Corner        Clock     Registers  Mean      Earliest  Latest  Skew   Port skew
+============  ========  =========  ========  ========  ======  =====  =========
+ss_100C_1v60  clk       8177       4.735     4.608     4.883   0.275  0.137
+ss_100C_1v60  ring_clk  305        1.146     1.127     1.156   0.029  0.018
+tt_025C_1v80  clk       8177       2.616     2.520     2.682   0.162  0.051
+tt_025C_1v80  ring_clk  305        0.647     0.633     0.653   0.020  0.014
+ff_n40C_1v95  clk       8177       1.735     1.661     1.777   0.116  0.044
+ff_n40C_1v95  ring_clk  305        0.442     0.429     0.446   0.017  0.012
+============  ========  =========  ========  ========  ======  =====  =========
+
+All figures in ns, from run 11. The timing models carry the insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each clock pin, so your clock tree tool can read it from there.
+
+The port budgets below count from the mean arrival, so you must balance the chip's clock tree to it at the two neighbors. The registers of the line-interface block that launch ``li_*`` and the registers of the DS1 mapper that launch ``ds1_ready`` and capture ``ds1_valid``, ``ds1_trib`` and ``ds1_data`` must be clocked at the block's mean ``clk`` arrival (4.735 ns after the ``clk`` pin at ss_100C_1v60, 2.616 ns at tt_025C_1v80 and 1.735 ns at ff_n40C_1v95). Any offset comes out of the neighbor's budget. A neighbor clocked late takes it from the ``li_*`` budget of 5.0 ns and from the hold margin at ``ds1_*``, and a neighbor clocked early takes it from the hold margin at ``li_*`` and from the ``ds1_*`` budget of 6.25 ns. The register ring is balanced the same way to the mean ``ring_clk`` arrival, against budgets of 18 ns.
 
 Port budgets
 ------------
 
-The budgets are the time that the neighbor takes outside the block. They are counted from the clock edge as it reaches the block's registers, taken as the mean arrival of the block's clock tree. The minimum delay on every port is 0 ns.
+The budgets are the time that the neighbor takes outside the block, counted from the clock edge as it reaches the block's registers (the mean arrival above). The minimum delay on every port is 0 ns.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Direction
+     - Clock
      - Budget outside the block
    * - ``li_*``
      - input
+     - ``clk``
      - 5.0 ns of 12.5, from the abutting line-interface block
    * - ``ds1_valid``, ``ds1_trib``, ``ds1_data``
      - output
+     - ``clk``
      - 6.25 ns of 12.5
    * - ``ds1_ready``
      - input
+     - ``clk``
      - 6.25 ns of 12.5
    * - ``ring_in_*``
      - input
+     - ``ring_clk``
      - 18 ns of 40
    * - ``ring_out_*``
      - output
+     - ``ring_clk``
      - 18 ns of 40
-   * - ``scan_in``, ``scan_out``
+   * - ``scan_in[0:6]``, ``scan_out[0:6]``
      - input, output
-     - half the period of the chain's clock (``clk`` for chains 0 to 6, ``ring_clk`` for chain 7), 25 ns in shift
+     - ``clk``
+     - half the period, 25 ns in shift
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - input, output
+     - ``ring_clk``
+     - half the period, 25 ns in shift
 
-``ds1_valid``, ``ds1_trib`` and ``ds1_data`` come straight from flops. The line bus has no ready, so the line-interface block can send one byte every cycle and the block takes it.
+The block's constraints assume that each clock port is driven by a sky130_fd_sc_hd__clkbuf_8, every other input by a sky130_fd_sc_hd__buf_2, and every output sees 10 fF. With weaker drivers or larger loads the budgets no longer hold. ``ds1_valid``, ``ds1_trib`` and ``ds1_data`` come straight from flops. The line bus has no ready, so the line-interface block can send one byte every cycle and the block takes it.
 
-Notch and power
----------------
+Timing models
+-------------
 
-At the placement stage the die is an L of about 2,983 x 1,988 um with a notch of about 1,491 x 996 um, sized from the netlist of the first synthesis. The final figures follow the synthesized area at RTL freeze. The notch holds no rows, wires or power grid of the block, so the line-interface block can fill it.
+Each corner's model comes from a session with only that corner loaded, the sign-off extraction and the functional constraints without the driving cells, so your own drivers are added when you use it. The setup and hold arcs of the inputs are relative to the block's clock pin and include the block's clock tree and its 5% early and late derates. Use the models as follows:
 
-The block routes its signals on met1 to met4. Its power grid uses met1 rails, met4 straps at a 54.4 um pitch and 1.6 um met5 straps at a 27.2 um pitch over the whole L, and its supply pins (``VPWR``, ``VGND``) are those met5 straps. Met5 carries nothing else of the block, and the rest of met5 over the block belongs to the chip. Connect the chip's grid to every met5 strap.
+* Time the chip with propagated clocks. With ideal clocks, OpenSTA takes the model's clock tree path off the capture clock and the port checks move by the insertion delay.
+* Apply your own 5% early and late ``-cell_delay`` derate to the block's instance, as to every other cell. The clock-to-output arcs carry no derate, and with it they match the block's timing. Do not derate the block's timing checks (``-cell_check``), because the input arcs already hold the derate.
+* Add your own clock uncertainty. The models leave out the block's (0.375 ns for setup and 0.05 ns for hold).
+* The models hold the functional mode. The scan ports have their arcs in them too, with ``scan_en`` at 0, and the shift constraints are in ``m13_rx_shift.sdc``.
 
-Static IR drop inside the block is held to 3% of the supply on each rail, measured from its met5 supply pins. The chip's own drop up to those pins adds to it, so it must come out of the chip's budget, not the block's. The IR-drop analysis has not been run yet.
+``make handoff`` checks the models in a chip-side session (``scripts/check_handoff.py``, in OpenROAD). The session reads the LEF and each corner's Liberty, instantiates the block under a chip top built from the RTL port list, times every ``li_*``, ``ds1_*``, ``ring_in_*`` and ``ring_out_*`` port from propagated clocks with the derates above, and compares setup, hold and clock-to-output with the routed design's own port paths at the same corner. The tolerance is 10 ps. The input arcs agreed within 0.1 ps on the layout of run 11, and the output arcs within 8.2 ps at ss_100C_1v60, 3.2 ps at tt_025C_1v80 and 2.0 ps at ff_n40C_1v95, because each output arc is a table over load whose first two points lie at about 3 and 96 fF, and 10 fF is interpolated between them. The same check compares the ports of the LEF and the Liberty with the RTL by name, direction and bus order, the LEF's size and outline with the die, and every LEF pin with the pin order file.
 
-SRAM estimates
---------------
+Extraction
+----------
 
-The six SRAM macros have only typical-corner views (1.8 V, 25 C). Their timing is taken from those views with a 10% derate, and their power with 5 mW added to each macro. Every figure in the block's timing model or power report that involves an SRAM is therefore an estimate, including the IR drop.
+The SPEF of the hand-off is the extraction that sign-off timed. The flow's own extraction uses the same rules files but the layout tool's via resistances, and it reads setup worse at every corner. The table compares the two on the worst setup and hold path of each corner in the functional mode (layout of run 11, sign-off extraction of run 11). Differences are the flow's extraction minus sign-off's.
 
-Reset rules
------------
+============  =====  ========  ========  ==========  ==========  =====================================================
+Corner        Check  Sign-off  Flow      Slack (ps)  Arrival     Path
+                     slack     slack                 (ps)
+============  =====  ========  ========  ==========  ==========  =====================================================
+ss_100C_1v60  setup  +1.218    +1.015    -203        +168        ``u_ds2_engine.p4_kvalid`` to ``u_ds2_engine.p1_word[0]``
+ss_100C_1v60  hold   +0.267    +0.272    +4.5        -21.8       ``ring_in_data[0]`` to ``u_ring_node.line_data[0]``
+tt_025C_1v80  setup  +3.954    +3.897    -56.2       -16.4       ``ds1_ready`` to ``u_buffer_stage.ds1_trib[8]``
+tt_025C_1v80  hold   +0.102    +0.106    +4.5        -0.2        ``ring_in_data[0]`` to ``u_ring_node.line_data[0]``
+ff_n40C_1v95  setup  +4.686    +4.648    -38.4       -13.7       ``ds1_ready`` to ``u_buffer_stage.ds1_trib[8]``
+ff_n40C_1v95  hold   +0.037    +0.041    +3.1        -0.9        ``ring_in_data[0]`` to ``u_ring_node.line_data[0]``
+============  =====  ========  ========  ==========  ==========  =====================================================
 
-* Drive ``rst_n`` and ``ring_rst_n`` low for at least two cycles of their own clock, with that clock running. They are asynchronous at the pins and synchronized inside the block.
-* Either reset can be asserted alone. A core reset leaves the ring forwarding frames, and an access to this block answers ``NOT_READY`` until the core has left reset. A ring reset leaves the core framing with its configuration.
-* Hold ``test_mode`` and ``scan_en`` at 0 in functional use. ``test_mode`` at 1 bypasses the reset synchronizers for the tester.
-* The SRAMs are never reset. After power-up, assert ``rst_n`` once, and nothing from before it reaches a port.
+Slack is in ns. On the flow's extraction alone the worst setup path at ss_100C_1v60 ends at ``u_ds2_engine.hunt_wr_data[0]`` with +1.010 ns. The hand-off session's slack on the sign-off extraction matches run 11's report within 0.1 ps at tt_025C_1v80 and ff_n40C_1v95 and within 1.7 ps at ss_100C_1v60.
 
-The full rules are in the interface specification, Clocks and resets.
+Boundary constraints
+--------------------
 
-Hand-off views
---------------
+Every crossing between ``clk`` and ``ring_clk`` lies inside the block. Each leaves a register of the register handshake (``u_config.reg_ack``, ``reg_in_reset``, ``reg_found`` and ``reg_rdata`` toward the ring node, ``u_ring_node.reg_req``, ``reg_wdata``, ``reg_write`` and ``reg_addr`` toward the core) and passes a two-flop synchronizer or is held by the request and acknowledge handshake. The block bounds each direction to the shorter period with ``set_max_delay -ignore_clock_latency`` and drops the hold check between the clocks. Every port belongs to one clock, so no path enters the block on one clock and is captured on the other. The timing models therefore hold no crossing, and the exceptions that they leave out cover only paths inside the block, which sign-off has timed.
+
+What you must apply at the boundary:
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Contents
-   * - GDS
-     - the block's layout with the SRAM macros merged
-   * - LEF
-     - the block abstract, with pins, obstructions and the met5 supply straps
-   * - Liberty
-     - timing model at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
-   * - Netlist
-     - the routed Verilog netlist
-   * - SPEF
-     - parasitics of the routed block
-   * - SDC
-     - constraints for the ``func`` and ``shift`` modes
-   * - Pin order
-     - every pin with its side and order along the side
-   * - Cell list
-     - ``scripts/cell_list.py``, which derives the approved cells from the installed library, and ``scripts/check_cells.py``, which checks a netlist against them
+   * - Pins
+     - Rule
+   * - ``clk``, ``ring_clk``
+     - Drive them from asynchronous clocks, with ``clk`` at least twice as fast as ``ring_clk``. With the timing models you may relate the two clocks as the rest of the chip needs. When you time the block from its netlist, leave them related and apply the crossing bounds of the fragment. A clock group or false path between them would remove the bounds.
+   * - ``li_*``, ``ds1_*``
+     - time against ``clk`` only, with the budgets above
+   * - ``ring_in_*``, ``ring_out_*``
+     - time against ``ring_clk`` only, with the budgets above
+   * - ``rst_n``, ``ring_rst_n``
+     - asynchronous. Bound each from the chip's reset source to one period of its own clock with ``-ignore_clock_latency``, with no hold check.
+   * - ``test_mode``, ``scan_en``
+     - static. Hold both at 0 by case analysis in the functional mode, and both at 1 with both resets at 1 in the shift mode.
 
-You build the views with ``make handoff``, which writes them to ``build/handoff`` from the final database of the flow, with a manifest of their checksums. Each corner's timing model comes from a session with only that corner loaded and from constraints without the driving cells. The timing models leave out the crossing exceptions between the clocks (``set_max_delay`` with ``-to``), so time the crossings at the chip level by the synchronizer rules of the interface specification. The SPEF comes from the flow's own extraction, and sign-off extracts again with its own via resistances. The SDC is written by the layout tool after the clock tree and holds the functional mode only. The views were built from the layout that passed the whole sign-off run recorded in the run table, and no check has read the LEF or Liberty back.
+``constraints/m13_rx_boundary.sdc`` applies these rules. Source it after you create your clocks, with the block's instance, your clocks at its two clock pins and the mode set:
+
+.. code-block:: tcl
+
+    set m13_rx_instance u_m13_rx
+    set m13_rx_core_clock core_clk
+    set m13_rx_ring_clock ring_clk
+    set m13_rx_mode func
+    source constraints/m13_rx_boundary.sdc
+
+It finds the handshake registers only when the block is read from its netlist, and then adds the crossing bounds. With the timing models the reset bound counts the model's setup arc, which holds the block's clock tree, so it reads looser than one period by about the insertion delay. Keep your reset path well inside one period in that case. The fragment was read in OpenROAD against the ss_100C_1v60 model and in OpenSTA against the routed netlist with the sign-off extraction, where it bounded 35 registers toward the ring node and 50 toward the core, and no path between the clocks was left timed as synchronous.
+
+Power grid and IR drop
+----------------------
+
+The specification's limit on static IR drop is 3% of the supply on each rail, 54 mV at 1.80 V. The block's share is measured from its met5 supply pins with an ideal source on every strap, at tt_025C_1v80 and the workload's activity, and the rest is left for the chip's grid up to those pins.
+
+====  ===================  ===================  =================  =================
+Rail  Block's drop (%)     Block's drop (mV)    Left for chip (%)  Left for chip (mV)
+====  ===================  ===================  =================  =================
+VPWR  0.046                0.83                 2.954              53.2
+VGND  0.034                0.62                 2.966              53.4
+====  ===================  ===================  =================  =================
+
+Figures from run 11. The worst drop is at the DS3 hunt RAM for VPWR and the DS2 context RAM for VGND. The SRAM power that drives it is an estimate (see SRAM estimates).
+
+Power
+-----
+
+Power at the workload (the bench's workload test, functional mode, tt_025C_1v80, 12.5 ns and 40 ns clocks), from run 11:
+
+=============================  ========
+Figure                         mW
+=============================  ========
+Total                          83.62
+Internal                       40.38
+Switching                      13.15
+Leakage                        0.08
+Clock network                  11.57
+Sequential                     17.68
+Combinational                  8.11
+SRAM macros                    46.26
+=============================  ========
+
+The activity comes from a simulation without cell delays, so glitch power is left out. The SRAM figure is the typical-only Liberty power of the six macros with 5 mW added to each, so the total is an estimate.
+
+Fill and density
+----------------
+
+The block holds standard-cell fill in every free site of its rows, and tap cells. It holds no decap cells and no metal fill on any layer. The counts below are from the layout of run 11.
+
+================================  =======
+Cell                              Count
+================================  =======
+sky130_fd_sc_hd__fill_8           198,462
+sky130_fd_sc_hd__fill_4           14,535
+sky130_fd_sc_hd__fill_2           38,213
+sky130_fd_sc_hd__fill_1           42,807
+sky130_fd_sc_hd__tapvpwrvgnd_1    36,942
+================================  =======
+
+The block's DRC run (236 KLayout rules in run 11) did not check density. Metal fill and the density checks of every layer are left to you: fill over the block's area on the merged chip layout with your fill tool, keeping to the spacing from the block's own shapes, and run the density rules on the whole chip. Met5 over the block is free outside the supply straps.
+
+Resets
+------
+
+==============  ==============  ======================  ===========================================
+Pin             Clock           Synchronizer            Bypass
+==============  ==============  ======================  ===========================================
+``rst_n``       ``clk``         ``u_core_reset_sync``,  ``test_mode`` at 1 drives the core reset
+                                two flops               from the pin
+``ring_rst_n``  ``ring_clk``    ``u_ring_reset_sync``,  ``test_mode`` at 1 drives the ring reset
+                                two flops               from the pin
+==============  ==============  ======================  ===========================================
+
+* Drive ``rst_n`` and ``ring_rst_n`` low for at least two cycles of their own clock, with that clock running. They are asynchronous at the pins, and each synchronizer takes both assertion and release onto its own clock.
+* Either reset can be asserted alone. A core reset leaves the ring forwarding frames, and an access to this block answers ``NOT_READY`` until the core has left reset. A ring reset leaves the core framing with its configuration.
+* Hold ``test_mode`` and ``scan_en`` at 0 in functional use.
+* The SRAMs are never reset. After power-up, assert ``rst_n`` once, and nothing from before it reaches a port.
+
+The full rules are in the interface specification, Clocks and resets.
+
+Scan
+----
+
+Every flop is a scan flop in one of eight chains, stitched by the layout flow. Chains 0 to 6 hold the ``clk`` flops and chain 7 the ``ring_clk`` flops, so no chain changes clock and none needs a lockup latch. To shift, hold ``test_mode`` and ``scan_en`` at 1 and both resets at 1, and run both clocks at 20 MHz (50 ns). Capture cycles use the functional clocks at no more than their functional rate. Each ``scan_in`` and ``scan_out`` has half a period of its chain's clock outside the block. Connect each pair to your test controller.
+
+=====  ============  ==============  ===============  =====
+Chain  Clock         In              Out              Flops
+=====  ============  ==============  ===============  =====
+0      ``clk``       ``scan_in[0]``  ``scan_out[0]``  1169
+1      ``clk``       ``scan_in[1]``  ``scan_out[1]``  1168
+2      ``clk``       ``scan_in[2]``  ``scan_out[2]``  1168
+3      ``clk``       ``scan_in[3]``  ``scan_out[3]``  1168
+4      ``clk``       ``scan_in[4]``  ``scan_out[4]``  1168
+5      ``clk``       ``scan_in[5]``  ``scan_out[5]``  1168
+6      ``clk``       ``scan_in[6]``  ``scan_out[6]``  1168
+7      ``ring_clk``  ``scan_in[7]``  ``scan_out[7]``  305
+=====  ============  ==============  ===============  =====
+
+Chain lengths are from the scan chain list of the layout of run 11. Each chain shifts in its first bit on ``scan_in`` and shows it on ``scan_out`` one chain length later.
+
+Cell list
+---------
+
+Every cell of the block is on the restricted cell list that the foundry's yield review approved, and the chip must keep to it too. ``cell_list.py`` derives the list from the installed sky130_fd_sc_hd library, as removals only, so you derive it on your own machine rather than copy it:
+
+.. code-block:: sh
+
+    python3 cell_list.py --pdk-root $PDK_ROOT --out kit
+    diff kit/dont_use.tcl m13_rx_dont_use.tcl
+
+The script writes ``dont_use.txt``, ``dont_use.tcl`` (the Tcl list ``dont_use_cells``), ``dont_use.mk`` (``DONT_USE_CELLS`` for OpenROAD-flow-scripts) and ``approved.txt``. The ``diff`` must be empty, which shows that your library gives the list that the block was built with (96 cells removed and 349 approved from the library installed here). Bar the removed cells in every step that picks cells on its own, which are synthesis, placement repair, the clock tree, hold repair and fill, for example with ``source kit/dont_use.tcl`` and ``set_dont_use $dont_use_cells`` in each OpenROAD step. Then check the chip's netlist:
+
+.. code-block:: sh
+
+    python3 check_cells.py chip.v --approved kit/approved.txt
+
+It names every instance outside the approved list and exits 1 if there is one. The block's SRAM macros are allowed.
+
+SRAM estimates
+--------------
+
+The six SRAM macros have only typical-corner views (1.8 V, 25 C). Their timing is taken from those views with a 10% derate, and their power with 5 mW added to each macro. Every figure in the block's timing models or power report that involves an SRAM is therefore an estimate, including the IR drop.
