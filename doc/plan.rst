@@ -292,6 +292,10 @@ That is 74 signal pins. Pins on the bottom edge and the notch floor are on met2,
 
 Signals route on met1 to met4. The power grid has met1 rails, met4 straps at a 54.4 um pitch outside the macros and 1.6 um met5 straps at a 27.2 um pitch over the whole L, tied to the macros' met4 supply pins. Met5 carries the grid and nothing else, and the block's supply pins are its met5 straps. Static IR drop is held to 3% of the supply on each rail (54 mV at 1.80 V). The analysis adds 5 mW to each SRAM on top of its Liberty power, which is an estimate and pessimistic, and the SRAM power comes from typical-only views, so the IR-drop figures are estimates.
 
+Placement keeps a band of 30 um along every macro edge that carries signal pins at 20% of cells, aims at a density of 0.50 and at 80% of the routing capacity that global routing sees, and global routing keeps 40% of met1 and 35% of met2 for pin access and the rails. Without these, global routing overflowed at the macro corners where two pin edges meet (runs record Closure).
+
+The clock trees are built of clkbuf_4 to clkbuf_16 and clkinv_4 to clkinv_16, because a clock inverter stage takes about half the time of a clock buffer at ss. The leaves drive at most 20 sinks within 120 um and aim at 0.2 ns of slew at ss, which is about 150 ps at tt, the sign-off limit at the register clock pins. A clock port gets a clkbuf_16 at its pin only where the tree's first cell stands over 250 um away, so that the port's driver never sees a long wire.
+
 Scan and clock gating
 ---------------------
 
@@ -364,7 +368,7 @@ The block is planned at about 37,000 cells after scan, an estimate, with ``UPD_B
 RTL freeze
 ----------
 
-The RTL is frozen at commit dd84d81, the last commit that changed rtl/. Its synthesis gives 32,102 cells (32,096 by the sign-off count), of which 8,482 are registers, and 1,805,822 um2 in all, which is 354,948 um2 of standard cells beside 1,450,874 um2 of macros. At 45% starting utilization on the L that sets the die at 2,978.50 x 1,985.60 um with a notch of 1,489.48 x 992.80 um, and an L core of 4.23 mm2. After the freeze an RTL change needs a reason from a report, a review or a failing test, and it is recorded with the run or test that asked for it.
+The RTL is frozen at commit dd84d81, the last commit that changed rtl/. Its synthesis gives 32,102 cells (32,096 by the sign-off count), of which 8,482 are registers, and 1,805,822 um2 in all, which is 354,948 um2 of standard cells beside 1,450,874 um2 of macros. At 45% starting utilization on the L that sets the die at 2,978.50 x 1,985.60 um with a notch of 1,489.48 x 992.80 um, and an L core of 4.23 mm2. The specification's limits hold that bounding box as the die-area goal (at most 5,915,000 um2), and the die of 5,914,110 um2 meets it. After the freeze an RTL change needs a reason from a report, a review or a failing test, and it is recorded with the run or test that asked for it.
 
 Unit details
 ------------

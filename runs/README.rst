@@ -122,7 +122,17 @@ Each row is one run of the flow that decided something. The record named in the 
      - +1.220 (sign-off)
      - 0
      - +0.037 (sign-off)
-     - not recorded
-     - 0
+     - 46 edges over adjusted capacity (51 at the first route), from the rebuilt layout
+     - 13 (router), 0 (sign-off)
      - 484,684 um2
      - `Sign-off pass <r04_signoff_pass.rst>`_
+   * - 12
+     - a4cb8d7
+     - whole sign-off with --record, SIGNOFF PASS
+     - +1.402 (sign-off)
+     - 0
+     - +0.061 (sign-off)
+     - none
+     - 13 (router), 0 (sign-off)
+     - 487,623 um2
+     - `Closure <r05_closure.rst>`_
