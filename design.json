@@ -65,7 +65,7 @@
       "+test=alarms",
       "+test=backpressure",
       "+test=registers",
-      "+test=stopped_clock",
+      "+test=stopped_clock,ds2_alone",
       "+test=core_reset",
       "+test=ring_reset",
       "+test=defaults",

@@ -293,7 +293,53 @@ Each line and each DS2 (or E2) is either out of frame or in frame. A line leaves
      - the alignment signal is found in 3 consecutive frames
      - the alignment signal is in error in 4 consecutive frames
 
-A clean DS3 line reaches the in-frame state within 8 M-frames (38,080 line bits) of the end of a reset, and a clean E3 line within 20 frames. A clean DS2 reaches it within 8 M12 frames of its line entering frame, and a clean E2 within 20 frames. These bounds hold with the default hunt thresholds.
+Reframe time
+~~~~~~~~~~~~
+
+A line starts to hunt at every write to its ``LINE_CFG`` that leaves it enabled (after a reset every line waits for one) and when it loses frame. A DS2 (or E2) starts to hunt when its line enters frame and when it loses frame itself. The reframe time is counted from that start in the signal's own bits: line bits for a DS3 or E3 line, and for a DS2 or E2 the bits that it receives after DS3 (or E3) stuff removal.
+
+The earliest time follows from the in-frame rules above, and holds for any hunt that keeps them. With ``P`` the DS3 hunt pass (``DS3_HUNT``, at least 2) and ``H`` the DS2 hunt pass (``DS2_HUNT``, at least 1):
+
+* A DS3 line needs the M-bits 0, 1, 0 of one M-frame after the start, which takes at least 2,040 bits from the M-bit of subframe 5 to the end of that M-frame, or the pass of ``P`` subframes (680 ``P`` bits) if that is longer. The next M-frame is then checked up to its last F-bit, which is its 4,676th bit.
+* An E3 line needs three alignment signals in consecutive frames. The first of them must lie wholly after the start, so the third ends no sooner than 10 + 2 x 1,536 bits after it.
+* A DS2 needs a pass of ``H`` M12 frames (1,176 ``H`` bits), in which the M-bits 0, 1, 1 of one frame are found, and then the next M12 frame up to its last F-bit, which is its 1,128th bit.
+* An E2 needs three alignment signals, so the third ends no sooner than 10 + 2 x 848 bits after the start.
+
+The latest time applies to a clean signal, that is, one with random payload and without framing bit errors, slips or AIS from the start of the hunt on. After a disturbance it is counted from the last disturbed bit. The DS2 limit allows two more frames at ``DS2_HUNT`` = 1, where a pass of one frame more often leaves a false phase alive and needs another pass.
+
+.. list-table:: Reframe time from the start of the hunt
+   :header-rows: 1
+
+   * - Signal
+     - Thresholds
+     - Earliest (bits)
+     - Latest, clean signal
+   * - DS3
+     - ``DS3_HUNT`` = 12 (default)
+     - 12,836 (2.7 M-frames)
+     - 8 M-frames (38,080 bits)
+   * - DS3
+     - ``DS3_HUNT`` = 2
+     - 6,716 (1.4 M-frames)
+     - 8 M-frames (38,080 bits)
+   * - E3
+     - any
+     - 3,082 (2.0 frames)
+     - 20 frames (30,720 bits)
+   * - DS2
+     - ``DS2_HUNT`` = 2 (default)
+     - 3,480 (3.0 M12 frames)
+     - 8 M12 frames (9,408 bits)
+   * - DS2
+     - ``DS2_HUNT`` = 1
+     - 2,304 (2.0 M12 frames)
+     - 10 M12 frames (11,760 bits)
+   * - E2
+     - any
+     - 1,706 (2.0 frames)
+     - 20 frames (16,960 bits)
+
+An M-bit error also holds a DS2 out of frame. After an error in the M-bit of subframe 3, the next M12 frame is the first whose M-bits can be found, and the frame after it is the first that can be checked whole, so the DS2 cannot enter frame within 2,891 bits of the error. A DS2 that has an M-bit in error in every second frame therefore stays out of frame.
 
 Each F-bit error of an in-frame DS3 line (each bit of the alignment signal in error for E3) counts one ``F_ERRORS`` of that line. Each F-bit error of an in-frame DS2 (each alignment-signal bit in error for E2) counts one ``DS2_F_ERRORS`` of its line.
 
