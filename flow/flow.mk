@@ -4,7 +4,9 @@ FLOW_NETLIST ?= build/syn/m13_rx.v
 FLOW_SDC ?= constraints/m13_rx_func.sdc
 FLOW_KIT ?= build/kit
 FLOW_OUT ?= build/pnr
-FLOW_SCRIPTS := flow/settings.tcl flow/common.tcl $(wildcard constraints/*.sdc) $(wildcard $(FLOW_KIT)/dont_use.txt $(FLOW_KIT)/npc_padding.txt)
+# The kit files are named, not matched, so that a make that starts before the kit exists
+# hashes the same inputs as one that starts after it.
+FLOW_SCRIPTS := flow/settings.tcl flow/common.tcl $(wildcard constraints/*.sdc) $(FLOW_KIT)/dont_use.txt $(FLOW_KIT)/npc_padding.txt
 export FLOW_NETLIST FLOW_SDC FLOW_KIT FLOW_OUT
 
 # Run one stage and fail unless it saved its database, which each stage does last
