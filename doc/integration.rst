@@ -6,7 +6,7 @@ Nankeen-M13 integration
 Figures and their source
 ------------------------
 
-Every figure below that comes from a run names it. Run 11 is the whole sign-off run of the run table (Runs) that gave SIGNOFF PASS, and "layout of run 11" means the routed layout that run judged, whose hand-off views ``make handoff`` writes. The layout will change again, so the figures are kept in one table per topic. You refresh all of them from a later run with::
+Every figure below that comes from a run names it. Run 13 is the release run of the run table (Runs), which built Release 1.0 (commit e233d8b) from a clean checkout and gave SIGNOFF PASS, and "layout of run 13" means the routed layout that run judged, whose hand-off views ``make handoff`` wrote. The figures are kept in one table per topic. You refresh all of them from a later run with::
 
     python3 scripts/integration_figures.py --run build/signoff/full --views build/handoff --layout build/pnr
 
@@ -50,7 +50,7 @@ The boundary constraints for the chip are not generated. They are in ``constrain
 Outline and notch
 -----------------
 
-The die is the L below, in um from the block's origin (layout of run 11). The notch is 1,489.480 x 992.800 um, from x = 1,489.020 to 2,978.500 and y = 992.800 to 1,985.600. The LEF gives the bounding box as ``SIZE 2978.5 BY 1985.6`` and obstructs every layer from nwell to met5 over the two rectangles of the L only, so the notch carries no obstruction, pin or wire of the block and the line-interface block can fill it.
+The die is the L below, in um from the block's origin (layout of run 13). The notch is 1,489.480 x 992.800 um, from x = 1,489.020 to 2,978.500 and y = 992.800 to 1,985.600. The LEF gives the bounding box as ``SIZE 2978.5 BY 1985.6`` and obstructs every layer from nwell to met5 over the two rectangles of the L only, so the notch carries no obstruction, pin or wire of the block and the line-interface block can fill it.
 
 ======  =========  =========
 Corner  x (um)     y (um)
@@ -66,7 +66,7 @@ Corner  x (um)     y (um)
 Signal pins
 -----------
 
-The block has 74 signal pins. Pins on the bottom edge and the notch floor are on met2, and pins on the left edge and the notch wall are on met3. Each position below is the center of the pin shape, from the pin order file of the layout of run 11. The pin order file names the notch floor ``top`` and the notch wall ``right``, because each pin takes the nearest side of the outline. Pin shapes are 0.14 x 0.485 um on the bottom edge, 0.14 x 1.0 um on the notch floor, 0.8 x 0.3 um on the left edge and 1.0 x 0.3 um on the notch wall, and each touches the outline.
+The block has 74 signal pins. Pins on the bottom edge and the notch floor are on met2, and pins on the left edge and the notch wall are on met3. Each position below is the center of the pin shape, from the pin order file of the layout of run 13. The pin order file names the notch floor ``top`` and the notch wall ``right``, because each pin takes the nearest side of the outline. Pin shapes are 0.14 x 0.485 um on the bottom edge, 0.14 x 1.0 um on the notch floor, 0.8 x 0.3 um on the left edge and 1.0 x 0.3 um on the notch wall, and each touches the outline.
 
 Left edge (met3, x = 0.400 um, DS1 mapper):
 
@@ -176,7 +176,7 @@ Supply pins and metal
 The block routes its signals on met1 to met4. Its grid uses met1 rails, met4 straps at a 54.4 um pitch and met5 straps over the whole L, and its supply pins are those met5 straps. Met5 carries nothing else of the block, and the rest of met5 over the block belongs to the chip. Connect the chip's grid to every strap, because the IR-drop figures below assume a source on each one.
 
 ====  ================================================================================
-Pin   met5 straps (LEF of the layout of run 11)
+Pin   met5 straps (LEF of the layout of run 13)
 ====  ================================================================================
 VPWR  71 horizontal straps, 1.6 um wide, 27.2 um pitch, the first centered at y = 48.96 um
 VGND  71 horizontal straps, 1.6 um wide, 27.2 um pitch, the first centered at y = 35.36 um
@@ -194,17 +194,17 @@ Inside the block each clock pin drives one sky130_fd_sc_hd__clkbuf_16 at the roo
 ============  ========  =========  ========  ========  ======  =====  =========
 Corner        Clock     Registers  Mean      Earliest  Latest  Skew   Port skew
 ============  ========  =========  ========  ========  ======  =====  =========
-ss_100C_1v60  clk       8177       4.735     4.608     4.883   0.275  0.137
-ss_100C_1v60  ring_clk  305        1.146     1.127     1.156   0.029  0.018
-tt_025C_1v80  clk       8177       2.616     2.520     2.682   0.162  0.051
-tt_025C_1v80  ring_clk  305        0.647     0.633     0.653   0.020  0.014
-ff_n40C_1v95  clk       8177       1.735     1.661     1.777   0.116  0.044
-ff_n40C_1v95  ring_clk  305        0.442     0.429     0.446   0.017  0.012
+ss_100C_1v60  clk       8177       3.423     3.315     3.504   0.189  0.108
+ss_100C_1v60  ring_clk  305        1.022     1.002     1.028   0.027  0.020
+tt_025C_1v80  clk       8177       1.913     1.847     1.950   0.104  0.053
+tt_025C_1v80  ring_clk  305        0.589     0.577     0.593   0.016  0.012
+ff_n40C_1v95  clk       8177       1.294     1.239     1.327   0.088  0.030
+ff_n40C_1v95  ring_clk  305        0.410     0.402     0.413   0.011  0.009
 ============  ========  =========  ========  ========  ======  =====  =========
 
-All figures in ns, from run 11. The timing models carry the insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each clock pin, so your clock tree tool can read it from there.
+All figures in ns, from run 13. The trees are built of clock buffers and clock inverters of drive 4 to 16, with 11 to 14 cells from the ``clk`` pin to a register (5 for ``ring_clk``), and 28 clock gates inside the ``clk`` tree. Clock slew at the registers is 106 ps at tt_025C_1v80. The timing models carry the insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each clock pin, so your clock tree tool can read it from there.
 
-The port budgets below count from the mean arrival, so you must balance the chip's clock tree to it at the two neighbors. The registers of the line-interface block that launch ``li_*`` and the registers of the DS1 mapper that launch ``ds1_ready`` and capture ``ds1_valid``, ``ds1_trib`` and ``ds1_data`` must be clocked at the block's mean ``clk`` arrival (4.735 ns after the ``clk`` pin at ss_100C_1v60, 2.616 ns at tt_025C_1v80 and 1.735 ns at ff_n40C_1v95). Any offset comes out of the neighbor's budget. A neighbor clocked late takes it from the ``li_*`` budget of 5.0 ns and from the hold margin at ``ds1_*``, and a neighbor clocked early takes it from the hold margin at ``li_*`` and from the ``ds1_*`` budget of 6.25 ns. The register ring is balanced the same way to the mean ``ring_clk`` arrival, against budgets of 18 ns.
+The port budgets below count from the mean arrival, so you must balance the chip's clock tree to it at the two neighbors. The registers of the line-interface block that launch ``li_*`` and the registers of the DS1 mapper that launch ``ds1_ready`` and capture ``ds1_valid``, ``ds1_trib`` and ``ds1_data`` must be clocked at the block's mean ``clk`` arrival (3.423 ns after the ``clk`` pin at ss_100C_1v60, 1.913 ns at tt_025C_1v80 and 1.294 ns at ff_n40C_1v95). Any offset comes out of the neighbor's budget. A neighbor clocked late takes it from the ``li_*`` budget of 5.0 ns and from the hold margin at ``ds1_*``, and a neighbor clocked early takes it from the hold margin at ``li_*`` and from the ``ds1_*`` budget of 6.25 ns. The register ring is balanced the same way to the mean ``ring_clk`` arrival, against budgets of 18 ns.
 
 Port budgets
 ------------
@@ -259,26 +259,26 @@ Each corner's model comes from a session with only that corner loaded, the sign-
 * Add your own clock uncertainty. The models leave out the block's (0.375 ns for setup and 0.05 ns for hold).
 * The models hold the functional mode. The scan ports have their arcs in them too, with ``scan_en`` at 0, and the shift constraints are in ``m13_rx_shift.sdc``.
 
-``make handoff`` checks the models in a chip-side session (``scripts/check_handoff.py``, in OpenROAD). The session reads the LEF and each corner's Liberty, instantiates the block under a chip top built from the RTL port list, times every ``li_*``, ``ds1_*``, ``ring_in_*`` and ``ring_out_*`` port from propagated clocks with the derates above, and compares setup, hold and clock-to-output with the routed design's own port paths at the same corner. The tolerance is 10 ps. The input arcs agreed within 0.1 ps on the layout of run 11, and the output arcs within 8.2 ps at ss_100C_1v60, 3.2 ps at tt_025C_1v80 and 2.0 ps at ff_n40C_1v95, because each output arc is a table over load whose first two points lie at about 3 and 96 fF, and 10 fF is interpolated between them. The same check compares the ports of the LEF and the Liberty with the RTL by name, direction and bus order, the LEF's size and outline with the die, and every LEF pin with the pin order file.
+``make handoff`` checks the models in a chip-side session (``scripts/check_handoff.py``, in OpenROAD). The session reads the LEF and each corner's Liberty, instantiates the block under a chip top built from the RTL port list, times every ``li_*``, ``ds1_*``, ``ring_in_*`` and ``ring_out_*`` port from propagated clocks with the derates above, and compares setup, hold and clock-to-output with the routed design's own port paths at the same corner. The tolerance is 10 ps. The input arcs agreed within 0.1 ps on the layout of run 13, and the output arcs within 4.6 ps at ss_100C_1v60, 2.5 ps at tt_025C_1v80 and 1.2 ps at ff_n40C_1v95, because each output arc is a table over load whose first two points lie at about 3 and 96 fF, and 10 fF is interpolated between them. The same check compares the ports of the LEF and the Liberty with the RTL by name, direction and bus order, the LEF's size and outline with the die, and every LEF pin with the pin order file.
 
 Extraction
 ----------
 
-The SPEF of the hand-off is the extraction that sign-off timed. The flow's own extraction uses the same rules files but the layout tool's via resistances, and it reads setup worse at every corner. The table compares the two on the worst setup and hold path of each corner in the functional mode (layout of run 11, sign-off extraction of run 11). Differences are the flow's extraction minus sign-off's.
+The SPEF of the hand-off is the extraction that sign-off timed. The flow's own extraction uses the same rules files but the layout tool's via resistances, and it reads setup worse at every corner. The table compares the two on the worst setup and hold path of each corner in the functional mode (layout and sign-off extraction of run 13). Differences are the flow's extraction minus sign-off's.
 
 ============  =====  ========  ========  ==========  ==========  =====================================================
 Corner        Check  Sign-off  Flow      Slack (ps)  Arrival     Path
                      slack     slack                 (ps)
 ============  =====  ========  ========  ==========  ==========  =====================================================
-ss_100C_1v60  setup  +1.218    +1.015    -203        +168        ``u_ds2_engine.p4_kvalid`` to ``u_ds2_engine.p1_word[0]``
-ss_100C_1v60  hold   +0.267    +0.272    +4.5        -21.8       ``ring_in_data[0]`` to ``u_ring_node.line_data[0]``
-tt_025C_1v80  setup  +3.954    +3.897    -56.2       -16.4       ``ds1_ready`` to ``u_buffer_stage.ds1_trib[8]``
-tt_025C_1v80  hold   +0.102    +0.106    +4.5        -0.2        ``ring_in_data[0]`` to ``u_ring_node.line_data[0]``
-ff_n40C_1v95  setup  +4.686    +4.648    -38.4       -13.7       ``ds1_ready`` to ``u_buffer_stage.ds1_trib[8]``
-ff_n40C_1v95  hold   +0.037    +0.041    +3.1        -0.9        ``ring_in_data[0]`` to ``u_ring_node.line_data[0]``
+ss_100C_1v60  setup  +1.400    +1.287    -112.9      +72.8       ``u_ds2_engine.u_ds2_ctx_ram.rd_data[24]`` to ``u_ds2_engine.key_word[36][1]``
+ss_100C_1v60  hold   +0.334    +0.348    +14.5       +7.4        ``ring_in_data[6]`` to ``u_ring_node.line_data[6]``
+tt_025C_1v80  setup  +4.128    +4.090    -38.2       -20.4       ``ds1_ready`` to ``u_buffer_stage.out_rd[1]``
+tt_025C_1v80  hold   +0.134    +0.141    +6.6        -1.9        ``ring_in_data[6]`` to ``u_ring_node.line_data[6]``
+ff_n40C_1v95  setup  +4.773    +4.749    -23.7       -20.1       ``ds1_ready`` to ``u_buffer_stage.out_rd[1]``
+ff_n40C_1v95  hold   +0.061    +0.065    +4.2        -2.1        ``ring_in_data[6]`` to ``u_ring_node.line_data[6]``
 ============  =====  ========  ========  ==========  ==========  =====================================================
 
-Slack is in ns. On the flow's extraction alone the worst setup path at ss_100C_1v60 ends at ``u_ds2_engine.hunt_wr_data[0]`` with +1.010 ns. The hand-off session's slack on the sign-off extraction matches run 11's report within 0.1 ps at tt_025C_1v80 and ff_n40C_1v95 and within 1.7 ps at ss_100C_1v60.
+Slack is in ns. On the flow's extraction alone the worst setup path at ss_100C_1v60 ends at ``u_ds2_engine.key_word[9][0]`` with +1.286 ns. The hand-off session's slack on the sign-off extraction matches run 13's report within 0.1 ps at tt_025C_1v80 and ff_n40C_1v95 and within 1.4 ps at ss_100C_1v60.
 
 Boundary constraints
 --------------------
@@ -327,24 +327,24 @@ VPWR  0.046                0.83                 2.954              53.2
 VGND  0.034                0.62                 2.966              53.4
 ====  ===================  ===================  =================  =================
 
-Figures from run 11. The worst drop is at the DS3 hunt RAM for VPWR and the DS2 context RAM for VGND. The SRAM power that drives it is an estimate (see SRAM estimates).
+Figures from run 13. The worst drop is at the DS3 hunt RAM for VPWR and the DS2 context RAM for VGND. The SRAM power that drives it is an estimate (see SRAM estimates).
 
 Power
 -----
 
-Power at the workload (the bench's workload test, functional mode, tt_025C_1v80, 12.5 ns and 40 ns clocks), from run 11:
+Power at the workload (the bench's workload test, functional mode, tt_025C_1v80, 12.5 ns and 40 ns clocks), from run 13:
 
 =============================  ========
 Figure                         mW
 =============================  ========
-Total                          83.62
-Internal                       40.38
-Switching                      13.15
+Total                          83.85
+Internal                       39.17
+Switching                      14.60
 Leakage                        0.08
-Clock network                  11.57
+Clock network                  11.60
 Sequential                     17.68
-Combinational                  8.11
-SRAM macros                    46.26
+Combinational                  8.31
+SRAM macros                    46.27
 =============================  ========
 
 The activity comes from a simulation without cell delays, so glitch power is left out. The SRAM figure is the typical-only Liberty power of the six macros with 5 mW added to each, so the total is an estimate.
@@ -352,19 +352,19 @@ The activity comes from a simulation without cell delays, so glitch power is lef
 Fill and density
 ----------------
 
-The block holds standard-cell fill in every free site of its rows, and tap cells. It holds no decap cells and no metal fill on any layer. The counts below are from the layout of run 11.
+The block holds standard-cell fill in every free site of its rows, and tap cells. It holds no decap cells and no metal fill on any layer. The counts below are from the layout of run 13.
 
 ================================  =======
 Cell                              Count
 ================================  =======
-sky130_fd_sc_hd__fill_8           198,462
-sky130_fd_sc_hd__fill_4           14,535
-sky130_fd_sc_hd__fill_2           38,213
-sky130_fd_sc_hd__fill_1           42,807
+sky130_fd_sc_hd__fill_8           195,863
+sky130_fd_sc_hd__fill_4           18,584
+sky130_fd_sc_hd__fill_2           39,400
+sky130_fd_sc_hd__fill_1           42,680
 sky130_fd_sc_hd__tapvpwrvgnd_1    36,942
 ================================  =======
 
-The block's DRC run (236 KLayout rules in run 11) did not check density. Metal fill and the density checks of every layer are left to you: fill over the block's area on the merged chip layout with your fill tool, keeping to the spacing from the block's own shapes, and run the density rules on the whole chip. Met5 over the block is free outside the supply straps.
+The block's DRC run (236 KLayout rules in run 13) did not check density. Metal fill and the density checks of every layer are left to you: fill over the block's area on the merged chip layout with your fill tool, keeping to the spacing from the block's own shapes, and run the density rules on the whole chip. Met5 over the block is free outside the supply straps.
 
 Resets
 ------
@@ -403,7 +403,7 @@ Chain  Clock         In              Out              Flops
 7      ``ring_clk``  ``scan_in[7]``  ``scan_out[7]``  305
 =====  ============  ==============  ===============  =====
 
-Chain lengths are from the scan chain list of the layout of run 11. Each chain shifts in its first bit on ``scan_in`` and shows it on ``scan_out`` one chain length later.
+Chain lengths are from the scan chain list of the layout of run 13. Each chain shifts in its first bit on ``scan_in`` and shows it on ``scan_out`` one chain length later.
 
 Cell list
 ---------

@@ -136,3 +136,13 @@ Each row is one run of the flow that decided something. The record named in the 
      - 13 (router), 0 (sign-off)
      - 487,623 um2
      - `Closure <r05_closure.rst>`_
+   * - 13
+     - e233d8b (Release 1.0)
+     - clean checkout: make signoff and make handoff, SIGNOFF PASS
+     - +1.402 (sign-off)
+     - 0
+     - +0.061 (sign-off)
+     - none
+     - 13 (router), 0 (sign-off)
+     - 487,623 um2
+     - `Release 1.0 <r06_release.rst>`_
