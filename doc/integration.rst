@@ -10,7 +10,9 @@ Every figure below that comes from a run names it. Run 13 is the release run of 
 
     python3 scripts/integration_figures.py --run build/signoff/full --views build/handoff --layout build/pnr
 
-which prints each table below from that run's ``report.json`` and timing folders, the hand-off views and the layout's scan chain list. The SPEF comparison comes from ``spef_comparison.txt`` and the timing model check from ``readback.txt`` in the hand-off folder.
+which prints each table below from that run's ``report.json`` and timing folders, the hand-off views and the layout's scan chain list. The SPEF comparison comes from ``spef_comparison.txt`` and the timing model figures from ``readback.txt`` in the hand-off folder.
+
+The hand-off run on the release 1.0 layout is a later ``make handoff`` on the layout and sign-off extraction of run 13, which added the shift models. The timing model figures name it.
 
 Hand-off views
 --------------
@@ -27,7 +29,9 @@ You build the views with ``make handoff``. It writes them to ``build/handoff`` (
    * - ``m13_rx.lef``
      - abstract with pins, obstructions over the L and the met5 supply straps
    * - ``lib/m13_rx_<corner>.lib``
-     - timing model at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
+     - functional timing model at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
+   * - ``lib/m13_rx_shift_<corner>.lib``
+     - scan shift timing model at the same corners
    * - ``spef/m13_rx_<corner>.spef``
      - the extraction that sign-off timed, at each corner
    * - ``m13_rx_func.sdc``, ``m13_rx_shift.sdc``
@@ -41,7 +45,7 @@ You build the views with ``make handoff``. It writes them to ``build/handoff`` (
    * - ``spef_comparison.txt``
      - the sign-off extraction against the flow's own on the worst paths of each corner
    * - ``readback.txt``
-     - the read-back of the LEF and each Liberty in a chip-side session
+     - the read-back of the LEF and each Liberty of both modes in a chip-side session
    * - ``manifest.txt``
      - size and checksum of every file above, with the checksums of the database and ``final.def``
 
@@ -252,14 +256,70 @@ The block's constraints assume that each clock port is driven by a sky130_fd_sc_
 Timing models
 -------------
 
-Each corner's model comes from a session with only that corner loaded, the sign-off extraction and the functional constraints without the driving cells, so your own drivers are added when you use it. The setup and hold arcs of the inputs are relative to the block's clock pin and include the block's clock tree and its 5% early and late derates. Use the models as follows:
+The block has one timing model for each corner and mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Library
+     - Mode
+     - Constraints
+   * - ``lib/m13_rx_<corner>.lib``
+     - ``m13_rx_<corner>``
+     - functional
+     - ``m13_rx_func.sdc``, ``clk`` at 80 MHz, ``ring_clk`` at 25 MHz, ``test_mode`` and ``scan_en`` at 0
+   * - ``lib/m13_rx_shift_<corner>.lib``
+     - ``m13_rx_shift_<corner>``
+     - scan shift
+     - ``m13_rx_shift.sdc``, both clocks at 20 MHz, ``test_mode``, ``scan_en``, ``rst_n`` and ``ring_rst_n`` at 1
+
+Each model comes from a session with only that corner loaded, the sign-off extraction and its mode's constraints without the driving cells, so your own drivers are added when you use it. The setup and hold arcs of the inputs are relative to the block's clock pin and include the block's clock tree and its 5% early and late derates. Every library names its cell ``m13_rx``, so a timing session or scene must read the models of one mode only. Use the models as follows:
 
 * Time the chip with propagated clocks. With ideal clocks, OpenSTA takes the model's clock tree path off the capture clock and the port checks move by the insertion delay.
 * Apply your own 5% early and late ``-cell_delay`` derate to the block's instance, as to every other cell. The clock-to-output arcs carry no derate, and with it they match the block's timing. Do not derate the block's timing checks (``-cell_check``), because the input arcs already hold the derate.
 * Add your own clock uncertainty. The models leave out the block's (0.375 ns for setup and 0.05 ns for hold).
-* The models hold the functional mode. The scan ports have their arcs in them too, with ``scan_en`` at 0, and the shift constraints are in ``m13_rx_shift.sdc``.
+* Time functional operation and capture cycles with the functional models, and scan shift with the shift models.
+* In shift, hold ``test_mode``, ``scan_en``, ``rst_n`` and ``ring_rst_n`` at 1 by case analysis, as ``m13_rx_shift.sdc`` does. The shift models have no arc on these four pins, because the block's shift constraints hold them constant, so the models cannot tell you when one of them moves.
 
-``make handoff`` checks the models in a chip-side session (``scripts/check_handoff.py``, in OpenROAD). The session reads the LEF and each corner's Liberty, instantiates the block under a chip top built from the RTL port list, times every ``li_*``, ``ds1_*``, ``ring_in_*`` and ``ring_out_*`` port from propagated clocks with the derates above, and compares setup, hold and clock-to-output with the routed design's own port paths at the same corner. The tolerance is 10 ps. The input arcs agreed within 0.1 ps on the layout of run 13, and the output arcs within 4.6 ps at ss_100C_1v60, 2.5 ps at tt_025C_1v80 and 1.2 ps at ff_n40C_1v95, because each output arc is a table over load whose first two points lie at about 3 and 96 fF, and 10 fF is interpolated between them. The same check compares the ports of the LEF and the Liberty with the RTL by name, direction and bus order, the LEF's size and outline with the die, and every LEF pin with the pin order file.
+The shift models carry a setup and a hold arc on every ``scan_in`` bit and a clock-to-output arc on every ``scan_out`` bit, each on the clock of its chain (``ring_clk`` for chain 7, ``clk`` for chains 0 to 6). A Liberty arc does not depend on the clock period, and case analysis on ``scan_en`` leaves both the data and the scan arcs of the scan flops in place. The scan arcs of the two modes are therefore the same, and the shift models differ from the functional ones only in having no arc on ``rst_n`` and ``ring_rst_n``. Compared table by table, the files of the hand-off run on the release 1.0 layout agree within 0.01 ps apart from those two arcs. The shift models also hold the arcs of the data ports, which are compared in the functional models only.
+
+With ``test_mode`` at 1 each reset synchronizer passes its pin straight through, so ``rst_n`` and ``ring_rst_n`` reach the registers that they reset without passing a flop. Neither mode's constraints time that path, because the functional constraints hold ``test_mode`` at 0 and the shift constraints hold both resets at 1. Keep both resets released while ``test_mode`` is 1, or time the bypass yourself.
+
+The scan port figures of the shift models are given below, in ns from the clock edge at the block's clock pin (hand-off run on the release 1.0 layout). Setup is the time that data must arrive before that edge, hold the time that it must stay after it, and clock to output the time from the edge to a change at the pin with a 10 fF load. Each figure is taken with the 5% derates applied as described above.
+
+============  =================  ================  ==============  ====================  ====================
+Corner        Ports              Setup             Hold            Clock to output, max  Clock to output, min
+============  =================  ================  ==============  ====================  ====================
+ss_100C_1v60  ``scan_in[0:6]``   -1.772 to -0.736  1.524 to 2.423
+ss_100C_1v60  ``scan_in[7]``     0.998             -0.457
+ss_100C_1v60  ``scan_out[0:6]``                                    5.500 to 6.419        4.940 to 5.702
+ss_100C_1v60  ``scan_out[7]``                                      3.266                 2.810
+tt_025C_1v80  ``scan_in[0:6]``   -1.059 to -0.489  0.898 to 1.379
+tt_025C_1v80  ``scan_in[7]``     0.478             -0.191
+tt_025C_1v80  ``scan_out[0:6]``                                    3.009 to 3.524        2.685 to 3.124
+tt_025C_1v80  ``scan_out[7]``                                      1.709                 1.534
+ff_n40C_1v95  ``scan_in[0:6]``   -0.749 to -0.396  0.649 to 0.961
+ff_n40C_1v95  ``scan_in[7]``     0.257             -0.089
+ff_n40C_1v95  ``scan_out[0:6]``                                    2.014 to 2.336        1.800 to 2.075
+ff_n40C_1v95  ``scan_out[7]``                                      1.122                 1.004
+============  =================  ================  ==============  ====================  ====================
+
+Every figure moves the same way from ss_100C_1v60 through tt_025C_1v80 to ff_n40C_1v95. The clock-to-output figures fall by a factor of 2.7 to 2.9 from ss to ff, close to that of the ``clk`` insertion delay (2.6), and the hold figures of chains 0 to 6 by 2.3 to 2.6. Chains 0 to 6 need more hold than chain 7 because the ``clk`` tree is about three times as deep as the ``ring_clk`` tree (see Clocks).
+
+``make handoff`` checks the models in a chip-side session (``scripts/check_handoff.py``, in OpenROAD). For each corner and mode, the session reads the LEF and that Liberty, instantiates the block under a chip top built from the RTL port list, times the mode's ports from propagated clocks with the derates above, and compares setup, hold and clock-to-output with the routed design's own port paths in the same mode and corner. The functional models are compared at every ``li_*``, ``ds1_*``, ``ring_in_*`` and ``ring_out_*`` port, and the shift models at every ``scan_in`` and ``scan_out`` bit. Each of those ports must also have its setup and hold arcs, or its clock-to-output arc, on its own clock in the Liberty, and each library must carry the name in the table above. The tolerance is 10 ps. The same check compares the ports of the LEF and of every Liberty with the RTL by name, direction and bus order, the LEF's size and outline with the die, and every LEF pin with the pin order file.
+
+The hand-off run on the release 1.0 layout passed all 53 items. The largest differences between model and routed design, in ps, were:
+
+============  ==============  ===============  ============  =============
+Corner        Func inputs     Func outputs     ``scan_in``   ``scan_out``
+============  ==============  ===============  ============  =============
+ss_100C_1v60  0.0             4.6              0.0           8.0
+tt_025C_1v80  0.0             2.5              0.0           3.0
+ff_n40C_1v95  0.0             1.2              0.0           1.5
+============  ==============  ===============  ============  =============
+
+Input differences are under 0.05 ps. The functional figures are those of run 13. Each output arc is a table over load whose first two points lie at about 2 to 3 fF and 96 fF, and the 10 fF load is interpolated between them, so the clock-to-output arcs read a few ps off. The ``scan_out`` arcs curve most between those points at ss_100C_1v60, where the maximum reads up to 8.0 ps late and the minimum up to 5.3 ps early.
 
 Extraction
 ----------

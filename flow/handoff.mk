@@ -48,8 +48,17 @@ $(HANDOFF_OUT)/lib/m13_rx_%.lib $(HANDOFF_RUN)/flow_%.spef $(HANDOFF_RUN)/ports_
 		$(HANDOFF_RUN)/m13_rx_func.sdc $(HANDOFF_RUN)/m13_rx_shared.sdc
 	@rm -f $(HANDOFF_OUT)/lib/m13_rx_$*.lib
 	@echo "handoff: $* started at $$(date +%T)"
-	export HANDOFF_STEP=model HANDOFF_CORNER=$*; $(call place_and_route,flow/handoff.tcl,$(HANDOFF_RUN)/$*.log)
+	export HANDOFF_STEP=model HANDOFF_MODE=func HANDOFF_CORNER=$*; $(call place_and_route,flow/handoff.tcl,$(HANDOFF_RUN)/$*.log)
 	@test -s $(HANDOFF_OUT)/lib/m13_rx_$*.lib || { echo "handoff: $* failed, see $(HANDOFF_RUN)/$*.log"; exit 1; }
+
+# Time and model the shift mode of each corner in a session of its own
+# Make takes this rule ahead of the one above for the shift files, because its stem is shorter.
+$(HANDOFF_OUT)/lib/m13_rx_shift_%.lib $(HANDOFF_RUN)/ports_shift_%.rpt: $(HANDOFF_OUT)/spef/m13_rx_%.spef \
+		$(HANDOFF_RUN)/m13_rx_shift.sdc $(HANDOFF_RUN)/m13_rx_shared.sdc
+	@rm -f $(HANDOFF_OUT)/lib/m13_rx_shift_$*.lib
+	@echo "handoff: shift mode at $* started at $$(date +%T)"
+	export HANDOFF_STEP=model HANDOFF_MODE=shift HANDOFF_CORNER=$*; $(call place_and_route,flow/handoff.tcl,$(HANDOFF_RUN)/shift_$*.log)
+	@test -s $(HANDOFF_OUT)/lib/m13_rx_shift_$*.lib || { echo "handoff: shift mode at $* failed, see $(HANDOFF_RUN)/shift_$*.log"; exit 1; }
 
 # Time the worst paths of each corner on both extractions
 $(HANDOFF_RUN)/compare_%_min_flow_worst.rpt: $(HANDOFF_RUN)/flow_%.spef $(HANDOFF_OUT)/spef/m13_rx_%.spef
@@ -96,18 +105,22 @@ $(HANDOFF_OUT)/check_cells.py: scripts/check_cells.py
 
 # Read the views back in a chip-side session
 HANDOFF_READBACK = python3 scripts/check_handoff.py readback --views $(1) --rtl rtl/m13_rx.sv --def $(FLOW_OUT)/final.def \
-	--ports $(HANDOFF_RUN) --corners $(HANDOFF_CORNERS) --tolerance $(HANDOFF_TOLERANCE) --work $(2)
+	--ports $(HANDOFF_RUN) --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) --tolerance $(HANDOFF_TOLERANCE) --work $(2)
+HANDOFF_VIEWS := $(HANDOFF_CORNERS) $(HANDOFF_CORNERS:%=shift_%)
 
-$(HANDOFF_OUT)/readback.txt: $(HANDOFF_BLOCK) $(HANDOFF_CORNERS:%=$(HANDOFF_OUT)/lib/m13_rx_%.lib) \
-		$(HANDOFF_CORNERS:%=$(HANDOFF_RUN)/ports_%.rpt) scripts/check_handoff.py scripts/check_handoff.tcl rtl/m13_rx.sv
+$(HANDOFF_OUT)/readback.txt: $(HANDOFF_BLOCK) $(HANDOFF_VIEWS:%=$(HANDOFF_OUT)/lib/m13_rx_%.lib) \
+		$(HANDOFF_VIEWS:%=$(HANDOFF_RUN)/ports_%.rpt) $(HANDOFF_SDC) scripts/check_handoff.py scripts/check_handoff.tcl rtl/m13_rx.sv
 	$(call HANDOFF_READBACK,$(HANDOFF_OUT),$(HANDOFF_RUN)/readback) | tee $@
 
 check-handoff: $(HANDOFF_OUT)/readback.txt
 
-# The read-back must fail on a LEF that lost a pin and on a Liberty that lost an arc
+# The read-back must fail on a LEF that lost a pin, on a Liberty of either mode that lost an arc,
+# and on a shift model whose clock-to-output is late
+HANDOFF_FAULTS := lef_pin lib_arc shift_arc shift_late
+
 check-handoff-case: $(HANDOFF_OUT)/readback.txt
 	@echo "check-handoff-case: the read-back below must fail on each faulty view"
-	for fault in lef_pin lib_arc; do \
+	for fault in $(HANDOFF_FAULTS); do \
 	  python3 tests/cases/handoff_faults.py $$fault $(HANDOFF_OUT) $(HANDOFF_RUN)/cases/$$fault > $(HANDOFF_RUN)/cases_$$fault.txt; \
 	  cat $(HANDOFF_RUN)/cases_$$fault.txt; \
 	  expected=$$(sed -n 's/^fault: expected //p' $(HANDOFF_RUN)/cases_$$fault.txt); \
@@ -122,7 +135,7 @@ check-handoff-case: $(HANDOFF_OUT)/readback.txt
 
 # List every view with its size and checksum
 HANDOFF_FILES := m13_rx.gds m13_rx.lef m13_rx.v $(HANDOFF_MODES:%=m13_rx_%.sdc) m13_rx_pins.txt m13_rx_dont_use.tcl \
-	cell_list.py check_cells.py $(HANDOFF_CORNERS:%=lib/m13_rx_%.lib) $(HANDOFF_CORNERS:%=spef/m13_rx_%.spef) \
+	cell_list.py check_cells.py $(HANDOFF_VIEWS:%=lib/m13_rx_%.lib) $(HANDOFF_CORNERS:%=spef/m13_rx_%.spef) \
 	spef_comparison.txt readback.txt
 
 $(HANDOFF_OUT)/manifest.txt: $(HANDOFF_FILES:%=$(HANDOFF_OUT)/%)

@@ -45,37 +45,43 @@ switch -- $step {
     file mkdir $handoff_dir/lib
 
     # Extract with the flow's rules for the comparison
-    set rc_nom $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
-    set rules [dict get [dict create ss_100C_1v60 $rc_max tt_025C_1v80 $rc_nom ff_n40C_1v95 $rc_min] $corner]
-    say "extracting with [file tail $rules]"
-    extract_parasitics -ext_model_file $rules
-    write_spef $run_dir/flow_$corner.spef
+    if {$mode eq "func"} {
+      set rc_nom $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+      set rules [dict get [dict create ss_100C_1v60 $rc_max tt_025C_1v80 $rc_nom ff_n40C_1v95 $rc_min] $corner]
+      say "extracting with [file tail $rules]"
+      extract_parasitics -ext_model_file $rules
+      write_spef $run_dir/flow_$corner.spef
+    }
 
     # Time on the copy without driving cells
     # write_timing_model would count a port's driving cell into every arc, so the copy leaves
     # them out and the chip's own drivers are added when the model is used.
     set ::clock_tree_built 1
-    set sdc_file $run_dir/[file tail $sdc_file]
+    set sdc_file $run_dir/${design}_$mode.sdc
     read_constraints
     set_propagated_clock [all_clocks]
     report_worst_slack -max -digits 3
     report_worst_slack -min -digits 3
 
     # Write the timing model
-    set liberty $handoff_dir/lib/${design}_$corner.lib
-    write_timing_model -library_name ${design}_$corner -cell_name $design $liberty
+    # The functional views keep their release names, and other modes name the mode too.
+    set view [expr {$mode eq "func" ? $corner : "${mode}_$corner"}]
+    set liberty $handoff_dir/lib/${design}_$view.lib
+    write_timing_model -library_name ${design}_$view -cell_name $design $liberty
     say "wrote $liberty"
 
     # Report the port paths for the read-back
     # The model leaves out the clock uncertainty, so the paths are reported without it.
+    set port_groups [dict create func {{li_* ds1_* ring_in_*} {ds1_* ring_out_*}} shift {scan_in* scan_out*}]
+    lassign [dict get $port_groups $mode] input_ports output_ports
     set_clock_uncertainty 0 [all_clocks]
-    set port_report $run_dir/ports_$corner.rpt
+    set port_report $run_dir/ports_$view.rpt
     file delete $port_report
-    foreach port [get_ports -filter "direction == input" {li_* ds1_* ring_in_*}] {
+    foreach port [get_ports -filter "direction == input" $input_ports] {
       report_checks -from $port -path_delay max -digits 5 >> $port_report
       report_checks -from $port -path_delay min -digits 5 >> $port_report
     }
-    foreach port [get_ports -filter "direction == output" {ds1_* ring_out_*}] {
+    foreach port [get_ports -filter "direction == output" $output_ports] {
       report_checks -to $port -path_delay max -digits 5 >> $port_report
       report_checks -to $port -path_delay min -digits 5 >> $port_report
     }

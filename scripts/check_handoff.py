@@ -12,7 +12,13 @@ import tomllib
 from pathlib import Path
 
 TOP = "m13_rx"
-PORT_CLOCKS = {"li_": "clk", "ds1_": "clk", "ring_in_": "ring_clk", "ring_out_": "ring_clk"}
+# Ports compared in each mode, by the first prefix that matches
+# Chain 7 holds the ring_clk flops, so its two ports are listed ahead of the other chains.
+MODE_PORTS = {
+    "func": {"li_": "clk", "ds1_": "clk", "ring_in_": "ring_clk", "ring_out_": "ring_clk"},
+    "shift": {"scan_in[7]": "ring_clk", "scan_out[7]": "ring_clk", "scan_in[": "clk", "scan_out[": "clk"},
+}
+PORT_ARCS = {"input": ("setup_rising", "hold_rising"), "output": ("rising_edge",)}
 TECH_LEF = "sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef"
 SESSION = ["openroad", "-no_init", "-no_splash", "-threads", "4", "-exit"]
 
@@ -235,8 +241,41 @@ def liberty_buses(text):
     return buses
 
 
-def port_clock(name):
-    for prefix, clock in PORT_CLOCKS.items():
+def group_end(text, start):
+    """Index just past the brace that closes the group opened at or after start."""
+    depth = 0
+    for index in range(text.index("{", start), len(text)):
+        if text[index] == "{":
+            depth += 1
+        elif text[index] == "}":
+            depth -= 1
+            if depth == 0:
+                return index + 1
+    raise Unreadable("unbalanced braces in the Liberty")
+
+
+def liberty_arcs(text):
+    """Return {pin: {(related pin, timing type)}} from the timing groups of a Liberty file."""
+    arcs = {}
+    for pin in re.finditer(r'\bpin\s*\(\s*"?([^")\s]+)"?\s*\)\s*\{', text):
+        body = text[pin.start():group_end(text, pin.start())]
+        found = arcs.setdefault(pin.group(1), set())
+        for timing in re.finditer(r"timing\s*\(\s*\)\s*\{", body):
+            group = body[timing.start():group_end(body, timing.start())]
+            related = re.search(r'related_pin\s*:\s*"?(\w+)"?\s*;', group)
+            kind = re.search(r"timing_type\s*:\s*(\w+)\s*;", group)
+            if not kind:
+                raise Unreadable(f"a timing group of pin {pin.group(1)} has no timing_type")
+            found.add((related.group(1) if related else None, kind.group(1)))
+    return arcs
+
+
+def view_name(mode, corner):
+    return corner if mode == "func" else f"{mode}_{corner}"
+
+
+def port_clock(name, mode):
+    for prefix, clock in MODE_PORTS[mode].items():
         if name.startswith(prefix):
             return clock
     return None
@@ -251,35 +290,33 @@ def write_wrapper(ports, path):
     Path(path).write_text("\n".join(lines))
 
 
-def write_chip_sdc(ports, periods, load, derates, path):
+def write_chip_sdc(bits, mode, periods, load, derates, path):
     lines = [f"create_clock -name {clock} -period {period} [get_ports {clock}]" for clock, period in periods.items()]
     lines += derates
-    for name, direction, msb, lsb in ports:
-        clock = port_clock(name)
-        if clock is None:
-            continue
-        kind = "input" if direction == "input" else "output"
-        target = name if msb is None else f"{name}[*]"
-        lines.append(f"set_{kind}_delay 0 -clock {clock} [get_ports {{{target}}}]")
+    for name, direction in bits.items():
+        clock = port_clock(name, mode)
+        if clock is not None:
+            lines.append(f"set_{direction}_delay 0 -clock {clock} [get_ports {{{name}}}]")
     lines.append(f"set_load {load} [all_outputs]")
     lines.append("set_propagated_clock [all_clocks]")
     Path(path).write_text("\n".join(lines) + "\n")
 
 
-def run_session(views, corner, work, ports):
+def run_session(views, mode, corner, work, bits):
     work.mkdir(parents=True, exist_ok=True)
-    out = work / f"session_{corner}.txt"
+    view = view_name(mode, corner)
+    out = work / f"session_{view}.txt"
     out.unlink(missing_ok=True)
     environment = dict(os.environ,
                        READBACK_TECH_LEF=str(Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / TECH_LEF),
                        READBACK_LEF=str(views / f"{TOP}.lef"),
-                       READBACK_LIB=str(views / "lib" / f"{TOP}_{corner}.lib"),
+                       READBACK_LIB=str(views / "lib" / f"{TOP}_{view}.lib"),
                        READBACK_WRAPPER=str(work / "chip.v"),
-                       READBACK_SDC=str(work / "chip.sdc"),
+                       READBACK_SDC=str(work / f"chip_{mode}.sdc"),
                        READBACK_OUT=str(out),
-                       READBACK_INPUTS=" ".join(n for n, d in port_bits(ports).items() if d == "input" and port_clock(n)),
-                       READBACK_OUTPUTS=" ".join(n for n, d in port_bits(ports).items() if d == "output" and port_clock(n)))
-    log = work / f"session_{corner}.log"
+                       READBACK_INPUTS=" ".join(n for n, d in bits.items() if d == "input" and port_clock(n, mode)),
+                       READBACK_OUTPUTS=" ".join(n for n, d in bits.items() if d == "output" and port_clock(n, mode)))
+    log = work / f"session_{view}.log"
     with open(log, "w") as stream:
         status = subprocess.run(SESSION + [str(Path(__file__).with_suffix(".tcl"))], env=environment,
                                 stdout=stream, stderr=subprocess.STDOUT).returncode
@@ -321,7 +358,7 @@ def block_figures(report):
     return figures
 
 
-def model_figures(records, periods):
+def model_figures(records, mode, periods):
     figures = {}
     for record in records:
         if record[0] != "timing" or len(record) != 5:
@@ -330,7 +367,7 @@ def model_figures(records, periods):
         if slack == "none":
             continue
         slack = float(slack)
-        period = periods[port_clock(port)]
+        period = periods[port_clock(port, mode)]
         if kind == "input":
             figures[(port, side)] = period - slack if side == "max" else -slack
         else:
@@ -347,16 +384,21 @@ def readback(args):
     ports = rtl_ports(args.rtl)
     bits = port_bits(ports)
     say(f"{len(ports)} ports, {len(bits)} bits in the RTL top {args.rtl}")
-    func_sdc = read_text("constraints/m13_rx_func.sdc", "functional constraints")
-    periods = {name: float(period) for name, period in re.findall(r"create_clock -name (\w+) -period (\S+)", func_sdc)}
-    shared = read_text("constraints/m13_rx_shared.sdc", "shared constraints")
+    shared = read_text(f"constraints/{TOP}_shared.sdc", "shared constraints")
     load = re.search(r"^set_load (\S+) \[all_outputs\]", shared, re.M)
     derates = re.findall(r"^set_timing_derate -(?:early|late) \S+ -(?:cell|net)_delay$", shared, re.M)
-    if set(periods) != set(PORT_CLOCKS.values()) or not load or len(derates) != 4:
-        raise Unreadable("the constraints give no period of clk and ring_clk, no output load or no early and late derates")
+    if not load or len(derates) != 4:
+        raise Unreadable("the shared constraints give no output load or no early and late derates")
     work.mkdir(parents=True, exist_ok=True)
     write_wrapper(ports, work / "chip.v")
-    write_chip_sdc(ports, periods, load.group(1), derates, work / "chip.sdc")
+    periods = {}
+    for mode in args.modes:
+        text = read_text(f"constraints/{TOP}_{mode}.sdc", f"{mode} constraints")
+        periods[mode] = {name: float(period) for name, period in re.findall(r"create_clock -name (\w+) -period (\S+)", text)}
+        if set(periods[mode]) != set(MODE_PORTS[mode].values()):
+            raise Unreadable(f"the {mode} constraints give no period of clk and ring_clk")
+        write_chip_sdc(bits, mode, periods[mode], load.group(1), derates, work / f"chip_{mode}.sdc")
+        say(f"{mode} mode at {', '.join(f'{clock} {period:g} ns' for clock, period in periods[mode].items())}")
 
     # Layout of the routed design
     outline = die_polygon(args.def_file)
@@ -374,100 +416,125 @@ def readback(args):
         pin_rows[fields[0]] = (fields[1], fields[2], float(fields[3]), float(fields[4]))
 
     tolerance_ps = args.tolerance * 1000
-    for number, corner in enumerate(args.corners):
-        say(f"reading the LEF and the {corner} Liberty in a chip-side session")
-        status, records, log = run_session(views, corner, work, ports)
-        markers = {record[0] for record in records if len(record) == 2 and record[1] == "done"}
-        for part in ("lef", "liberty", "link", "timing"):
-            judge(f"{corner} session {part}", [] if part in markers else [f"see {log}"],
-                  f"the session {'read' if part in markers else 'stopped before the end of'} its {part} part (exit {status})")
+    first = True
+    for corner in args.corners:
+        for mode in args.modes:
+            view = view_name(mode, corner)
+            say(f"reading the LEF and the {mode} Liberty of {corner} in a chip-side session")
+            status, records, log = run_session(views, mode, corner, work, bits)
+            markers = {record[0] for record in records if len(record) == 2 and record[1] == "done"}
+            for part in ("lef", "liberty", "link", "timing"):
+                judge(f"{corner} {mode} session {part}", [] if part in markers else [f"see {log}"],
+                      f"the session {'read' if part in markers else 'stopped before the end of'} its {part} part (exit {status})")
 
-        # Abstract, once
-        if number == 0 and "lef" in markers:
-            sizes = [record for record in records if record[0] == "size"]
-            size = tuple(float(value) for value in sizes[0][1:3]) if sizes else None
-            judge("LEF size", [] if size and all(abs(a - b) < 1e-3 for a, b in zip(size, die)) else [f"LEF {size}, die {die}"],
-                  f"{size[0]:.3f} x {size[1]:.3f} um against the die of {args.def_file}" if size else "no SIZE")
-            lef_pins = {}
-            boxes = []
-            for record in records:
-                if record[0] == "pin":
-                    name, io, use, layer = record[1:5]
-                    box = tuple(float(value) for value in record[5:9])
-                    lef_pins.setdefault(name, (io, use, []))[2].append((layer, box))
-                    boxes.append((f"pin {name} on {layer}", box))
-                elif record[0] == "obstruction":
-                    boxes.append((f"obstruction on {record[1]}", tuple(float(value) for value in record[2:6])))
-            signal = {name: value for name, value in lef_pins.items() if value[1] not in ("POWER", "GROUND")}
-            faults = [f"{name}: {bits[name]} in the RTL, {signal[name][0] if name in signal else 'missing'} in the LEF"
-                      for name in bits if name not in signal or signal[name][0].lower() != bits[name]]
-            faults += [f"{name}: in the LEF, not in the RTL" for name in signal if name not in bits]
-            judge("LEF ports", faults, f"{len(signal)} signal pins against {len(bits)} RTL port bits, with direction")
-            faults = [f"{supply}: no {use} pin on met5" for supply, use in (("VPWR", "POWER"), ("VGND", "GROUND"))
-                      if supply not in lef_pins or lef_pins[supply][1] != use
-                      or any(layer != "met5" for layer, _ in lef_pins[supply][2])]
-            judge("LEF supplies", faults, ", ".join(f"{supply} {len(lef_pins.get(supply, (0, 0, []))[2])} met5 shapes" for supply in ("VPWR", "VGND")))
-            faults = [f"{what} at {box}" for what, box in boxes if not inside(box, rects)]
-            judge("LEF outline", faults, f"{len(boxes)} pin and obstruction shapes inside the L of {len(outline)} corners, notch free")
-            faults = []
-            for name, (io, use, shapes) in signal.items():
-                layer, box = shapes[0]
-                centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
-                if name not in pin_rows:
-                    faults.append(f"{name}: not in the pin order file")
-                    continue
-                edge, row_layer, x, y = pin_rows[name]
-                if row_layer != layer or abs(x - centre[0]) > 1e-3 or abs(y - centre[1]) > 1e-3:
-                    faults.append(f"{name}: {layer} ({centre[0]:.3f}, {centre[1]:.3f}) in the LEF, {row_layer} ({x:.3f}, {y:.3f}) in the pin order file")
-                elif not on_outline(box, outline):
-                    faults.append(f"{name}: not on the outline")
-            faults += [f"{name}: in the pin order file, not in the LEF" for name in pin_rows if name not in signal]
-            judge("LEF pin positions", faults, f"{len(signal)} pins against {len(pin_rows)} rows of the pin order file, to 1 nm")
-
-        # Timing model
-        if "liberty" in markers:
-            lib_pins = {record[1]: record[2] for record in records if record[0] == "lib_pin"}
-            buses = liberty_buses(read_text(views / "lib" / f"{TOP}_{corner}.lib", "Liberty"))
-            faults = []
-            for name, direction, msb, lsb in ports:
-                if name not in lib_pins or lib_pins[name] != direction:
-                    faults.append(f"{name}: {direction} in the RTL, {lib_pins.get(name, 'missing')} in the Liberty")
-                elif msb is None and name in buses:
-                    faults.append(f"{name}: a scalar in the RTL, a bus in the Liberty")
-                elif msb is not None and buses.get(name) != (msb, lsb):
-                    faults.append(f"{name}: [{msb}:{lsb}] in the RTL, {buses.get(name, 'no bus')} in the Liberty")
-            known = {p[0] for p in ports} | set(bits) | {"VPWR", "VGND"}
-            faults += [f"{name}: {bits[name]} in the RTL, {lib_pins[name]} in the Liberty"
-                       for name in bits if name in lib_pins and lib_pins[name] != bits[name]]
-            faults += [f"{name}: in the Liberty, not in the RTL" for name in lib_pins if name not in known]
-            judge(f"{corner} Liberty ports", faults, f"{len(ports)} RTL ports with direction and bus order")
-        if "link" in markers:
-            connected = {record[1]: record[2] for record in records if record[0] == "connection"}
-            faults = [f"u_block/{name} on {connected.get(name, 'nothing')}" for name in bits if connected.get(name) != name]
-            judge(f"{corner} chip link", faults, f"{len(bits)} block pins on the chip nets of the same bit")
-        if "timing" in markers:
-            block = block_figures(Path(args.ports) / f"ports_{corner}.rpt")
-            model = model_figures(records, periods)
-            faults = []
-            worst = 0.0
-            print(f"readback: {corner} port timing, ns from the clock edge at the block's clock pin (input max: setup, "
-                  f"input min: hold, output max and min: clock to output)")
-            for name, direction in bits.items():
-                if not port_clock(name):
-                    continue
-                for side in ("max", "min"):
-                    ours, theirs = block.get((name, side)), model.get((name, side))
-                    if ours is None or theirs is None:
-                        ours, theirs = (f"{value:.4f}" if value is not None else "none" for value in (ours, theirs))
-                        print(f"    {name:18s} {direction:6s} {side}  routed {ours:>8s}  model {theirs:>8s}")
-                        faults.append(f"{name} {side}: routed {ours}, model {theirs}")
+            # Abstract, once
+            if first and "lef" in markers:
+                sizes = [record for record in records if record[0] == "size"]
+                size = tuple(float(value) for value in sizes[0][1:3]) if sizes else None
+                judge("LEF size", [] if size and all(abs(a - b) < 1e-3 for a, b in zip(size, die)) else [f"LEF {size}, die {die}"],
+                      f"{size[0]:.3f} x {size[1]:.3f} um against the die of {args.def_file}" if size else "no SIZE")
+                lef_pins = {}
+                boxes = []
+                for record in records:
+                    if record[0] == "pin":
+                        name, io, use, layer = record[1:5]
+                        box = tuple(float(value) for value in record[5:9])
+                        lef_pins.setdefault(name, (io, use, []))[2].append((layer, box))
+                        boxes.append((f"pin {name} on {layer}", box))
+                    elif record[0] == "obstruction":
+                        boxes.append((f"obstruction on {record[1]}", tuple(float(value) for value in record[2:6])))
+                signal = {name: value for name, value in lef_pins.items() if value[1] not in ("POWER", "GROUND")}
+                faults = [f"{name}: {bits[name]} in the RTL, {signal[name][0] if name in signal else 'missing'} in the LEF"
+                          for name in bits if name not in signal or signal[name][0].lower() != bits[name]]
+                faults += [f"{name}: in the LEF, not in the RTL" for name in signal if name not in bits]
+                judge("LEF ports", faults, f"{len(signal)} signal pins against {len(bits)} RTL port bits, with direction")
+                faults = [f"{supply}: no {use} pin on met5" for supply, use in (("VPWR", "POWER"), ("VGND", "GROUND"))
+                          if supply not in lef_pins or lef_pins[supply][1] != use
+                          or any(layer != "met5" for layer, _ in lef_pins[supply][2])]
+                judge("LEF supplies", faults, ", ".join(f"{supply} {len(lef_pins.get(supply, (0, 0, []))[2])} met5 shapes" for supply in ("VPWR", "VGND")))
+                faults = [f"{what} at {box}" for what, box in boxes if not inside(box, rects)]
+                judge("LEF outline", faults, f"{len(boxes)} pin and obstruction shapes inside the L of {len(outline)} corners, notch free")
+                faults = []
+                for name, (io, use, shapes) in signal.items():
+                    layer, box = shapes[0]
+                    centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+                    if name not in pin_rows:
+                        faults.append(f"{name}: not in the pin order file")
                         continue
-                    difference = (theirs - ours) * 1000
-                    worst = max(worst, abs(difference))
-                    print(f"    {name:18s} {direction:6s} {side}  routed {ours:8.4f}  model {theirs:8.4f}  {difference:+6.1f} ps")
-                    if abs(difference) > tolerance_ps:
-                        faults.append(f"{name} {side}: routed {ours:.4f}, model {theirs:.4f}, {difference:+.1f} ps")
-            judge(f"{corner} port timing", faults, f"largest difference {worst:.1f} ps, tolerance {tolerance_ps:.0f} ps")
+                    edge, row_layer, x, y = pin_rows[name]
+                    if row_layer != layer or abs(x - centre[0]) > 1e-3 or abs(y - centre[1]) > 1e-3:
+                        faults.append(f"{name}: {layer} ({centre[0]:.3f}, {centre[1]:.3f}) in the LEF, {row_layer} ({x:.3f}, {y:.3f}) in the pin order file")
+                    elif not on_outline(box, outline):
+                        faults.append(f"{name}: not on the outline")
+                faults += [f"{name}: in the pin order file, not in the LEF" for name in pin_rows if name not in signal]
+                judge("LEF pin positions", faults, f"{len(signal)} pins against {len(pin_rows)} rows of the pin order file, to 1 nm")
+
+            first = False
+
+            # Timing model
+            if "liberty" in markers:
+                text = read_text(views / "lib" / f"{TOP}_{view}.lib", "Liberty")
+                lib_pins = {record[1]: record[2] for record in records if record[0] == "lib_pin"}
+                buses = liberty_buses(text)
+                library = re.search(r'^\s*library\s*\(\s*"?([\w.]+)"?\s*\)', text, re.M)
+                faults = [] if library and library.group(1) == f"{TOP}_{view}" else \
+                    [f"library {library.group(1) if library else 'unnamed'}, not {TOP}_{view}"]
+                for name, direction, msb, lsb in ports:
+                    if name not in lib_pins or lib_pins[name] != direction:
+                        faults.append(f"{name}: {direction} in the RTL, {lib_pins.get(name, 'missing')} in the Liberty")
+                    elif msb is None and name in buses:
+                        faults.append(f"{name}: a scalar in the RTL, a bus in the Liberty")
+                    elif msb is not None and buses.get(name) != (msb, lsb):
+                        faults.append(f"{name}: [{msb}:{lsb}] in the RTL, {buses.get(name, 'no bus')} in the Liberty")
+                known = {p[0] for p in ports} | set(bits) | {"VPWR", "VGND"}
+                faults += [f"{name}: {bits[name]} in the RTL, {lib_pins[name]} in the Liberty"
+                           for name in bits if name in lib_pins and lib_pins[name] != bits[name]]
+                faults += [f"{name}: in the Liberty, not in the RTL" for name in lib_pins if name not in known]
+                judge(f"{corner} {mode} Liberty ports", faults,
+                      f"library {TOP}_{view}, {len(ports)} RTL ports with direction and bus order")
+
+                # Check arcs and clock-to-output arcs of the compared ports
+                arcs = liberty_arcs(text)
+                faults = []
+                count = 0
+                for name, direction in bits.items():
+                    clock = port_clock(name, mode)
+                    if not clock:
+                        continue
+                    for kind in PORT_ARCS[direction]:
+                        count += 1
+                        if (clock, kind) not in arcs.get(name, set()):
+                            faults.append(f"{name}: no {kind} arc to {clock}")
+                    faults += [f"{name}: {kind} arc to {related}, not {clock}"
+                               for related, kind in sorted(arcs.get(name, set())) if related != clock]
+                judge(f"{corner} {mode} port arcs", faults, f"{count} arcs, each on its port's own clock")
+            if "link" in markers:
+                connected = {record[1]: record[2] for record in records if record[0] == "connection"}
+                faults = [f"u_block/{name} on {connected.get(name, 'nothing')}" for name in bits if connected.get(name) != name]
+                judge(f"{corner} {mode} chip link", faults, f"{len(bits)} block pins on the chip nets of the same bit")
+            if "timing" in markers:
+                block = block_figures(Path(args.ports) / f"ports_{view}.rpt")
+                model = model_figures(records, mode, periods[mode])
+                faults = []
+                worst = 0.0
+                print(f"readback: {corner} {mode} port timing, ns from the clock edge at the block's clock pin "
+                      f"(input max: setup, input min: hold, output max and min: clock to output)")
+                for name, direction in bits.items():
+                    if not port_clock(name, mode):
+                        continue
+                    for side in ("max", "min"):
+                        ours, theirs = block.get((name, side)), model.get((name, side))
+                        if ours is None or theirs is None:
+                            ours, theirs = (f"{value:.4f}" if value is not None else "none" for value in (ours, theirs))
+                            print(f"    {name:18s} {direction:6s} {side}  routed {ours:>8s}  model {theirs:>8s}")
+                            faults.append(f"{name} {side}: routed {ours}, model {theirs}")
+                            continue
+                        difference = (theirs - ours) * 1000
+                        worst = max(worst, abs(difference))
+                        print(f"    {name:18s} {direction:6s} {side}  routed {ours:8.4f}  model {theirs:8.4f}  {difference:+6.1f} ps")
+                        if abs(difference) > tolerance_ps:
+                            faults.append(f"{name} {side}: model off by {difference:+.1f} ps, routed {ours:.4f}, model {theirs:.4f}")
+                judge(f"{corner} {mode} port timing", faults, f"largest difference {worst:.1f} ps, tolerance {tolerance_ps:.0f} ps")
 
     print(f"readback: {judge.passed} passed, {judge.failed} failed")
     return 1 if judge.failed else 0
@@ -491,6 +558,7 @@ def main():
     command.add_argument("--def", dest="def_file", required=True)
     command.add_argument("--ports", required=True)
     command.add_argument("--corners", nargs="+", required=True)
+    command.add_argument("--modes", nargs="+", choices=sorted(MODE_PORTS), required=True)
     command.add_argument("--tolerance", type=float, required=True)
     command.add_argument("--work", required=True)
     args = parser.parse_args()
