@@ -32,3 +32,9 @@ endef
 define simulate_pinned
 	$(SIM) sim --threads $(THREADS) --build-threads $(THREADS) -f $(1) --top $(2) --seed $(3) 2>&1 | tee $(4)
 endef
+
+# One bench run on THREADS threads, its plusargs last, its output in the log alone and its
+# wall time limited to $(6) seconds
+define simulate_run
+	timeout $(6) $(SIM) sim --threads $(THREADS) --build-threads $(THREADS) -f $(1) --top $(2) --seed $(3) $(5) > $(4) 2>&1
+endef
