@@ -368,7 +368,9 @@ The block is planned at about 37,000 cells after scan, an estimate, with ``UPD_B
 RTL freeze
 ----------
 
-The RTL is frozen at commit dd84d81, the last commit that changed rtl/. Its synthesis gives 32,102 cells (32,096 by the sign-off count), of which 8,482 are registers, and 1,805,822 um2 in all, which is 354,948 um2 of standard cells beside 1,450,874 um2 of macros. At 45% starting utilization on the L that sets the die at 2,978.50 x 1,985.60 um with a notch of 1,489.48 x 992.80 um, and an L core of 4.23 mm2. The specification's limits hold that bounding box as the die-area goal (at most 5,915,000 um2), and the die of 5,914,110 um2 meets it. After the freeze an RTL change needs a reason from a report, a review or a failing test, and it is recorded with the run or test that asked for it.
+The RTL is frozen at commit dd84d81, the last commit that changed the logic in rtl/. Its synthesis gives 32,102 cells (32,096 by the sign-off count), of which 8,482 are registers, and 1,805,822 um2 in all, which is 354,948 um2 of standard cells beside 1,450,874 um2 of macros. At 45% starting utilization on the L that sets the die at 2,978.50 x 1,985.60 um with a notch of 1,489.48 x 992.80 um, and an L core of 4.23 mm2. The specification's limits hold that bounding box as the die-area goal (at most 5,915,000 um2), and the die of 5,914,110 um2 meets it. After the freeze an RTL change needs a reason from a report, a review or a failing test, and it is recorded with the run or test that asked for it.
+
+The assertions of the buffer stage, DS2 engine, configuration and ring node were changed after the freeze, because every testbench run failed in four states while the reset synchronizers were still unknown. Synthesis of the changed RTL gives the same netlist, byte for byte. The run that asked for the change is described in Project checks, Four-state testbench.
 
 Unit details
 ------------

@@ -727,13 +727,15 @@ module m13_buffer_stage (
 
   // Check ring and FIFO room
   // A ring holds at most five pending groups, so the group being written is never read.
+  // Both checks are held off until the reset is known to be released, because the reset
+  // synchronizer's output is unknown before its second clock edge.
   property ring_room;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
       grp_commit |-> ring_pending[grp_key] <= 3'd4;
   endproperty
 
   property out_room;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
       out_count <= 5'(OUT_DEPTH);
   endproperty
 

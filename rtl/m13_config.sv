@@ -201,6 +201,8 @@ module m13_config (
   end
 
   // Check that the answer holds while the acknowledge is raised
-  answer_stable : assert property (@(posedge clk) disable iff (!rst_n) reg_ack && $past(reg_ack) |-> $stable({reg_rdata, reg_found}));
+  // The check is held off until the reset is known to be released, because the reset
+  // synchronizer's output is unknown before its second clock edge.
+  answer_stable : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) reg_ack && $past(reg_ack) |-> $stable({reg_rdata, reg_found}));
 
 endmodule

@@ -1065,8 +1065,10 @@ module m13_ds2_engine (
                        || (restart_d3 != '0) || (restart_d4 != '0) || (grp_line_flush != '0);
 
   // Check the spacing of one key's items
+  // The check is held off until the reset is known to be released, because the reset
+  // synchronizer's output is unknown before its second clock edge.
   property key_spacing;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
       item_valid |-> !(p1_valid && p1_key == item_key)
                      && !(p2_valid && p2_key == item_key)
                      && !(p3_valid && p3_key == item_key);

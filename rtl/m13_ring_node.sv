@@ -231,6 +231,8 @@ module m13_ring_node (
   end
 
   // Check that the request fields hold while the request is raised
-  request_stable : assert property (@(posedge ring_clk) disable iff (!ring_rst_n) reg_req && $past(reg_req) |-> $stable({reg_addr, reg_wdata, reg_write}));
+  // The check is held off until the reset is known to be released, because the reset
+  // synchronizer's output is unknown before its second clock edge.
+  request_stable : assert property (@(posedge ring_clk) disable iff (ring_rst_n !== 1'b1) reg_req && $past(reg_req) |-> $stable({reg_addr, reg_wdata, reg_write}));
 
 endmodule

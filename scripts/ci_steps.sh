@@ -35,6 +35,7 @@ step floorplan make check-floorplan
 step equivalence make equivalence
 step placed_cells python3 scripts/check_cells.py build/equiv/m13_rx_placed.v --approved build/kit/approved.txt
 step xprop make check-xprop
+step bench_4state make check-bench-4state-short
 step scan_shift make check-scan
 step signoff_early signoff run signoff/m13_rx.toml --early build/pnr/3_place.def --out build/signoff/ci_early
 

@@ -7,9 +7,9 @@ CHECK_PNR ?= $(or $(FLOW_OUT),build/pnr)
 CHECK_ODB ?= $(lastword $(wildcard $(addprefix $(CHECK_PNR)/,3_place.odb 4_cts.odb 5_route.odb final.odb)))
 CHECK_DEF ?= $(lastword $(wildcard $(addprefix $(CHECK_PNR)/,3_place.def 4_cts.def 5_route.def final.def)))
 
-.PHONY: checks check-scan check-xprop check-hold-buffers check-clocks check-cases
+.PHONY: checks check-scan check-xprop check-bench-4state check-bench-4state-short check-hold-buffers check-clocks check-cases
 
-checks: check-xprop check-scan check-hold-buffers check-clocks
+checks: check-xprop check-bench-4state check-scan check-hold-buffers check-clocks
 
 # Unknown outputs after reset, on the RTL
 XPROP_SEED ?= 1
@@ -21,6 +21,37 @@ check-xprop:
 	$(call simulate_pinned,$(XPROP_OUT)/files.f,xprop_tb,$(XPROP_SEED),$(XPROP_OUT)/sim.log) \
 	  || echo "simulator exit $$?" >> $(XPROP_OUT)/sim.log
 	python3 scripts/xprop_test.py judge $(XPROP_OUT)/sim.log
+
+# The testbench in four states
+BENCH4_OUT ?= $(CHECKS)/bench_4state
+BENCH4_SEEDS ?= 1 2
+BENCH4_SHORT_OUT ?= $(CHECKS)/bench_4state_short
+BENCH4_SHORT_RUNS ?= test=core_reset test=ring_reset test=backpressure
+
+# Faulty copies of a source and a folder of include files ahead of tb/, for check-cases
+BENCH4_SWAP ?=
+BENCH4_INC ?=
+BENCH4_LIMIT ?= 600
+
+# Run each listed run in turn, then judge them all: output folder, seeds, runs (all when empty)
+define bench_4state
+	python3 scripts/bench_4state.py prepare --out $(1) --seeds $(2) $(addprefix --run ,$(3)) \
+	  $(BENCH4_SWAP:%=--swap %) $(BENCH4_INC:%=--inc %)
+	while read -r -u 3 stem seed top name plusargs; do \
+	  echo "bench_4state: $$name seed $$seed starts"; \
+	  start=$$SECONDS; \
+	  $(call simulate_run,$(1)/files.f,$$top,$$seed,$(1)/$$stem.log,$$plusargs,$(BENCH4_LIMIT)) \
+	    || echo "simulator exit $$?" >> $(1)/$$stem.log; \
+	  python3 scripts/bench_4state.py report --out $(1) --run $$stem --seconds $$((SECONDS - start)); \
+	done 3< $(1)/runs.txt
+	python3 scripts/bench_4state.py judge --out $(1)
+endef
+
+check-bench-4state:
+	$(call bench_4state,$(BENCH4_OUT),$(BENCH4_SEEDS),)
+
+check-bench-4state-short:
+	$(call bench_4state,$(BENCH4_SHORT_OUT),1,$(BENCH4_SHORT_RUNS))
 
 # Scan shift on the stitched netlist
 SCAN_DB ?= $(CHECK_ODB)
@@ -71,6 +102,21 @@ check-cases:
 	@echo "check-cases: each check below must fail"
 	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-xprop XPROP_OUT=$(CHECKS)/cases/xprop \
 	  XPROP_SWAP=rtl/m13_reset_sync.sv=tests/cases/xprop_reset_sync_stuck.sv
+	mkdir -p $(CHECKS)/cases/bench_4state
+	for fault in assert_reset release_late; do \
+	  folder=$(CHECKS)/cases/bench_4state/$$fault; \
+	  python3 tests/cases/bench_4state_faults.py $$fault $$folder > $$folder.txt; \
+	  cat $$folder.txt; \
+	  swap=$$(sed -n 's/^fault: swap //p' $$folder.txt); \
+	  inc=$$(sed -n 's/^fault: inc *//p' $$folder.txt); \
+	  expected=$$(sed -n 's/^fault: expected //p' $$folder.txt); \
+	  status=0; $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-bench-4state-short \
+	    BENCH4_SHORT_OUT=$$folder/runs BENCH4_SWAP="$$swap" BENCH4_INC="$$inc" > $$folder/check.log 2>&1 || status=$$?; \
+	  grep "^bench_4state:" $$folder/check.log; \
+	  if [ $$status -eq 0 ]; then echo "check-cases: the four-state bench passed the $$fault fault"; exit 1; fi; \
+	  grep -qF -- "$$expected" $$folder/check.log \
+	    || { echo "check-cases: the four-state bench failed on the $$fault fault without '$$expected'"; exit 1; }; \
+	done
 	@test -f $(SCAN_OUT)/m13_rx_stitched.v || { echo "check-cases: run check-scan first"; exit 1; }
 	python3 tests/cases/scan_skip_flop.py $(SCAN_OUT)/m13_rx_stitched.v $(SCAN_CHAINS) $(CHECKS)/cases/scan/m13_rx_stitched.v
 	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-scan SCAN_WRITE=0 SCAN_OUT=$(CHECKS)/cases/scan

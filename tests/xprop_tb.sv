@@ -151,15 +151,12 @@ module xprop_tb;
   initial begin
     $timeformat(-9, 1, " ns", 10);
 
-    // Hold the design's assertions off while the reset synchronizers still carry X
-    $assertoff(0, dut);
     $display("xprop: both resets low from time 0 for %0d ring_clk cycles", RESET_RING_CYCLES);
     repeat (RESET_RING_CYCLES) @(negedge ring_clk);
     ring_rst_n = 1'b1;
     @(negedge clk);
     rst_n = 1'b1;
     armed = 1'b1;
-    $asserton(0, dut);
     $display("xprop: resets released at %t, checking outputs from here", $time);
 
     repeat (FRAME_DELAY) @(negedge ring_clk);
