@@ -71,6 +71,7 @@ include flow/flow.mk
 include flow/handoff.mk
 -include tests/tests.mk
 -include tools/equiv.mk
+include eco/eco.mk
 
 place: kit synth layout-place
 
