@@ -68,10 +68,10 @@ synth: $(SYN)/m13_rx.v
 
 # Layout stages, own checks and equivalence
 include flow/flow.mk
+include eco/eco.mk
 include flow/handoff.mk
 -include tests/tests.mk
 -include tools/equiv.mk
-include eco/eco.mk
 
 place: kit synth layout-place
 

@@ -1,13 +1,19 @@
 # Hand-off views
 
 HANDOFF_OUT ?= build/handoff
-HANDOFF_SIGNOFF ?= build/signoff/full
+# The hand-off is of the ECO layout, signed off by its own configuration. Setting
+# HANDOFF_LAYOUT=build/pnr HANDOFF_DB=build/pnr/6_final.odb HANDOFF_SIGNOFF=build/signoff/full
+# HANDOFF_CONFIG=signoff/m13_rx.toml hands off the release 1.0 layout instead.
+HANDOFF_LAYOUT ?= $(ECO_PNR)
+HANDOFF_DB ?= $(HANDOFF_LAYOUT)/$(ECO_STAGE).odb
+HANDOFF_SIGNOFF ?= build/signoff/eco
+HANDOFF_CONFIG ?= $(ECO_CONFIG)
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_MODES := func shift
 HANDOFF_SDC := $(HANDOFF_MODES:%=constraints/m13_rx_%.sdc) constraints/m13_rx_shared.sdc
 HANDOFF_RUN := $(HANDOFF_OUT)/run
 HANDOFF_TOLERANCE ?= 0.010
-export HANDOFF_OUT
+export HANDOFF_OUT HANDOFF_DB
 
 # Keep the run's own copies, extractions and reports for the comparison and the read-back
 .SECONDARY: $(HANDOFF_MODES:%=$(HANDOFF_RUN)/m13_rx_%.sdc) $(HANDOFF_RUN)/m13_rx_shared.sdc \
@@ -19,7 +25,7 @@ handoff: $(HANDOFF_OUT)/manifest.txt
 # Stamp the routed layout
 # The views are taken from the layout as it stands and never trigger the layout stages, so
 # that they always match the database that was signed off.
-HANDOFF_INPUTS := $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/final.v $(FLOW_OUT)/final.gds $(FLOW_OUT)/final.def \
+HANDOFF_INPUTS := $(HANDOFF_DB) $(HANDOFF_LAYOUT)/final.v $(HANDOFF_LAYOUT)/final.gds $(HANDOFF_LAYOUT)/final.def \
 	$(FLOW_KIT)/dont_use.tcl flow/handoff.tcl flow/settings.tcl flow/common.tcl $(HANDOFF_SDC) \
 	$(HANDOFF_SIGNOFF)/report.json $(HANDOFF_CORNERS:%=$(HANDOFF_SIGNOFF)/parasitics/%.spef)
 
@@ -31,8 +37,8 @@ $(HANDOFF_RUN)/inputs.sum: FORCE
 
 # Take the extraction that sign-off timed, from a run of this layout alone
 $(HANDOFF_RUN)/signoff_run.txt: $(HANDOFF_RUN)/inputs.sum scripts/check_handoff.py
-	python3 scripts/check_handoff.py source --run $(HANDOFF_SIGNOFF) --def $(FLOW_OUT)/final.def \
-	  --config signoff/m13_rx.toml --corners $(HANDOFF_CORNERS) | tee $@
+	python3 scripts/check_handoff.py source --run $(HANDOFF_SIGNOFF) --def $(HANDOFF_LAYOUT)/final.def \
+	  --config $(HANDOFF_CONFIG) --corners $(HANDOFF_CORNERS) | tee $@
 
 $(HANDOFF_OUT)/spef/m13_rx_%.spef: $(HANDOFF_RUN)/signoff_run.txt
 	@mkdir -p $(@D)
@@ -88,10 +94,10 @@ $(HANDOFF_BLOCK) &: $(HANDOFF_RUN)/inputs.sum
 
 # Copy the netlist, the layout and the cell list
 $(HANDOFF_OUT)/m13_rx.v: $(HANDOFF_RUN)/inputs.sum
-	cp $(FLOW_OUT)/final.v $@
+	cp $(HANDOFF_LAYOUT)/final.v $@
 
 $(HANDOFF_OUT)/m13_rx.gds: $(HANDOFF_RUN)/inputs.sum
-	cp $(FLOW_OUT)/final.gds $@
+	cp $(HANDOFF_LAYOUT)/final.gds $@
 
 $(HANDOFF_OUT)/m13_rx_dont_use.tcl: $(HANDOFF_RUN)/inputs.sum
 	cp $(FLOW_KIT)/dont_use.tcl $@
@@ -104,7 +110,7 @@ $(HANDOFF_OUT)/check_cells.py: scripts/check_cells.py
 	cp scripts/check_cells.py $@
 
 # Read the views back in a chip-side session
-HANDOFF_READBACK = python3 scripts/check_handoff.py readback --views $(1) --rtl rtl/m13_rx.sv --def $(FLOW_OUT)/final.def \
+HANDOFF_READBACK = python3 scripts/check_handoff.py readback --views $(1) --rtl rtl/m13_rx.sv --def $(HANDOFF_LAYOUT)/final.def \
 	--ports $(HANDOFF_RUN) --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) --tolerance $(HANDOFF_TOLERANCE) --work $(2)
 HANDOFF_VIEWS := $(HANDOFF_CORNERS) $(HANDOFF_CORNERS:%=shift_%)
 
@@ -139,9 +145,9 @@ HANDOFF_FILES := m13_rx.gds m13_rx.lef m13_rx.v $(HANDOFF_MODES:%=m13_rx_%.sdc) 
 	spef_comparison.txt readback.txt
 
 $(HANDOFF_OUT)/manifest.txt: $(HANDOFF_FILES:%=$(HANDOFF_OUT)/%)
-	{ echo "m13_rx hand-off from $(FLOW_OUT)/6_final.odb"; \
-	  echo "database sha256 $$(sha256sum $(FLOW_OUT)/6_final.odb | cut -d' ' -f1)"; \
-	  echo "final.def sha256 $$(sha256sum $(FLOW_OUT)/final.def | cut -d' ' -f1)"; \
+	{ echo "m13_rx hand-off from $(HANDOFF_DB)"; \
+	  echo "database sha256 $$(sha256sum $(HANDOFF_DB) | cut -d' ' -f1)"; \
+	  echo "final.def sha256 $$(sha256sum $(HANDOFF_LAYOUT)/final.def | cut -d' ' -f1)"; \
 	  echo "parasitics from $(HANDOFF_SIGNOFF), $$(sed -n 's/^summary: //p' $(HANDOFF_RUN)/signoff_run.txt)"; \
 	  echo "corners $(HANDOFF_CORNERS)"; echo "modes $(HANDOFF_MODES)"; echo; \
 	  cd $(HANDOFF_OUT); for file in $(HANDOFF_FILES); do \

@@ -10,7 +10,7 @@ set run_dir $handoff_dir/run
 set step [expr {[info exists ::env(HANDOFF_STEP)] ? $::env(HANDOFF_STEP) : "block"}]
 set corner [expr {[info exists ::env(HANDOFF_CORNER)] ? $::env(HANDOFF_CORNER) : ""}]
 set mode [expr {[info exists ::env(HANDOFF_MODE)] ? $::env(HANDOFF_MODE) : "func"}]
-set database $out_dir/6_final.odb
+set database [expr {[info exists ::env(HANDOFF_DB)] ? $::env(HANDOFF_DB) : "$out_dir/6_final.odb"}]
 require_file $database "database"
 
 # Load one corner alone, with the sign-off extraction
