@@ -305,7 +305,7 @@ The earliest time follows from the in-frame rules above, and holds for any hunt 
 * A DS2 needs a pass of ``H`` M12 frames (1,176 ``H`` bits), in which the M-bits 0, 1, 1 of one frame are found, and then the next M12 frame up to its last F-bit, which is its 1,128th bit.
 * An E2 needs three alignment signals, so the third ends no sooner than 10 + 2 x 848 bits after the start.
 
-The latest time applies to a clean signal, that is, one with random payload and without framing bit errors, slips or AIS from the start of the hunt on. After a disturbance it is counted from the last disturbed bit. The DS2 limit allows two more frames at ``DS2_HUNT`` = 1, where a pass of one frame more often leaves a false phase alive and needs another pass.
+The latest time applies to a clean signal, that is, one with random payload and without framing bit errors, slips or AIS from the start of the hunt on. It follows from the hunts as the Nankeen-M13 plan gives them (Unit details). Random payload can keep a false candidate or phase alive by chance and so hold up a hunt, so each latest time leaves out a small chance, given in the table, that a hunt on a clean signal takes longer. A hunt that a disturbance reaches after it has started keeps what it stored from the disturbed bits and can take longer (under AIS, for example, a DS3 hunt sees every position unchanged), so the latest time holds only for a hunt that starts after the last disturbed bit. Each latest time includes 7 bits for the rest of the byte in which the decision falls.
 
 .. list-table:: Reframe time from the start of the hunt
    :header-rows: 1
@@ -313,31 +313,49 @@ The latest time applies to a clean signal, that is, one with random payload and 
    * - Signal
      - Thresholds
      - Earliest (bits)
-     - Latest, clean signal
+     - Latest, clean signal (bits)
+     - Chance per hunt of a later entry
    * - DS3
      - ``DS3_HUNT`` = 12 (default)
      - 12,836 (2.7 M-frames)
-     - 8 M-frames (38,080 bits)
+     - 27,037 (5.7 M-frames)
+     - 9.3e-7
    * - DS3
      - ``DS3_HUNT`` = 2
      - 6,716 (1.4 M-frames)
-     - 8 M-frames (38,080 bits)
+     - 35,877 (7.5 M-frames)
+     - 9.4e-7
    * - E3
      - any
      - 3,082 (2.0 frames)
-     - 20 frames (30,720 bits)
+     - 12,295 (8.0 frames)
+     - 5.2e-10
    * - DS2
      - ``DS2_HUNT`` = 2 (default)
      - 3,480 (3.0 M12 frames)
-     - 8 M12 frames (9,408 bits)
+     - 12,943 (11.0 M12 frames)
+     - 9.9e-7
    * - DS2
      - ``DS2_HUNT`` = 1
      - 2,304 (2.0 M12 frames)
-     - 10 M12 frames (11,760 bits)
+     - 20,881 (17.8 M12 frames)
+     - 9.9e-7
    * - E2
      - any
      - 1,706 (2.0 frames)
-     - 20 frames (16,960 bits)
+     - 10,192 (12.0 frames)
+     - 9.9e-8
+
+The table gives no latest time for other thresholds.
+
+Each latest time is that of the worst start phase without chance survivors, plus what chance survivors can add:
+
+* DS3. With ``P`` the DS3 hunt pass, the hunt compares ``P`` + 1 passes of 680 bits, verifies the first surviving position of value 1 when its slot comes round in the next pass, and then needs the M-bits 0, 1, 0 and the whole next M-frame. In the worst start phase the first F-bit of value 1 is the 510th position of the pass, so its slot comes round 680 (``P`` + 1) + 509 bits after the start. With the M-bits as late as they can come, the line enters frame 11,561 bits after that. That is 20,910 bits at ``DS3_HUNT`` = 12 and 14,110 at 2. A payload position survives the passes with value 1 by chance 2^-(``P`` + 1), and one that lies ahead of the true F-bit is verified first. It fails at its second F-bit or later and costs three passes in most cases, because the line then waits for the rest of that pass, compares once more and waits for the next candidate's slot. Each retry halves the false candidates. Counting them round by round from the 509 positions ahead of the F-bit, false candidates add more than 9 passes (6,120 bits) at ``DS3_HUNT`` = 12 by chance 9.3e-7, and more than 32 passes (21,760 bits) at 2 by chance 9.4e-7.
+* E3. A hunt that starts just after the alignment signal finds no survivor in the first 128 bytes in two frames, waits a frame, and takes three frames on the other 64 bytes, so the third signal ends 9,216 bits after the start. A random position shows the signal in two frames by chance 2^-20, and each such survivor ahead of the true one costs one frame. Three survivors among the 1,536 positions have a chance of at most C(1536, 3) x 2^-60 = 5.2e-10, so two frames are added.
+* DS2. With only the true phase alive, the hunt locks at the end of its ``DS2_HUNT``-th frame after the first window, and the M-bit search and the frame after it end at most 3,528 bits after the lock. In the worst start phase that is 6,076 bits at ``DS2_HUNT`` = 2 and 4,900 at 1. Each of the other 146 phases survives a window by chance 1/2, and while two or more survive at a frame end the hunt checks another frame. In the wrong phase order the true phase dies in the first window, and exactly one false phase survives to the frame end by chance 0.32 at ``DS2_HUNT`` = 1 and 0.0022 at 2. The M-bit search then checks the F-bits of the false phase, each of which matches by chance 1/2, so the first that differs comes ``g`` windows after the lock by chance 2^-``g`` and the hunt starts again within ``g`` + 2 windows of the end of the window in which it locked. A search that gives up after eight M-bits, fails at an M-bit or enters frame on the false phase ends before that F-bit and is counted as a restart at it. Each time is rounded up to whole windows. The chance of each outcome follows from the count of surviving phases window by window, with the first hunt in the wrong order and each later one in either order by chance 1/2. At ``DS2_HUNT`` = 1 about one hunt in six locks on a false phase, which makes its latest time the longer of the two. The hunt then takes longer than 88 windows and 7 bits (12,943 bits) at ``DS2_HUNT`` = 2 by chance 9.9e-7, and longer than 142 windows and 7 bits (20,881 bits) at 1 by chance 9.9e-7.
+* E2. A search that starts just after the alignment signal reaches the true one within 857 positions, and the third signal then ends 2,553 bits after the start. A random position matches by chance 2^-10, and each false match costs the frame in which it is checked. Ten false matches among the 929 positions searched have a chance of at most C(929, 10) x 2^-100 = 9.9e-8, so nine frames are added.
+
+A Monte Carlo of the same hunts on clean signals confirms these figures (Reference model, Reframe times).
 
 An M-bit error also holds a DS2 out of frame. After an error in the M-bit of subframe 3, the next M12 frame is the first whose M-bits can be found, and the frame after it is the first that can be checked whole, so the DS2 cannot enter frame within 2,891 bits of the error. A DS2 that has an M-bit in error in every second frame therefore stays out of frame.
 

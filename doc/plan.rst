@@ -506,9 +506,9 @@ Each key has in flops a valid flag, a hunt-read flag, its ring word index (3 bit
 
 The M12 F-bits alternate 0 and 1 at 147-bit spacing, so the M12 hunt keeps an alive bit for each of the 147 phases in the DS2's hunt words 0 to 4 (32 phases a word, 19 in word 4). Each byte reads and writes the word that its first bit falls in, and clears the phases whose bit differs from the value expected in the current 147-bit window. Bits past that word wait in the context and are checked by the next byte, so every phase is checked once in each window. The stored bits are the alive bits XORed with the phase order. A window that leaves no survivor means that the order is wrong, and changing the order makes every phase alive again without a write.
 
-The first pass takes one window and writes every hunt word. The DS2 then checks ``DS2_HUNT`` M12 frames, and further frames one at a time while two or more phases survive. With exactly one survivor at a frame end, the next byte that holds that phase starts the M-bit search. The search waits for three M-bits that end 0, 1, 1 and gives up after eight. The DS2 then checks every F-bit and M-bit to the end of the next M12 frame and enters frame at the M-bit that follows.
+The first pass takes one window and writes every hunt word. The DS2 then checks ``DS2_HUNT`` M12 frames, and further frames one at a time while two or more phases survive. With exactly one survivor at a frame end, the next byte that holds that phase starts the M-bit search, whatever the value of the survivor's bit in it. The search waits for three M-bits that end 0, 1, 1 and gives up after eight. It also checks every F-bit that it passes, and the first F-bit that differs from the alternating pattern starts the hunt again with a first pass. The DS2 then checks every F-bit and M-bit to the end of the next M12 frame and enters frame at the M-bit that follows.
 
-The E2 hunt follows one candidate alignment at a time and uses no hunt RAM. It slides a 17-bit window (9 bits of history and the byte) along the E2 until the alignment signal appears, then checks the signal at the same place in the next two frames and enters frame after both. A miss returns to the search from the byte that missed. This needs no RAM, and the defaults bench run checks the 20-frame bound of the interface specification with it.
+The E2 hunt follows one candidate alignment at a time and uses no hunt RAM. It slides a 17-bit window (9 bits of history and the byte) along the E2 until the alignment signal appears, then checks the signal at the same place in the next two frames and enters frame after both. A miss returns to the search from the byte that missed. This needs no RAM, and every testbench run holds each E2 hunt on a clean signal to the latest time of the interface specification.
 
 An in-frame DS2 writes its payload a byte at a time into the current group word of its ring with the byte mask, and keeps the partial byte in the context word. DS1 1 and DS1 3 of an M12 DS2 are inverted back. The fourth byte of a group commits it and moves the ring word on. The stuffed slot of a group goes to the buffer stage as a tag (the DS1 lanes, the slot and the group index). For G.742 the stuff decision adds the current byte's control bits to the stored votes, as in the DS3 engine. An out-of-frame DS2 shows AIS when a frame period holds fewer than three zeros.
 

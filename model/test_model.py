@@ -16,9 +16,9 @@ import m13_model  # noqa: E402
 MODES = {"m23": m13_model.MODE_M23, "cbit": m13_model.MODE_CBIT, "e3": m13_model.MODE_E3}
 COUNTERS = ["F_ERRORS", "P_ERRORS", "CP_ERRORS", "FEBE", "DS2_F_ERRORS"]
 
-# In-frame bounds, in bits of the signal being framed
-LINE_BOUND = {"m23": 8 * 4760, "cbit": 8 * 4760, "e3": 20 * 1536}
-DS2_BOUND = {"m23": 8 * 1176, "cbit": 8 * 1176, "e3": 20 * 848}
+# Latest in-frame times at the default thresholds, in bits of the signal being framed
+LINE_BOUND = {"m23": 27037, "cbit": 27037, "e3": 12295}
+DS2_BOUND = {"m23": 12943, "cbit": 12943, "e3": 10192}
 
 # Bytes a tributary may carry from a misaligned frame before its line is
 # declared out of frame, used only where a case slips a bit.
