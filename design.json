@@ -65,11 +65,11 @@
       "+test=alarms",
       "+test=backpressure",
       "+test=registers",
-      "+test=stopped_clock,ds2_alone",
-      "+test=core_reset",
-      "+test=ring_reset",
+      "+test=stopped_clock,ds2_alone,line_restart",
+      "+test=core_reset,ring_reset",
       "+test=defaults",
-      "+test=restarts"
+      "+test=restarts",
+      "+test=restart_traffic"
     ]
   },
   "spec": "doc/interface.rst",

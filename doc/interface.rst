@@ -134,6 +134,63 @@ A tributary's stream restarts (at a new, arbitrary byte boundary) after its DS2 
 
 Each tributary has a queue of six bytes in the block, and all tributaries share an output FIFO of 16 bytes. When ``ds1_ready`` stays low, the queues fill. A byte that finds its tributary's queue full is dropped and counts in ``DS1_OVERFLOW``, and the tributary's stream then has a gap at that byte. When ``ds1_ready`` returns, the queued bytes drain in order, so after an overflow a tributary's bytes are in order with exactly the dropped bytes missing. A queue drains by up to two bytes each time its tributary is updated, which is about every 414 cycles with twelve DS3 lines at the nominal rate, and by one byte an update while the output FIFO is nearly full. A full queue therefore drains within about 2,500 cycles of ``ds1_ready`` returning.
 
+DS1 output latency
+~~~~~~~~~~~~~~~~~~
+
+The block passes each DS2's payload on in groups of 32 slots, eight from each of its four DS1s. The slots are the DS2's information bits, its stuff opportunities included. An M12 DS2 enters frame at the M-bit of subframe 1, so its groups start with each subframe, nine to a subframe. An E2's groups start with the first tributary bit of the frame in which it entered frame. An E2 frame holds 824 slots, so the group boundaries move by 8 slots from one frame to the next. A tributary byte belongs to the group that holds its last bit, and a group gives at most one byte to each DS1.
+
+The DS3 engine passes a DS2's bits on from an accumulator that holds at most 16 bits. A group's last slot has therefore left the engine once the line has brought 16 more bits of the same DS2. The line byte that brings the 16th of them is the group's release byte, and you can find it from the line data alone. The latency of a group runs from the rising edge of ``clk`` at which the pin register takes its release byte to the edge at which the last of its bytes transfers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ds1_ready``
+     - Latest transfer after the release byte
+   * - high throughout
+     - 360 cycles
+   * - low at some edges, with the byte sent straight to the output FIFO
+     - 360 cycles, plus one for each edge at which ``ds1_ready`` is low
+
+A stalled edge holds the output register, and every byte behind it waits that one cycle, for as long as the output FIFO has room. While the tributary queues are empty the FIFO gains at most one byte a cycle and keeps room for the three bytes that updates in flight may push. No byte therefore goes to a queue before ``ds1_ready`` has been low at 12 edges since ``ds1_valid`` was last low. A byte that does go to its tributary's queue leaves with a later update of that tributary, as described above, so its latency follows the line rate and no cycle count bounds it.
+
+The 360 cycles are the worst case of a burst. When the 84 DS2s of twelve DS3 lines share one M12 phase, they finish groups within 84 cycles, because the DS2 engine takes at most one DS2 byte a cycle. The buffer stage can serve a group after the other 83, at four cycles a group. This assumes that no DS2 finishes a second group while its first still waits, which holds while the lines share the line bus evenly. A group read waits only for a hunting DS2's read of the same RAM, and the queue of four groups covers such waits. With ``ds1_ready`` high the FIFO gains at most one byte a cycle and gives one a cycle, so no byte waits there. Each stage in the unit tables of the Nankeen-M13 plan (Unit details) takes one cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Stages
+     - Cycles
+   * - release byte at the pins
+     - DS2 byte in the item register
+     - select, context, check, accumulate
+     - 4
+   * - item register
+     - commit event sent
+     - S0 to S4
+     - 5
+   * - commit event
+     - group in the queue of four
+     - S5, P, Q, R granted at once, G1 to G3
+     - 7
+   * - group in the queue
+     - its first update
+     - four updates for each of 83 groups
+     - 332
+   * - first update
+     - last byte pushed into the FIFO
+     - four updates, U1 to U6
+     - 10
+   * - FIFO
+     - transfer
+     - output register
+     - 2
+   * - release byte at the pins
+     - transfer
+     -
+     - 360
+
 Frame formats
 -------------
 
