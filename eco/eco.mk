@@ -6,10 +6,14 @@
 
 ECO := $(BUILD)/eco
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+# RTL files that the patches change
+ECO_PATCHED := $(sort $(shell sed -n 's|^+++ b/||p' $(ECO_PATCHES)))
 ECO_RTL := $(RTL:rtl/%=$(ECO)/rtl/%)
 ECO_SYN := $(ECO)/syn
 ECO_PNR := $(ECO)/pnr
 ECO_STAGE := 9_function
+# Instances of the units that the RTL patches change
+ECO_UNITS := u_ds2_engine. u_buffer_stage.
 ECO_CONFIG := signoff/m13_rx_eco.toml
 ECO_LIBERTY := $(CELLS)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(MACROS:%=$(KIT)/%$(SRAM_VIEW))
 
@@ -50,7 +54,7 @@ $(ECO_PNR)/patch.tcl: $(FLOW_OUT)/final.v $(ECO_SYN)/m13_rx.v eco/eco_patch.py
 	@mkdir -p $(ECO_PNR)
 	python3 eco/eco_patch.py --old $(FLOW_OUT)/final.v --new $(ECO_SYN)/m13_rx.v \
 	  $(addprefix --liberty ,$(ECO_LIBERTY)) --hold scan_en=0 --skip 'port:scan_out*' \
-	  --scope u_ds2_engine. --out $@.new 2>&1 | tee $(ECO_PNR)/patch.log
+	  $(addprefix --scope ,$(ECO_UNITS)) --out $@.new 2>&1 | tee $(ECO_PNR)/patch.log
 	mv $@.new $@
 
 # Apply it to the routed database

@@ -12,7 +12,8 @@ set eco_setup_margin 0.4
 # Slew is repaired with a quarter of the limit in hand, because the routed extraction read new
 # nets up to 10% slower than the global routes
 set eco_slew_margin 25
-set eco_isolation_buffer sky130_fd_sc_hd__buf_2
+set eco_isolation_buffer sky130_fd_sc_hd__buf_4
+set eco_isolation_reach 20
 
 set start_db $::env(ECO_START)
 set patch_file $::env(ECO_PATCH)
@@ -170,7 +171,7 @@ if {$unplaced} {
 }
 
 # Hand a new gate's pins to a freed gate of the same master where one lies close enough
-# A freed gate keeps its place, so it serves only a gate that would sit within reuse_reach.
+# A reused gate keeps its place, so it serves only a gate that would sit within reuse_reach.
 set reuse_reach [expr {25 * [$block getDbUnitsPerMicron]}]
 set reused {}
 set kept {}
@@ -209,10 +210,12 @@ foreach inst $created {
 set created $kept
 say "[llength $created] gates created, [llength $reused] freed gates reused within [expr {$reuse_reach / [$block getDbUnitsPerMicron]}] um"
 
-# Isolate each database net that gains new loads behind a buffer beside its driver
+# Isolate each database net that gains new loads far from its driver behind a buffer beside it
 # The drivers keep their size, so a new load far away would slow their edges past the slew
-# limit, and a buffer at the driver leaves the old net almost as it was.
+# limit, and a buffer at the driver leaves the old net almost as it was. Near loads stay on
+# the net, because the buffer's delay would lengthen paths that were already long.
 set isolation_master [[ord::get_db] findMaster $eco_isolation_buffer]
+set isolation_reach [expr {$eco_isolation_reach * [$block getDbUnitsPerMicron]}]
 set new_cells [dict create]
 foreach inst [concat $created $reused] {
   dict set new_cells $inst 1
@@ -234,6 +237,15 @@ foreach net [$block getNets] {
   if {$driver eq "" || [llength $moved] == 0 || [is_macro $driver]} {
     continue
   }
+  lassign [$driver getLocation] driver_x driver_y
+  set reach 0
+  foreach iterm $moved {
+    lassign [[$iterm getInst] getLocation] x y
+    set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
+  }
+  if {$reach < $isolation_reach} {
+    continue
+  }
   incr isolated
   set buffer [odb::dbInst_create $block $isolation_master eco_isolate_$isolated]
   set output [odb::dbNet_create $block eco_isolate_${isolated}_out]
@@ -249,36 +261,25 @@ foreach net [$block getNets] {
 }
 say "$isolated database nets feed the new logic through a buffer beside their driver"
 
-# Tie the inputs of the gates left free, which stay as spares
-# Each 50 um square of spares shares one tie cell.
-set spares 0
-set ties [dict create]
-set tie_master [[ord::get_db] findMaster sky130_fd_sc_hd__conb_1]
-set bin [expr {50 * [$block getDbUnitsPerMicron]}]
+# Remove the gates left free, so that their rows take the new cells
+# The frozen check counts each as a removed cell, so their names go into a table that the
+# ECO's sign-off configuration includes.
+set removed [lsort [concat {*}[lmap {master insts} $free { lmap inst $insts { $inst getName } }]]]
 dict for {master insts} $free {
   foreach inst $insts {
-    lassign [$inst getLocation] x y
-    set key [expr {$x / $bin}],[expr {$y / $bin}]
-    if {![dict exists $ties $key]} {
-      set index [expr {[dict size $ties] + 1}]
-      set tie [odb::dbInst_create $block $tie_master eco_tie_$index]
-      set low [odb::dbNet_create $block eco_tie_${index}_low]
-      [$tie findITerm LO] connect $low
-      $tie setLocation $x $y
-      $tie setPlacementStatus PLACED
-      lappend created $tie
-      dict set ties $key $low
-    }
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal]} {
-        $iterm connect [dict get $ties $key]
-      }
-    }
-    lappend reused $inst
-    incr spares
+    odb::dbInst_destroy $inst
   }
 }
-say "$spares freed gates kept as spares, their inputs tied low by [dict size $ties] tie cells"
+set stream [open $out_dir/${eco_to}_frozen.toml w]
+puts $stream "# Written by eco/eco.tcl: the gates of the start layout that the ECO removed"
+puts $stream "\[frozen\]"
+puts $stream "except = \["
+foreach name $removed {
+  puts $stream "  \"[string map {\\ \\\\ \" \\\"} $name]\","
+}
+puts $stream "\]"
+close $stream
+say "[llength $removed] freed gates removed, listed in $out_dir/${eco_to}_frozen.toml"
 
 # Remove the nets that lost every pin
 set emptied 0
@@ -413,21 +414,16 @@ check_placement
 detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
   -output_drc $out_dir/${eco_to}_drc.rpt -or_seed $route_seed -verbose 1
 
-# Repair once more on the routed extraction, which reads some new nets slower than the global routes
+# Report what the routed extraction reads
+# A second repair round at this point, with the router run again, left shorts that the
+# router did not mend, so the stage keeps the first route.
 extract_parasitics -ext_model_file $rc_max
 write_spef $out_dir/${eco_to}_routed_max.spef
 extract_parasitics -ext_model_file $rc_min
 write_spef $out_dir/${eco_to}_routed_min.spef
 read_spef -corner slow $out_dir/${eco_to}_routed_max.spef
 read_spef -corner fast $out_dir/${eco_to}_routed_min.spef
-lassign [timing_state "after detailed routing"] slew_count load_count setup_slack hold_slack
-if {$slew_count + $load_count > 0 || $setup_slack < 0 || $hold_slack < 0} {
-  repair_new_logic $setup_slack $hold_slack
-  repair_antennas $antenna_diode -ratio_margin $antenna_margin
-  check_placement
-  detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
-    -output_drc $out_dir/${eco_to}_drc.rpt -or_seed $route_seed -verbose 1
-}
+timing_state "after detailed routing"
 check_antennas -report_file $out_dir/${eco_to}_antenna.rpt
 
 # Fill the rows again and tie every supply pin

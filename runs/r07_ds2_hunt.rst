@@ -247,6 +247,102 @@ The scripts ran from a scratch folder (``build/trace/py``), which is not part of
     python3 cost.py built 100000
     python3 cost.py plan 100000
 
+Registers run with the bench's time unit
+----------------------------------------
+
+The bench now sets its time unit, so the core clock runs at 12.5 ns and every run follows a new timeline. With the patch, the registers run then fails in the simulator, and in Verilator under ``signoff run signoff/m13_rx_eco.toml --only bench``::
+
+    [179899] registers: mode change on a running line
+    ERROR cycle 179965: tributary 28 cannot lock: not in its stream from bit 6068 to bit 6075 (98 ca 39)
+    ERROR cycle 179980: tributary 28 cannot lock: not in its stream from bit 6068 to bit 6076, but bit 6044 of tributary 28 (ab 1a 19)
+    BENCH FAIL with 12 errors
+
+The errors are on the four DS1s of DS2 0 of line 1, before that DS2 hunts again. Its two hunts in the run (5,472 bits at bring-up and 5,344 after the mode change) enter frame at exactly the bit of the planned hunt, and neither has a false lock. The patch only moves the timeline. With it the bring-up ends 4,000 cycles earlier, so line 0 restarts on other bits, and its DS2 1 then takes 9,936 bits with two false locks, where no DS2 of the frozen RTL's restart took more than 5,064. The mode change on line 1 therefore comes at cycle 179,899 in place of 167,399. The patch is unchanged.
+
+The fault is in the buffer stage. The ``LINE_CFG`` write restarts line 1 at cycle 179,933, and its flush reaches the buffer stage one cycle after DS2 0 committed a group that no pick had taken yet. The flush clears the ring's pending count, but the line's candidate register was loaded from the count of the cycle before, so that DS2 is picked in the next cycle. The flush lasts one cycle and is over when the pick reaches stage P, so nothing cancels it. Its read pops the empty ring, the 3-bit pending count wraps to 7, and eight stale group words are read from slot 0 on. Each DS1 of the DS2 then repeats bytes that it has already delivered (bits 6,044 to 6,067 of tributary 28 in the second error). The interface specification (Tributaries and DS1 output) lets a restart lose bits but not repeat them, so the checker is right.
+
+The frozen RTL fails with the same 12 lines when a scratch copy of the bench holds the mode change back to cycle 179,899. With the mode change moved in steps of 350 cycles, the frozen RTL failed at 10 of 41 points from cycle 167,400 to 181,400 and the patched RTL at 11 of 41 from 179,900 to 193,900. Each failure falls on one DS2 of line 1 (all seven occur over the two sweeps), or on line 0 at the disable write that follows, where the repeated bytes show as wrong bytes (``tributary 16 byte 502 is 76, expected 7a``). A DS2's own flush, at a loss of frame or an entry into frame, takes the same path, but no run provoked it.
+
+A scratch copy of the buffer stage clears the candidate bits of a line, or of one DS2, in the cycle of its flush, and drops a pick made in that cycle. With it, all twelve runs pass in both simulators with the patched RTL, and all 82 points of the two sweeps pass. The change is applied in the ECO as eco/buffer_flush.patch, and the ECO's gate-level patch covers both units. The restart_traffic run, which writes ``LINE_CFG`` while the line's bytes flow, fails on the frozen RTL for the same cause and passes with both patches.
+
+.. list-table:: Bench runs at seed 1 (seed 2 where named)
+   :header-rows: 1
+
+   * - Runs
+     - Frozen RTL
+     - Patched RTL
+     - Patched RTL, buffer stage changed
+   * - Simulator, twelve runs, seeds 1 and 2
+     - 12 of 12 pass at each seed
+     - 11 of 12 at each seed, registers fails
+     - 12 of 12 at each seed
+   * - Verilator, bench check of signoff
+     - 16 of 16 items pass
+     - 15 of 16, registers fails
+     - 16 of 16
+   * - Simulator, registers with the mode change moved, 41 points
+     - 31 pass (41 with the buffer stage changed)
+     - 30 pass
+     - 41 pass
+
+The hunt figures below come from traced copies of both RTLs in the simulator, twelve runs at seed 1 with ``+trace_key=99``, and replace the bench figures of the sections above, which came from the bench without a time unit. The slow case traced above does not occur in the current alarms run, where DS2 1 of line 0 enters frame after 5,520 and 5,192 bits with both RTLs. The longest frozen-RTL hunt is now DS2 3 of line 3 in the backpressure run (10,928 bits, 9.29 frames), whose three false survivors all matched at the lock, so the patch leaves it as it is.
+
+.. list-table:: Bench hunts without and with the time unit
+   :header-rows: 1
+
+   * - Figure
+     - Frozen RTL, without
+     - Frozen RTL, with
+     - Patched RTL, without
+     - Patched RTL, with
+   * - Complete hunts
+     - 635
+     - 635
+     - 635
+     - 635
+   * - Same entry bit as the program (built hunt for the frozen RTL, planned hunt for the patched one)
+     - 635
+     - 635
+     - 635
+     - 635
+   * - Planned hunt differs from the frozen RTL
+     - 34
+     - 25
+     -
+     -
+   * - Mean at ``DS2_HUNT`` = 1 (610 clean hunts), M12 frames
+     - 4.83
+     - 4.77
+     - 4.79
+     - 4.79
+   * - Longest at ``DS2_HUNT`` = 1
+     - 8.99
+     - 9.29
+     - 9.71
+     - 9.71
+   * - More than 4, 5 and 6 frames
+     - 476, 226, 56
+     - 449, 209, 60
+     - 481, 222, 54
+     - 461, 221, 55
+   * - More than 7, 8 and 10 frames
+     - 25, 15, 0
+     - 23, 11, 0
+     - 20, 7, 0
+     - 17, 8, 0
+   * - ``DS2_HUNT`` = 2 (21 hunts), mean, longest, more than 4, 5 and 6 frames
+     - 5.01, 5.95, 21, 9, 0
+     - 5.16, 5.95, 21, 11, 0
+     - 5.01, 5.95, 21, 9, 0
+     - 5.16, 5.95, 21, 11, 0
+   * - Hunts that start at the same cycle with both RTLs, changed by the patch (faster, slower)
+     - 515, 26 (20, 6)
+     -
+     -
+     - 593, 25 (22, 3)
+
+The scripts of the sections above ran again, from a scratch folder outside the repository, on the new logs.
+
 Not checked
 -----------
 
@@ -255,3 +351,5 @@ Not checked
 * The bench ran four-state only, in the scratch copy. The exact figures and the Monte Carlo take the payload as independent fair bits, which the bench's DS1 generators were not checked against.
 * The exact figures treat C and X as independent bits. The three equal C-bits of a real subframe make the extra frame at the first lock a little rarer (more than 4 frames 0.7859 against 0.7874), which the Monte Carlo shows.
 * The interface specification's latest times were not changed, and the E2 hunt was not examined.
+* No assertion in the RTL flags a pop of an empty ring, and the registers run finds the fault only when its timing falls on it.
+* The frozen RTL with the buffer stage change ran the twelve runs at seed 1 and the sweep in the simulator only, and the DS2 flush path was not provoked.
