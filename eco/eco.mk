@@ -79,4 +79,7 @@ eco-layout: $(ECO_PNR)/final.gds
 # Sign off the ECO with its own configuration
 signoff-eco: kit synth layout-finish eco-layout
 	python3 scripts/check_cells.py $(ECO_PNR)/final.v --approved $(KIT)/approved.txt
+	$(MAKE) --no-print-directory check-scan check-hold-buffers check-clocks CHECKS=$(BUILD)/checks_eco \
+	  CHECK_PNR=$(ECO_PNR) CHECK_ODB=$(ECO_PNR)/$(ECO_STAGE).odb CHECK_DEF=$(ECO_PNR)/final.def \
+	  CLOCK_DB=$(ECO_PNR)/$(ECO_STAGE).odb SCAN_CHAINS=$(FLOW_OUT)/scan_chains.txt
 	signoff run $(ECO_CONFIG) --out $(BUILD)/signoff/eco
