@@ -26,7 +26,7 @@ check-xprop:
 BENCH4_OUT ?= $(CHECKS)/bench_4state
 BENCH4_SEEDS ?= 1 2
 BENCH4_SHORT_OUT ?= $(CHECKS)/bench_4state_short
-BENCH4_SHORT_RUNS ?= test=core_reset test=ring_reset test=backpressure
+BENCH4_SHORT_RUNS ?= test=core_reset,ring_reset test=backpressure
 
 # Faulty copies of a source and a folder of include files ahead of tb/, for check-cases
 BENCH4_SWAP ?=
