@@ -372,6 +372,8 @@ The RTL is frozen at commit dd84d81, the last commit that changed the logic in r
 
 The assertions of the buffer stage, DS2 engine, configuration and ring node were changed after the freeze, because every testbench run failed in four states while the reset synchronizers were still unknown. Synthesis of the changed RTL gives the same netlist, byte for byte. The run that asked for the change is described in Project checks, Four-state testbench.
 
+Release 1.1 changes the logic of the DS2 engine and the buffer stage by the patches in eco/, which a failing trace and a failing bench run called for (Runs, DS2 hunt at DS2_HUNT = 1). They are applied as an ECO on release 1.0's routed layout, and rtl/ keeps the frozen RTL, so that make rebuilds release 1.0's layout.
+
 Unit details
 ------------
 

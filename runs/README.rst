@@ -146,3 +146,23 @@ Each row is one run of the flow that decided something. The record named in the 
      - 13 (router), 0 (sign-off)
      - 487,623 um2
      - `Release 1.0 <r06_release.rst>`_
+   * - 14
+     - ec5f08e (frozen RTL with eco/ds2_hunt.patch and eco/buffer_flush.patch)
+     - ECO layout, sign-off of signoff/m13_rx_eco.toml with --only and --record, without DRC, LVS and gate-level simulation; electrical and mutants fail
+     - +0.558 (sign-off)
+     - 0
+     - +0.061 (sign-off)
+     - not rerun (incremental route of 8,350 nets)
+     - 13 (router), not run (sign-off)
+     - 503,577 um2
+     - `Release 1.1 <r08_release11.rst>`_
+   * - 15
+     - 60abfc9 (Release 1.1)
+     - clean checkout: make signoff (SIGNOFF OPEN), make signoff-eco (SIGNOFF OPEN on mutants and electrical) and make handoff
+     - +0.558 (sign-off, ECO)
+     - 0
+     - +0.061 (sign-off, ECO)
+     - not rerun (incremental route)
+     - 13 (router), 0 (sign-off)
+     - 503,577 um2 (ECO)
+     - `Release 1.1 <r08_release11.rst>`_

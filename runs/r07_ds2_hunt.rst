@@ -346,7 +346,7 @@ The scripts of the sections above ran again, from a scratch folder outside the r
 Not checked
 -----------
 
-* The patched RTL ran only the twelve bench runs in the simulator and Verilator's lint, which gave the same 43 warnings as for the frozen RTL. It was not synthesized, checked for equivalence, or put through coverage, mutants or sign-off.
+* The patched RTL is synthesized, applied to the routed layout and signed off in release 1.1 (runs 14 and 15, Release 1.1), and this record does not repeat those figures.
 * The core_reset run ended with ``ERROR first access after the core reset is not timed as intended`` in the simulator, with and without the patch. Its cause was the bench's missing time unit, which the simulator took as 1 ns, and it is fixed in the bench (tests/README.rst, Four-state testbench). It does not touch the DS2 hunt.
 * The bench ran four-state only, in the scratch copy. The exact figures and the Monte Carlo take the payload as independent fair bits, which the bench's DS1 generators were not checked against.
 * The exact figures treat C and X as independent bits. The three equal C-bits of a real subframe make the extra frame at the first lock a little rarer (more than 4 frames 0.7859 against 0.7874), which the Monte Carlo shows.

@@ -123,12 +123,13 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--run", required=True, help="sign-off run folder")
     parser.add_argument("--views", required=True, help="hand-off folder")
-    parser.add_argument("--layout", required=True, help="layout folder with final.def and scan_chains.txt")
+    parser.add_argument("--layout", required=True, help="layout folder with final.def")
+    parser.add_argument("--chains", help="scan chain list, by default scan_chains.txt in the layout folder")
     args = parser.parse_args()
     run, views, layout = Path(args.run), Path(args.views), Path(args.layout)
     report = json.loads((run / "report.json").read_text())
     print(f"Sign-off run {run}: verdict {report['verdict']}, judged final.def sha256 "
-          f"{report['inputs'].get('build/pnr/final.def', 'unknown')[:16]}")
+          f"{report['inputs'].get(str(layout / 'final.def'), 'unknown')[:16]}")
     outline(layout / "final.def")
     pins(views / "m13_rx_pins.txt")
     supplies(views / "m13_rx.lef")
@@ -137,7 +138,7 @@ def main():
     power(report)
     slack(report)
     fill(layout / "final.def", report)
-    chains(layout / "scan_chains.txt")
+    chains(Path(args.chains) if args.chains else layout / "scan_chains.txt")
 
 
 if __name__ == "__main__":
