@@ -147,13 +147,13 @@ The DS3 engine passes a DS2's bits on from an accumulator that holds at most 16 
    * - ``ds1_ready``
      - Latest transfer after the release byte
    * - high throughout
-     - 360 cycles
+     - 362 cycles
    * - low at some edges, with the byte sent straight to the output FIFO
-     - 360 cycles, plus one for each edge at which ``ds1_ready`` is low
+     - 362 cycles, plus one for each edge at which ``ds1_ready`` is low
 
 A stalled edge holds the output register, and every byte behind it waits that one cycle, for as long as the output FIFO has room. While the tributary queues are empty the FIFO gains at most one byte a cycle and keeps room for the three bytes that updates in flight may push. No byte therefore goes to a queue before ``ds1_ready`` has been low at 12 edges since ``ds1_valid`` was last low. A byte that does go to its tributary's queue leaves with a later update of that tributary, as described above, so its latency follows the line rate and no cycle count bounds it.
 
-The 360 cycles are the worst case of a burst. When the 84 DS2s of twelve DS3 lines share one M12 phase, they finish groups within 84 cycles, because the DS2 engine takes at most one DS2 byte a cycle. The buffer stage can serve a group after the other 83, at four cycles a group. This assumes that no DS2 finishes a second group while its first still waits, which holds while the lines share the line bus evenly. A group read waits only for a hunting DS2's read of the same RAM, and the queue of four groups covers such waits. With ``ds1_ready`` high the FIFO gains at most one byte a cycle and gives one a cycle, so no byte waits there. Each stage in the unit tables of the Nankeen-M13 plan (Unit details) takes one cycle:
+The 362 cycles are the worst case of a burst. When the 84 DS2s of twelve DS3 lines share one M12 phase, they finish groups within 84 cycles, because the DS2 engine takes at most one DS2 byte a cycle. The buffer stage can serve a group after the other 83, at four cycles a group. This assumes that no DS2 finishes a second group while its first still waits, which holds while the lines share the line bus evenly. A group read waits only for a hunting DS2's read of the same RAM, and the queue of four groups covers such waits. With ``ds1_ready`` high the FIFO gains at most one byte a cycle and gives one a cycle, so no byte waits there. Each stage in the unit tables of the Nankeen-M13 plan (Unit details) takes one cycle, and the buffer stage adds two registers that those tables leave out: the group ring's pending count, which the commit event updates, and the candidate that each line offers to stage P:
 
 .. list-table::
    :header-rows: 1
@@ -172,8 +172,8 @@ The 360 cycles are the worst case of a burst. When the 84 DS2s of twelve DS3 lin
      - 5
    * - commit event
      - group in the queue of four
-     - S5, P, Q, R granted at once, G1 to G3
-     - 7
+     - S5, pending count, line candidate, P, Q, R granted at once, G1 to G3
+     - 9
    * - group in the queue
      - its first update
      - four updates for each of 83 groups
@@ -189,7 +189,7 @@ The 360 cycles are the worst case of a burst. When the 84 DS2s of twelve DS3 lin
    * - release byte at the pins
      - transfer
      -
-     - 360
+     - 362
 
 Frame formats
 -------------
