@@ -739,7 +739,16 @@ module m13_buffer_stage (
       out_count <= 5'(OUT_DEPTH);
   endproperty
 
+  // A granted group read takes a group that its ring holds
+  // A restart that empties the ring in the cycle of the read cancels the read, so a grant never
+  // finds the ring empty.
+  property ring_pop;
+    @(posedge clk) disable iff (rst_n !== 1'b1)
+      grant |-> ring_pending[r_key] != 3'd0;
+  endproperty
+
   assert property (ring_room);
   assert property (out_room);
+  assert property (ring_pop);
 
 endmodule
