@@ -12,6 +12,17 @@ set eco_setup_margin 0.4
 # Slew is repaired with a quarter of the limit in hand, because the routed extraction read new
 # nets up to 10% slower than the global routes
 set eco_slew_margin 25
+# The new drivers of nets whose pins the global routes read above this slew get a stronger cell
+# The routed extraction read up to 1.5 times the global routes' slew on such nets in trials,
+# because the detailed routes go round the crowded DS2 engine, so the target leaves that margin.
+set eco_slew_target 0.45
+# The SDC's limit, which each scan of slow nets restores
+set eco_slew_limit 0.75
+# After routing, nets with a pin over this slew are repaired and routed again
+set eco_slew_fix 0.72
+set eco_slew_buffer sky130_fd_sc_hd__buf_8
+set eco_slew_buffers 0
+set eco_upsize_rounds 4
 set eco_isolation_buffer sky130_fd_sc_hd__buf_4
 set eco_isolation_reach 20
 
@@ -391,6 +402,178 @@ proc repair_new_logic {setup_slack hold_slack} {
   say "repair: $unwired nets lose their wires"
 }
 
+# Repair slow nets on the present parasitics, in rounds on the global routes and once after routing
+# The slew repair judges a net by its own wire estimate, which is shorter than a global route that
+# is led round closed areas: the first ECO sign-off run kept 27 pins over the limit on the global
+# routes after the repair and 35 after routing. Each round reads the global routes and sizes up the
+# new drivers of nets with a pin over eco_slew_target, and the round after routing repairs the nets
+# over eco_slew_fix. Each legalizes the changed cells with every other cell locked and routes
+# their nets again. Gates of the start layout keep their masters. The drive strengths of each
+# family come from the library, less the barred cells.
+set drives [dict create]
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    set name [$master getName]
+    if {[regexp {^(sky130_fd_sc_hd__\w+)_(\d+)$} $name -> family drive] && ![info exists ::barred($name)]
+        && ![string match sky130_fd_sc_hd__lpflow_* $name]} {
+      dict lappend drives $family $drive
+    }
+  }
+}
+proc next_drive {master} {
+  if {![regexp {^(sky130_fd_sc_hd__\w+)_(\d+)$} $master -> family drive] || ![dict exists $::drives $family]} {
+    return ""
+  }
+  foreach larger [lsort -integer [dict get $::drives $family]] {
+    if {$larger > $drive} {
+      return ${family}_$larger
+    }
+  }
+  return ""
+}
+
+# Nets with a pin over limit on the present parasitics, each with its repair
+# A new gate that only new gates feed is sized up. Any other driver gets a buffer beside it that
+# takes all its loads, so that no gate of the start layout changes its master or sees a larger
+# load: sizing up a new gate on such a net made the old driver slow instead. A buffer that an
+# earlier round added is sized up. Clock nets are left to the tree. With scope new, only new gates
+# are sized up, because buffers on the global routes' reading (50 nets a round at 0.45 ns) cost
+# 0.3 ns of setup slack in a trial.
+proc slow_nets {limit scope} {
+  set report $::out_dir/${::eco_to}_slew_scan.rpt
+  set_max_transition $limit [current_design]
+  report_check_types -max_slew -violators > $report
+  set_max_transition $::eco_slew_limit [current_design]
+  set stream [open $report]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  set nets [dict create]
+  foreach line $lines {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+      set net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
+      if {$net ne ""} {
+        dict set nets [get_full_name $net] 1
+      }
+    }
+  }
+  set actions {}
+  set skipped 0
+  foreach name [dict keys $nets] {
+    set net [find_net $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      incr skipped
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [is_macro $driver] || [string match *clk* [[$driver getMaster] getName]]} {
+      incr skipped
+      continue
+    }
+    set old_driver [dict exists $::before [$driver getName]]
+    if {$old_driver && $scope eq "new"} {
+      incr skipped
+      continue
+    }
+    set fed_by_old 0
+    foreach iterm [$driver getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal] && [dict exists $::before [[$other getInst] getName]]} {
+          set fed_by_old 1
+        }
+      }
+    }
+    set larger [expr {$old_driver ? "" : [next_drive [[$driver getMaster] getName]]}]
+    if {$larger ne "" && (!$fed_by_old || [string match eco_slew* [$driver getName]])} {
+      lappend actions [list size $driver $larger]
+    } elseif {$scope ne "new" && ![string match eco_slew* [$driver getName]]} {
+      lappend actions [list buffer $driver $net]
+    } else {
+      incr skipped
+    }
+  }
+  set sized [llength [lsearch -all -index 0 $actions size]]
+  say "[dict size $nets] nets with a pin over $limit ns: [expr {[llength $actions] - $sized}] to buffer, $sized drivers to size up, $skipped left"
+  return $actions
+}
+
+# Size the chosen cells up, legalize them with every cell of the start layout locked, and take the
+# wires off each net whose cells moved or changed, for the router to route again
+proc resize_and_reroute {chosen} {
+  set block $::block
+  set state_now [dict create]
+  foreach inst [$block getInsts] {
+    dict set state_now [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[dict exists $::before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  global_route -start_incremental
+  set buffer_master $::eco_slew_buffer
+  foreach action $chosen {
+    lassign $action kind driver what
+    if {$kind eq "size"} {
+      if {![replace_cell [$driver getName] $what]} {
+        error "$::stage: [$driver getName] could not take $what"
+      }
+    } else {
+      incr ::eco_slew_buffers
+      lassign [$driver getLocation] x y
+      set dbu [$block getDbUnitsPerMicron]
+      set sta_net [get_nets -quiet [$what getName]]
+      if {$sta_net eq ""} {
+        set sta_net [get_nets -quiet [string map {[ \\[ ] \\]} [$what getName]]]
+      }
+      if {[llength $sta_net] != 1} {
+        error "$::stage: net [$what getName] is not found for timing"
+      }
+      insert_buffer -net $sta_net \
+        -buffer_cell $buffer_master -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name eco_slew_$::eco_slew_buffers -net_name eco_slew_$::eco_slew_buffers
+    }
+  }
+  pad_odd_edges 1
+  detailed_placement
+  pad_odd_edges 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::before $name]} {
+      $inst setPlacementStatus [lindex [dict get $::before $name] 2]
+    }
+  }
+  global_connect
+  set changed [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $state_now $name] && [dict get $state_now $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+  set unwired 0
+  dict for {name net} $changed {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr unwired
+    }
+  }
+  global_route -end_incremental
+  say "[llength $chosen] nets repaired, [dict size $changed] nets of moved, resized or new cells, $unwired of them lose their wires"
+}
+
 # Count what fails on the present parasitics
 proc timing_state {what} {
   set state [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
@@ -407,6 +590,17 @@ if {$slew_count + $load_count > 0 || $setup_slack < $eco_setup_margin || $hold_s
   estimate_parasitics -global_routing
   timing_state "after the repair on global routes"
 }
+for {set round 1} {$round <= $eco_upsize_rounds} {incr round} {
+  estimate_parasitics -global_routing
+  set chosen [slow_nets $eco_slew_target new]
+  if {[llength $chosen] == 0} {
+    break
+  }
+  resize_and_reroute $chosen
+}
+estimate_parasitics -global_routing
+timing_state "after repairing slow nets on the global routes"
+save_stage ${eco_to}_sized
 
 # Repair antennas on the new routes and route them in detail
 repair_antennas $antenna_diode -ratio_margin $antenna_margin
@@ -414,16 +608,32 @@ check_placement
 detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
   -output_drc $out_dir/${eco_to}_drc.rpt -or_seed $route_seed -verbose 1
 
-# Report what the routed extraction reads
-# A second repair round at this point, with the router run again, left shorts that the
-# router did not mend, so the stage keeps the first route.
-extract_parasitics -ext_model_file $rc_max
-write_spef $out_dir/${eco_to}_routed_max.spef
-extract_parasitics -ext_model_file $rc_min
-write_spef $out_dir/${eco_to}_routed_min.spef
-read_spef -corner slow $out_dir/${eco_to}_routed_max.spef
-read_spef -corner fast $out_dir/${eco_to}_routed_min.spef
+# Repair the nets that the routed extraction still reads slow, and route them again
+# The detailed routes of some nets, old ones among them, go round the crowded DS2 engine and read
+# up to 1.5 times the global routes' slew. A full repair at this point (171 buffers in one trial)
+# and the sizing of 25 drivers where more nets than tracks cross the new logic each left shorts
+# that the router gave up on, so only the nets over eco_slew_fix change here.
+proc read_routed_extraction {} {
+  extract_parasitics -ext_model_file $::rc_max
+  write_spef $::out_dir/${::eco_to}_routed_max.spef
+  extract_parasitics -ext_model_file $::rc_min
+  write_spef $::out_dir/${::eco_to}_routed_min.spef
+  read_spef -corner slow $::out_dir/${::eco_to}_routed_max.spef
+  read_spef -corner fast $::out_dir/${::eco_to}_routed_min.spef
+}
+read_routed_extraction
 timing_state "after detailed routing"
+save_stage ${eco_to}_routed
+set chosen [slow_nets $eco_slew_fix all]
+if {[llength $chosen] > 0} {
+  resize_and_reroute $chosen
+  repair_antennas $antenna_diode -ratio_margin $antenna_margin
+  check_placement
+  detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+    -output_drc $out_dir/${eco_to}_drc.rpt -or_seed $route_seed -verbose 1
+  read_routed_extraction
+  timing_state "after routing the repaired nets"
+}
 check_antennas -report_file $out_dir/${eco_to}_antenna.rpt
 
 # Fill the rows again and tie every supply pin
