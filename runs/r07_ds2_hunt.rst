@@ -6,7 +6,7 @@ With ``DS2_HUNT`` at 1 the testbench measured DS2 reframes of up to 9.1 M12 fram
 Cause
 -----
 
-A scratch copy of the DS2 engine printed, for every item of a hunting M12 DS2, its byte, the context word before and after, the hunt word read and written, the survivor count and the state. A bit-serial program of the planned hunt took the same bits. The frozen RTL and the program agree on the first pass, every window check and survivor count, the order flips, the frame ends, the M-bit search and the verify frames. They part at the lock. With exactly one survivor at a frame end, the plan has the next byte that holds that phase start the M-bit search. The RTL starts the search only when the survivor's bit in that byte has the value that the window expects. Otherwise the phase dies there, and at the end of that window the hunt starts again from a first pass in phase order 0.
+A scratch copy of the DS2 engine printed, for every item of a hunting M12 DS2, its byte, the context word before and after, the hunt word read and written, the survivor count and the state. A bit-serial program of the planned hunt (model/ds2_hunt/spec_hunt.py) took the same bits. The frozen RTL and the program agree on the first pass, every window check and survivor count, the order flips, the frame ends, the M-bit search and the verify frames. They part at the lock. With exactly one survivor at a frame end, the plan has the next byte that holds that phase start the M-bit search. The RTL starts the search only when the survivor's bit in that byte has the value that the window expects. Otherwise the phase dies there, and at the end of that window the hunt starts again from a first pass in phase order 0.
 
 A survivor whose bit fails at the lock is always false, left alive by a pass in the wrong phase order. Half of all hunts start in the wrong order, in which the true phase dies in the first window. After the eight windows of one M12 frame exactly one of the 145 payload phases is still alive with probability 145 x 2^-8 x (1 - 2^-8)^144 = 0.322, so 16.1% of hunts at ``DS2_HUNT`` = 1 lock on a false phase (0.11% at 2, where 16 windows must pass). The restart that the RTL takes comes an even number of windows after the failed pass began (a first pass, eight windows a frame and the lock window) and at most 7 bits past a window boundary. The true F-bits therefore meet order 0 with the same parity as in the failed pass, which was the wrong one, except when the true phase lies in the first 7 bits of a window. In about 98% of cases the new pass runs in the wrong order again and, with probability 0.32, ends on another false survivor. The planned search rejects a false phase at its first F-bit error, after a geometric number of windows, and the pass that follows runs in the right order about half the time. One false lock leads to another with probability 0.24 in the frozen RTL and 0.16 in the planned hunt. Each false lock adds 1.3 to 1.6 M12 frames to the mean reframe time, and in 100,000 hunts of the Monte Carlo below no reframe without one took more than 7.69 frames.
 
@@ -67,7 +67,7 @@ The reference model fed the same bits enters frame after 3,508 bits (2.98 frames
 Reframe time
 ------------
 
-The exact figures take the F-bits and the M-bits 0, 1, 1 as fixed and every other bit (payload, C and X) as an independent fair bit, with the hunt starting at a byte boundary at a uniformly random bit of the M12 frame. Each attempt from a first pass then depends only on the frame offset of its first bit, and the time is a renewal process over that offset, computed per byte to 40 frames, where less than 1e-13 is left. The Monte Carlo ran the same hunt a window at a time on 1,000,000 clean random streams in which the three C-bits of a subframe are equal, as in a real DS2. Its probabilities are within about 0.002 of the exact ones, and a run on streams with independent C-bits agreed with the exact figures within its sampling error (99.9th percentile 9.72 frames, more than 8 frames 0.00802). The window-at-a-time program gave the same entry bit as the bit-serial one on 300 streams at both thresholds and five readings, and a deliberately broken copy differed on all of 50.
+The exact figures take the F-bits and the M-bits 0, 1, 1 as fixed and every other bit (payload, C and X) as an independent fair bit, with the hunt starting at a byte boundary at a uniformly random bit of the M12 frame. Each attempt from a first pass then depends only on the frame offset of its first bit, and the time is a renewal process over that offset, computed per byte to 40 frames, where less than 1e-13 is left. The Monte Carlo ran the same hunt a window at a time on 1,000,000 clean random streams in which the three C-bits of a subframe are equal, as in a real DS2. Its probabilities are within about 0.002 of the exact ones, and a run on streams with independent C-bits agreed with the exact figures within its sampling error (99.9th percentile 9.72 frames, more than 8 frames 0.00802). The window-at-a-time program gave the same entry bit as the bit-serial one on 300 streams at both thresholds and five readings, and a deliberately broken copy differed on all of 50. The programs are in model/ds2_hunt (exact_dp.py, mc.py, fast_hunt.py and crosscheck.py, whose ``--fault`` option is such a broken copy); the scratch copy of the DS2 engine that printed the RTL's trace is not kept.
 
 .. list-table:: Reframe time in M12 frames at ``DS2_HUNT`` = 1
    :header-rows: 1
