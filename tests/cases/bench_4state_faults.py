@@ -17,10 +17,10 @@ def replace_all(path, old, new, count):
 
 
 def assert_reset(case):
-    # Both buffer stage checks held off only by a low reset, not by an unknown one
+    # The three buffer stage checks held off only by a low reset, not by an unknown one
     copy = case / "m13_buffer_stage.sv"
     shutil.copy("rtl/m13_buffer_stage.sv", copy)
-    replace_all(copy, "disable iff (rst_n !== 1'b1)", "disable iff (!rst_n)", 2)
+    replace_all(copy, "disable iff (rst_n !== 1'b1)", "disable iff (!rst_n)", 3)
     print(f"fault: {copy} holds its checks off only while the reset is low")
     print(f"fault: swap rtl/m13_buffer_stage.sv={copy}")
     print("fault: inc")
