@@ -17,34 +17,34 @@ The hand-off run on the release 1.0 layout is a later ``make handoff`` on the la
 Release 1.1
 ~~~~~~~~~~~
 
-Release 1.1 hands over the ECO layout (``build/eco/pnr``), which is release 1.0's routed layout with the fixes of the DS2 hunt and the buffer stage applied as a functional ECO (Runs, Release 1.1). The outline, the pins and their order, the clock trees and the place of every remaining cell are those of release 1.0, so the outline, pin, supply, clock tree, fill and scan chain figures below hold for it as they stand. The figures that the ECO changed are these, from run 15, the release run of release 1.1:
+Release 1.1 hands over the ECO layout (``build/eco/pnr``), which is release 1.0's routed layout with the fixes of the DS2 hunt and the buffer stage applied as a functional ECO (Runs, Release 1.1). The outline, the pins and their order, the clock trees and the place of every remaining cell are those of release 1.0, so the outline, pin, supply, clock tree, fill and scan chain figures below hold for it as they stand. The figures that the ECO changed are these, from run 16, the release run of release 1.1:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 1.0 (run 13)
-     - Release 1.1 (run 15)
+     - Release 1.1 (run 16)
    * - Setup slack at ss_100C_1v60, functional mode
      - +1.402 ns
-     - +0.558 ns
+     - +0.536 ns
    * - Hold slack at ff_n40C_1v95
      - +0.061 ns
      - +0.061 ns
    * - Pins over the 0.75 ns slew limit at ss_100C_1v60
      - 0
-     - 35 on new nets, worst 0.932 ns
+     - 0
    * - clk insertion at ss_100C_1v60, skew
      - 3.423 ns, 0.189 ns
-     - 3.457 ns, 0.235 ns
+     - 3.457 ns, 0.230 ns
    * - Placed cells, standard-cell area
      - 38,979, 487,623 um2
-     - 41,633, 503,577 um2
+     - 41,656, 504,325 um2
    * - Power at the workload (estimate)
      - 83.85 mW
-     - 84.98 mW
+     - 84.99 mW
 
-Note that release 1.1 is not signed off, because of the slew of those 35 pins and its mutant figure (README, Open items). The timing models, SPEF and netlist of ``make handoff`` are those of the ECO layout.
+Note that release 1.1 is not signed off, because of its mutant figure (README, Open items). The timing models, SPEF and netlist of ``make handoff`` are those of the ECO layout.
 
 The tables below that name run 13 give release 1.0's layout. For the ECO layout you print them with ``python3 scripts/integration_figures.py --run build/signoff/eco --views build/handoff --layout build/eco/pnr --chains build/pnr/scan_chains.txt`` (the ECO keeps the scan chains).
 

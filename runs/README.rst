@@ -157,7 +157,7 @@ Each row is one run of the flow that decided something. The record named in the 
      - 503,577 um2
      - `Release 1.1 <r08_release11.rst>`_
    * - 15
-     - 60abfc9 (Release 1.1)
+     - 60abfc9 (first release run of release 1.1)
      - clean checkout: make signoff (SIGNOFF OPEN), make signoff-eco (SIGNOFF OPEN on mutants and electrical) and make handoff
      - +0.558 (sign-off, ECO)
      - 0
@@ -166,3 +166,13 @@ Each row is one run of the flow that decided something. The record named in the 
      - 13 (router), 0 (sign-off)
      - 503,577 um2 (ECO)
      - `Release 1.1 <r08_release11.rst>`_
+   * - 16
+     - 6249724 (Release 1.1)
+     - clean checkout: make signoff (SIGNOFF OPEN), make signoff-eco (SIGNOFF OPEN on mutants alone) and make handoff; check-cases at 320c150
+     - +0.536 (sign-off, ECO)
+     - 0
+     - +0.061 (sign-off, ECO)
+     - not rerun (incremental route)
+     - 13 (router), 0 (sign-off)
+     - 504,325 um2 (ECO)
+     - `Release 1.1, second release run <r09_release11_slew.rst>`_
