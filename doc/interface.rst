@@ -441,7 +441,7 @@ Alarms
      - on the DS2 entering frame
    * - AIS (DS2)
      - at the end of a DS2 frame period with fewer than 3 zero bits, while the DS2 is out of frame and its line in frame
-     - at the end of a DS2 frame period with 3 or more zero bits, on the DS2 entering frame, or at a write to its line's ``LINE_CFG``, which restarts the DS2
+     - at the end of a DS2 frame period with 3 or more zero bits, on the DS2 entering frame, or when the DS2 restarts: at a write to its line's ``LINE_CFG`` and when its line enters frame (a loss of frame of the line leaves it set)
 
 A frame period is counted in line bytes of that line: 595 for DS3 and 192 for E3. A DS2 frame period is counted in the DS2's own bytes after DS3 stuff removal: 147 for DS2 and 106 for E2. AIS of a line is judged whether it is in frame or not.
 

@@ -585,9 +585,11 @@ class Line:
             self.counters[name] = min(COUNTER_MAX, self.counters[name] + amount)
 
     def enter_frame(self):
+        # Entering frame restarts the DS2s, which clears their AIS as a LINE_CFG write does
         self.oof = False
         self.oof_whole = False
         for ds2 in self.ds2:
+            ds2.set_ais(False)
             ds2.restart()
         self.event("OOF", 0, self.framer.received)
 

@@ -92,6 +92,16 @@ CASES = [
         "counters": {"DS2_F_ERRORS": 2},
         "events": [["OOF", 0], ["DS2_OOF4", 0], ["DS2_OOF4", 1], ["DS2_AIS4", 1], ["DS2_AIS4", 0],
                    ["DS2_OOF4", 0]]}]},
+    # A DS2 in AIS when its line loses frame: the AIS stays set while the line is out of frame, clears when the
+    # line enters frame again and restarts its DS2s, and shows again at the end of the DS2's first frame period
+    {"name": "ds2_ais_lof", "lines": [{
+        "mode": "m23", "seed": 29, "frames": 60,
+        "errors": [["DS2_AIS", 4, 8, 20], ["F", 22, 0], ["F", 22, 2], ["F", 22, 4]],
+        "segments": 2, "garbage": True,
+        "ds2_events": LOST, "rehunt_bound": False,
+        "counters": {"F_ERRORS": 3, "DS2_F_ERRORS": None},
+        "events": [["OOF", 0], ["DS2_OOF4", 0], ["DS2_OOF4", 1], ["DS2_AIS4", 1], ["OOF", 1], ["DS2_AIS4", 0],
+                   ["OOF", 0], ["DS2_AIS4", 1], ["DS2_AIS4", 0], ["DS2_OOF4", 0]]}]},
     {"name": "m23_slip", "lines": [{
         "mode": "m23", "seed": 16, "frames": 48,
         "errors": [["SLIP", 24, 1000]], "segments": 2,
