@@ -17,14 +17,14 @@ The hand-off run on the release 1.0 layout is a later ``make handoff`` on the la
 Release 1.1
 ~~~~~~~~~~~
 
-Release 1.1 hands over the ECO layout (``build/eco/pnr``), which is release 1.0's routed layout with the fixes of the DS2 hunt and the buffer stage applied as a functional ECO (Runs, Release 1.1). The outline, the pins and their order, the clock trees and the place of every remaining cell are those of release 1.0, so the outline, pin, supply, clock tree, fill and scan chain figures below hold for it as they stand. The figures that the ECO changed are these, from run 16, the release run of release 1.1:
+Release 1.1 hands over the ECO layout (``build/eco/pnr``), which is release 1.0's routed layout with the fixes of the DS2 hunt and the buffer stage applied as a functional ECO (Runs, Release 1.1). The outline, the pins and their order, the clock trees and the place of every remaining cell are those of release 1.0, so the outline, pin, supply, clock tree, fill and scan chain figures below hold for it as they stand. The figures that the ECO changed are these, from run 18, the release run of release 1.1 (run 16 gave the same figures from the same final DEF):
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 1.0 (run 13)
-     - Release 1.1 (run 16)
+     - Release 1.1 (run 18)
    * - Setup slack at ss_100C_1v60, functional mode
      - +1.402 ns
      - +0.536 ns
@@ -44,7 +44,7 @@ Release 1.1 hands over the ECO layout (``build/eco/pnr``), which is release 1.0'
      - 83.85 mW
      - 84.99 mW
 
-Note that release 1.1 is not signed off, because of its mutant figure (README, Open items). The timing models, SPEF and netlist of ``make handoff`` are those of the ECO layout.
+Release 1.1 is signed off on the ECO layout (SIGNOFF PASS in run 18). The timing models, SPEF and netlist of ``make handoff`` are those of the ECO layout.
 
 The tables below that name run 13 give release 1.0's layout. For the ECO layout you print them with ``python3 scripts/integration_figures.py --run build/signoff/eco --views build/handoff --layout build/eco/pnr --chains build/pnr/scan_chains.txt`` (the ECO keeps the scan chains).
 

@@ -167,7 +167,7 @@ Each row is one run of the flow that decided something. The record named in the 
      - 503,577 um2 (ECO)
      - `Release 1.1 <r08_release11.rst>`_
    * - 16
-     - 6249724 (Release 1.1)
+     - 6249724 (first commit named Release 1.1)
      - clean checkout: make signoff (SIGNOFF OPEN), make signoff-eco (SIGNOFF OPEN on mutants alone) and make handoff; check-cases at 320c150
      - +0.536 (sign-off, ECO)
      - 0
@@ -176,3 +176,23 @@ Each row is one run of the flow that decided something. The record named in the 
      - 13 (router), 0 (sign-off)
      - 504,325 um2 (ECO)
      - `Release 1.1, second release run <r09_release11_slew.rst>`_
+   * - 17
+     - 8162c3a (patched RTL of the ECO, CI configuration of 7f2b1d1)
+     - sign-off of signoff/m13_rx_eco_rtl.toml with --only lock, design, bench, coverage and mutants: mutants 26 of 30, 19 of 20 in control logic
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - `Release 1.1, third release run <r10_release11_signed_off.rst>`_
+   * - 18
+     - 8162c3a (Release 1.1)
+     - clean checkout: make signoff (SIGNOFF OPEN on its pending rows), make signoff-eco (SIGNOFF PASS) and make handoff
+     - +0.536 (sign-off, ECO)
+     - 0
+     - +0.061 (sign-off, ECO)
+     - not rerun (incremental route)
+     - 13 (router), 0 (sign-off)
+     - 504,325 um2 (ECO)
+     - `Release 1.1, third release run <r10_release11_signed_off.rst>`_
