@@ -142,7 +142,7 @@ The project's checks passed in run 18: the floorplan check (45.62% on the L, 0 m
 CI
 --
 
-Commit 7f2b1d1 runs the bench, coverage and mutants of the patched RTL in CI through ``signoff/m13_rx_eco_rtl.toml``, beside the frozen RTL's bench, and commit 59bae43 gives ``PDK_ROOT`` and ``FLOW_HOME`` defaults in ``.ci/run``. A rehearsal of ``.ci/run`` in a clean clone at that commit, with an emptied environment and an empty ``HOME``, passed all 15 steps in about 15 minutes, the patched RTL's function step taking 456 s of them.
+Commit 7f2b1d1 runs the bench, coverage and mutants of the patched RTL in CI through ``signoff/m13_rx_eco_rtl.toml``, beside the frozen RTL's bench, and commit 59bae43 gives ``PDK_ROOT`` and ``FLOW_HOME`` defaults in ``.ci/run``. A rehearsal of ``.ci/run`` in a clean clone at that commit, with an emptied environment and an empty ``HOME``, passed all 14 steps in about 15 minutes, the patched RTL's function step taking 456 s of them. A second rehearsal at b9f3bbd, which adds this record, passed all 14 steps in about 11 minutes (397 s in that step), with mutants 26 of 30 and 19 of 20 in control logic on the patched RTL and the frozen RTL's bench open on restart_traffic alone.
 
 Not checked or open
 -------------------
