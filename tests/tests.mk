@@ -47,15 +47,7 @@ define bench_4state
 	python3 scripts/bench_4state.py judge --out $(1)
 endef
 
-# The whole bench runs on the RTL of the ECO, which release 1.1 builds, because the frozen RTL
-# fails the restart_traffic run (signoff/pending)
-BENCH4_ECO_SWAP = $(foreach file,$(notdir $(ECO_PATCHED)),rtl/$(file)=$(ECO)/rtl/$(file))
-
-check-bench-4state: $(ECO)/design.json
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bench-4state-eco BENCH4_SWAP="$(BENCH4_ECO_SWAP) $(BENCH4_SWAP)"
-
-.PHONY: bench-4state-eco
-bench-4state-eco:
+check-bench-4state:
 	$(call bench_4state,$(BENCH4_OUT),$(BENCH4_SEEDS),)
 
 check-bench-4state-short:
