@@ -1,23 +1,22 @@
-# Functional ECO on the release 1.0 layout
+# Functional ECO on the routed layout
 #
-# The frozen design's RTL and scripts build build/pnr as before. The ECO applies the RTL
-# patches of eco/ to a copy of the RTL, synthesizes that copy, derives a gate-level patch
-# against the routed netlist and applies it to the routed database.
+# The RTL and scripts build build/pnr. An ECO applies the RTL patches of eco/ to a copy of
+# the RTL, synthesizes that copy, derives a gate-level patch against the routed netlist and
+# applies it to the routed database. With no patch in eco/ the gate-level patch is empty.
 
 ECO := $(BUILD)/eco
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 # RTL files that the patches change
-ECO_PATCHED := $(sort $(shell sed -n 's|^+++ b/||p' $(ECO_PATCHES)))
+ECO_PATCHED := $(if $(ECO_PATCHES),$(sort $(shell sed -n 's|^+++ b/||p' $(ECO_PATCHES))))
 ECO_RTL := $(RTL:rtl/%=$(ECO)/rtl/%)
 ECO_SYN := $(ECO)/syn
 ECO_PNR := $(ECO)/pnr
 ECO_STAGE := 9_function
 # Instances of the units that the RTL patches change
-ECO_UNITS := u_ds2_engine. u_buffer_stage.
-ECO_CONFIG := signoff/m13_rx_eco.toml
+ECO_UNITS ?= u_ds2_engine. u_buffer_stage.
 ECO_LIBERTY := $(CELLS)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(MACROS:%=$(KIT)/%$(SRAM_VIEW))
 
-.PHONY: eco-rtl eco-synth eco-layout signoff-eco
+.PHONY: eco-rtl eco-synth eco-layout
 
 # Patch a copy of the RTL
 inputs_eco_rtl = $(RTL) $(ECO_PATCHES)
@@ -75,11 +74,3 @@ $(ECO_PNR)/final.gds: $(ECO_PNR)/$(ECO_STAGE).odb scripts/gds_merge.py
 	  --gds $(PDK_REF)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds 2>&1 | tee $(ECO_PNR)/gds_merge.log
 
 eco-layout: $(ECO_PNR)/final.gds
-
-# Sign off the ECO with its own configuration
-signoff-eco: kit synth layout-finish eco-layout
-	python3 scripts/check_cells.py $(ECO_PNR)/final.v --approved $(KIT)/approved.txt
-	$(MAKE) --no-print-directory check-scan check-hold-buffers check-clocks CHECKS=$(BUILD)/checks_eco \
-	  CHECK_PNR=$(ECO_PNR) CHECK_ODB=$(ECO_PNR)/$(ECO_STAGE).odb CHECK_DEF=$(ECO_PNR)/final.def \
-	  CLOCK_DB=$(ECO_PNR)/$(ECO_STAGE).odb SCAN_CHAINS=$(FLOW_OUT)/scan_chains.txt
-	signoff run $(ECO_CONFIG) --out $(BUILD)/signoff/eco

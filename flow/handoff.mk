@@ -1,13 +1,11 @@
 # Hand-off views
 
 HANDOFF_OUT ?= build/handoff
-# The hand-off is of the ECO layout, signed off by its own configuration. Setting
-# HANDOFF_LAYOUT=build/pnr HANDOFF_DB=build/pnr/6_final.odb HANDOFF_SIGNOFF=build/signoff/full
-# HANDOFF_CONFIG=signoff/m13_rx.toml hands off the release 1.0 layout instead.
-HANDOFF_LAYOUT ?= $(ECO_PNR)
-HANDOFF_DB ?= $(HANDOFF_LAYOUT)/$(ECO_STAGE).odb
-HANDOFF_SIGNOFF ?= build/signoff/eco
-HANDOFF_CONFIG ?= $(ECO_CONFIG)
+# The hand-off is of the routed layout that the whole sign-off run judged
+HANDOFF_LAYOUT ?= $(FLOW_OUT)
+HANDOFF_DB ?= $(HANDOFF_LAYOUT)/6_final.odb
+HANDOFF_SIGNOFF ?= build/signoff/full
+HANDOFF_CONFIG ?= $(SIGNOFF_CONFIG)
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_MODES := func shift
 HANDOFF_SDC := $(HANDOFF_MODES:%=constraints/m13_rx_%.sdc) constraints/m13_rx_shared.sdc
@@ -27,7 +25,8 @@ handoff: $(HANDOFF_OUT)/manifest.txt
 # that they always match the database that was signed off.
 HANDOFF_INPUTS := $(HANDOFF_DB) $(HANDOFF_LAYOUT)/final.v $(HANDOFF_LAYOUT)/final.gds $(HANDOFF_LAYOUT)/final.def \
 	$(FLOW_KIT)/dont_use.tcl flow/handoff.tcl flow/settings.tcl flow/common.tcl $(HANDOFF_SDC) \
-	$(HANDOFF_SIGNOFF)/report.json $(HANDOFF_CORNERS:%=$(HANDOFF_SIGNOFF)/parasitics/%.spef)
+	$(HANDOFF_SIGNOFF)/report.json $(HANDOFF_CORNERS:%=$(HANDOFF_SIGNOFF)/parasitics/%.spef) \
+	$(HANDOFF_LAYOUT)/spare_plan.txt $(SYN)/m13_rx.v scripts/spare_map.py
 
 $(HANDOFF_RUN)/inputs.sum: FORCE
 	@for file in $(HANDOFF_INPUTS); do test -f $$file || { echo "handoff: $$file is missing"; exit 1; }; done
@@ -99,6 +98,12 @@ $(HANDOFF_OUT)/m13_rx.v: $(HANDOFF_RUN)/inputs.sum
 $(HANDOFF_OUT)/m13_rx.gds: $(HANDOFF_RUN)/inputs.sum
 	cp $(HANDOFF_LAYOUT)/final.gds $@
 
+# Map the spare cells, and hold them to the plan of the scan stage
+$(HANDOFF_OUT)/m13_rx_spares.csv: $(HANDOFF_RUN)/inputs.sum
+	python3 scripts/spare_map.py $(HANDOFF_LAYOUT)/final.def --plan $(HANDOFF_LAYOUT)/spare_plan.txt --synth $(SYN)/m13_rx.v --out $@.new \
+	  | tee $(HANDOFF_RUN)/spare_map.txt
+	mv $@.new $@
+
 $(HANDOFF_OUT)/m13_rx_dont_use.tcl: $(HANDOFF_RUN)/inputs.sum
 	cp $(FLOW_KIT)/dont_use.tcl $@
 
@@ -140,7 +145,7 @@ check-handoff-case: $(HANDOFF_OUT)/readback.txt
 	@echo "check-handoff-case: the read-back fails on every faulty view, as it must"
 
 # List every view with its size and checksum
-HANDOFF_FILES := m13_rx.gds m13_rx.lef m13_rx.v $(HANDOFF_MODES:%=m13_rx_%.sdc) m13_rx_pins.txt m13_rx_dont_use.tcl \
+HANDOFF_FILES := m13_rx.gds m13_rx.lef m13_rx.v $(HANDOFF_MODES:%=m13_rx_%.sdc) m13_rx_pins.txt m13_rx_spares.csv m13_rx_dont_use.tcl \
 	cell_list.py check_cells.py $(HANDOFF_VIEWS:%=lib/m13_rx_%.lib) $(HANDOFF_CORNERS:%=spef/m13_rx_%.spef) \
 	spef_comparison.txt readback.txt
 

@@ -29,11 +29,7 @@ step() {
 step model python3 model/test_model.py
 step kit make kit
 step cell_list_fails_on_bad_input make check-cell-list
-# The frozen RTL's bench (its restart_traffic miss is pending), then the function checks
-# on the patched RTL of the ECO, which the layout of the release carries
-step signoff_function signoff run signoff/m13_rx.toml --only lock,design,bench --out build/signoff/ci_function
-step eco_rtl make eco-rtl
-step signoff_function_eco signoff run signoff/m13_rx_eco_rtl.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function_eco
+step signoff_function signoff run signoff/m13_rx.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 step place make place
 step floorplan make check-floorplan
 step equivalence make equivalence
