@@ -50,8 +50,13 @@ set height [expr {($linear + sqrt($linear * $linear - 4.0 * $shape * (4.0 * $mar
 say [format "L core %.0f um2 from %.1f%% with %.2f%% taps" $l_area [expr {100 * $target_utilization}] [expr {100 * $tap_share}]]
 
 # Lay out die and core as an L notched at the top right, on whole rows and sites
-set die_rows [expr {round($height / $row_height)}]
-set die_sites [expr {round($aspect_ratio * $die_rows * $row_height / $site_width)}]
+# The outline stays that of release 1.0, which the chip's floorplan holds, so the size that
+# the cells ask for is only reported beside it.
+say [format "the cells ask for %d rows and %d sites, the outline has %d and %d" \
+  [expr {round($height / $row_height)}] [expr {round($aspect_ratio * round($height / $row_height) * $row_height / $site_width)}] \
+  $outline_rows $outline_sites]
+set die_rows $outline_rows
+set die_sites $outline_sites
 set die_x1 [expr {$die_sites * $site_width}]
 set die_y1 [expr {$die_rows * $row_height}]
 set die_inner_x [expr {$die_x1 - round($die_sites * $notch_fraction) * $site_width}]

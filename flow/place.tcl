@@ -12,11 +12,12 @@ set_wire_estimates
 set block [ord::get_db_block]
 
 # Place for timing and routability from scratch, now that the chains are stitched
-# The placer judges congestion by its own global routes, so it gets the router's layer
-# adjustments, and a cap on the density that swollen cells may reach, because without them
-# it packed the DS3 cluster to 88% and the router then overflowed there.
+# The placer judges congestion by its own global routes, so it gets layer adjustments and a
+# cap on the density that swollen cells may reach, because without them it packed the DS3
+# cluster to 88% and the router then overflowed there. It keeps back more of met1 than the
+# router does, so that the cells it swells leave a track or two of met1 to spare.
 set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach {layer share} $route_adjustments {
+foreach {layer share} $place_route_adjustments {
   set_global_routing_layer_adjustment $layer $share
 }
 
@@ -88,6 +89,30 @@ foreach band $escape_bands {
   odb::dbBlockage_destroy $band
 }
 
+# Move the spare clusters onto the logic as it is now placed, and list them for the hand-off
+source $flow_dir/spares.tcl
+set regions [relocate_spare_clusters $spare_bin $spare_place_reach]
+set plan [open $out_dir/spare_plan.txt w]
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_(\d+)_} [$inst getName] -> index]} {
+    puts $plan "[$inst getName] [[$inst getMaster] getName] [dict get $regions $index]"
+  }
+}
+close $plan
+
+# Build each reset's tree from its synchronizer before repair, which would chain buffers
+source $flow_dir/reset_tree.tcl
+foreach net [reset_nets $reset_tree_minimum] {
+  set name [expr {[reset_domain $net] eq "ring_clk" ? "ring_reset" : "core_reset"}]
+  lassign [build_reset_tree $net $name $reset_tree_levels] tree_insts tree_nets
+  foreach inst $tree_insts tree_net $tree_nets {
+    if {[regexp {_l(\d+)_\d+$} [$inst getName] -> level] && $level < $reset_tree_held_levels} {
+      $inst setDoNotTouch 1
+      $tree_net setDoNotTouch 1
+    }
+  }
+}
+
 # Buffer the ports and repair slew, load and fanout
 estimate_parasitics -placement
 buffer_ports
@@ -102,7 +127,9 @@ repair_design -case_ports
 
 # Legalize, keeping tie cells and odd npc edges apart from their neighbours
 pad_odd_edges 1
+spares_status PLACED
 detailed_placement
+spares_status FIRM
 check_placement
 pad_odd_edges 0
 global_connect

@@ -62,6 +62,21 @@ say "swapped $swapped flops for their scan twins, SCE on $scan_enable"
 say "first global placement"
 global_placement -density $place_density -random_seed $place_seed
 
+# Spread spare clusters over the placed logic, so that the chains take their flops too
+source $flow_dir/spares.tcl
+set clusters [plan_spare_clusters $spare_bin $spare_reach 0]
+set plan [open $out_dir/spare_plan.txt w]
+set index 0
+foreach cluster $clusters {
+  lassign $cluster x y region
+  foreach inst [place_spare_cluster $index $x $y $region $scan_enable_net] {
+    puts $plan "[$inst getName] [[$inst getMaster] getName] $region"
+  }
+  incr index
+}
+close $plan
+say "placed $index spare clusters, [hold_spares] spare gates and ties held from repair"
+
 # Trace each flop's clock back through buffers and clock gates to its port
 proc clock_root {inst} {
   foreach pin {CLK CLK_N GATE_N} {

@@ -30,6 +30,9 @@ set row_height 2.72
 set core_margin_sites 44
 set core_margin_rows 8
 set planned_cell_area 430000
+# Release 1.0's outline in rows and sites, kept so that the block's footprint does not change
+set outline_rows 730
+set outline_sites 6475
 
 # Macro channels
 set ds1_channel 120
@@ -96,6 +99,42 @@ set scan_ring_chain 7
 set scan_sync_stage *stage1*
 set scan_enable_buffer sky130_fd_sc_hd__buf_4
 
+# Spare cells
+# A cluster holds the kinds of gate that the functional fixes so far needed (inversions,
+# AND and OR terms, equality compares, selects, a state bit) and a buffer for a long new net.
+set spare_tie sky130_fd_sc_hd__conb_1
+set spare_mix {
+  inv  sky130_fd_sc_hd__inv_2
+  nand sky130_fd_sc_hd__nand2_1
+  nor  sky130_fd_sc_hd__nor2_1
+  aoi  sky130_fd_sc_hd__a21oi_1
+  oai  sky130_fd_sc_hd__o21ai_1
+  mux  sky130_fd_sc_hd__mux2_1
+  xor  sky130_fd_sc_hd__xor2_1
+  buf  sky130_fd_sc_hd__buf_2
+  flop sky130_fd_sc_hd__sdfrtp_1
+}
+# The scan stage plans clusters within 122 um of its first placement, and the placement stage
+# moves them onto the final placement within 140 um, 10 um short of the 150 um reach, for the
+# legalizer and the cells that repair adds.
+set spare_bin 200
+set spare_reach 122
+set spare_place_reach 140
+set spare_required_regions {line_input ds3_engine ds2_engine buffer_stage alarm ring_node}
+
+# Reset trees, from the leaves up as {cell fanout span}, with the span of a group's loads in um
+# (0 for no bound). Leaves are bounded in span as well as fanout, because loads that straddle a
+# macro broke the slew limit behind a buf_4.
+set reset_tree_levels {
+  sky130_fd_sc_hd__buf_4  24 300
+  sky130_fd_sc_hd__buf_8  16 0
+  sky130_fd_sc_hd__buf_16  4 0
+  sky130_fd_sc_hd__buf_16  4 0
+}
+set reset_tree_minimum 32
+# Repair keeps off the leaf and middle levels, and may add repeaters on the long upper nets.
+set reset_tree_held_levels 2
+
 # Placement
 set wire_rc_signal_layer met2
 set wire_rc_clock_layer met3
@@ -103,6 +142,10 @@ set place_density 0.50
 set place_max_density 0.80
 set place_route_target 0.8
 set place_seed 1
+# With the router's own 40% of met1, the placements of release 2.0 left one met1 edge a track
+# over capacity in the densest logic (the DS3 context flops, the DS2 engine channel), wherever
+# that fell from run to run.
+set place_route_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 set timing_corner ss_100C_1v60
 
 # Corners after placement

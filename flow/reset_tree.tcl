@@ -1,0 +1,177 @@
+# Reset distribution
+
+# Collect a net's loads, looking through buffers, and remove those buffers
+proc collect_reset_sinks {net} {
+  set sinks {}
+  set pending [list $net]
+  set removed 0
+  while {[llength $pending] > 0} {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set outputs [lmap pin [$inst getITerms] { expr {[$pin isOutputSignal] && [$pin getNet] ne "NULL" ? $pin : [continue]} }]
+      if {![regexp {__(buf|clkbuf)_\d+$} [[$inst getMaster] getName]] || [llength $outputs] != 1} {
+        lappend sinks $iterm
+        continue
+      }
+      lappend pending [[lindex $outputs 0] getNet]
+    }
+    if {$current ne $net} {
+      set driver [lindex [lmap pin [$current getITerms] { expr {[$pin isOutputSignal] ? [$pin getInst] : [continue]} }] 0]
+      foreach iterm [$current getITerms] {
+        $iterm disconnect
+      }
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $current
+      incr removed
+    }
+  }
+  list $sinks $removed
+}
+
+# Centre of an input pin's cell, in database units
+proc sink_location {iterm} {
+  set box [[$iterm getInst] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Split points into groups of at most a given size and span, halving along the longer side
+proc bisect_points {points limit span} {
+  set xs [lmap point $points { lindex $point 1 }]
+  set ys [lmap point $points { lindex $point 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $points] <= $limit && ([llength $points] == 1 || $span == 0 || $width + $height <= $span)} {
+    return [list $points]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $points]
+  set half [expr {[llength $sorted] / 2}]
+  concat [bisect_points [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+         [bisect_points [lrange $sorted $half end] $limit $span]
+}
+
+# Build a buffered tree on a reset net from its driver to every load
+# Each level splits its loads into equal groups by recursive bisection, so that every load sits
+# the same number of buffers from the driver, and puts a buffer at each group's centre.
+proc build_reset_tree {net name levels} {
+  set block $::block
+  lassign [collect_reset_sinks $net] sinks removed
+  set count [llength $sinks]
+  set points {}
+  foreach iterm $sinks {
+    lappend points [list $iterm {*}[sink_location $iterm]]
+  }
+  set tree_insts {}
+  set tree_nets {}
+  set level_index 0
+  set dbu [$block getDbUnitsPerMicron]
+  foreach {cell fanout span} $levels {
+    if {[llength $points] == 1} {
+      break
+    }
+    set master [[ord::get_db] findMaster $cell]
+    if {$master eq "NULL"} {
+      error "$::stage: no master $cell for the $name tree"
+    }
+    set groups [bisect_points $points $fanout [expr {round($span * $dbu)}]]
+    set next {}
+    set group_index 0
+    foreach group $groups {
+      set xs [lmap point $group { lindex $point 1 }]
+      set ys [lmap point $group { lindex $point 2 }]
+      set x [expr {int(([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2)}]
+      set y [expr {int(([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2)}]
+      set inst [odb::dbInst_create $block $master "${name}_l${level_index}_$group_index"]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      set out [odb::dbNet_create $block "${name}_net_l${level_index}_$group_index"]
+      foreach point $group {
+        set iterm [lindex $point 0]
+        $iterm disconnect
+        $iterm connect $out
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+          $iterm connect $out
+        } elseif {[$iterm isInputSignal]} {
+          set input $iterm
+        }
+      }
+      lappend tree_insts $inst
+      lappend tree_nets $out
+      lappend next [list $input $x $y]
+      incr group_index
+    }
+    set points $next
+    incr level_index
+  }
+  foreach point $points {
+    [lindex $point 0] connect $net
+  }
+  say "$name tree: $count loads, [llength $tree_insts] buffers in $level_index levels, [llength $points] at the root, $removed old buffers removed"
+  list $tree_insts $tree_nets
+}
+
+# Nets that reach many asynchronous reset and set pins, through any buffers
+# The timing-driven placer can leave buffers of its own on the reset nets, so each pin is
+# traced back to the first driver that is no buffer.
+proc buffer_input {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![regexp {__(buf|clkbuf)_\d+$} [[$inst getMaster] getName]]} {
+      return NULL
+    }
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal]} {
+        return [$pin getNet]
+      }
+    }
+  }
+  return NULL
+}
+
+proc reset_nets {minimum} {
+  set tally [dict create]
+  foreach inst [$::block getInsts] {
+    foreach pin {RESET_B SET_B} {
+      set iterm [$inst findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      while {[set up [buffer_input $net]] ne "NULL"} {
+        set net $up
+      }
+      dict incr tally $net
+    }
+  }
+  set found {}
+  dict for {net pins} $tally {
+    if {$pins >= $minimum} {
+      say "[$net getName] reaches $pins reset and set pins"
+      lappend found [list $pins $net]
+    }
+  }
+  lmap entry [lsort -integer -decreasing -index 0 $found] { lindex $entry 1 }
+}
+
+# Clock of the first register on a reset net
+proc reset_domain {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] in {RESET_B SET_B}} {
+      set clock [[[$iterm getInst] findITerm CLK] getNet]
+      if {$clock ne "NULL" && [llength [$clock getBTerms]] > 0} {
+        return [[lindex [$clock getBTerms] 0] getName]
+      }
+    }
+  }
+  return clk
+}
