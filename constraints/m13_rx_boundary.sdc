@@ -17,13 +17,11 @@ if {$m13_rx_mode eq "func"} {
     set_case_analysis 0 [get_pins $m13_rx_instance/scan_en]
 }
 
-# The tester holds both test pins high and both resets released while it shifts, which
-# bypasses the synchronizers and keeps the chains' data.
+# The tester holds both test pins high while it shifts, which bypasses the synchronizers, and
+# drives the resets from its shift clock like scan data, so the chip times them as data.
 if {$m13_rx_mode eq "shift"} {
     set_case_analysis 1 [get_pins $m13_rx_instance/test_mode]
     set_case_analysis 1 [get_pins $m13_rx_instance/scan_en]
-    set_case_analysis 1 [get_pins $m13_rx_instance/rst_n]
-    set_case_analysis 1 [get_pins $m13_rx_instance/ring_rst_n]
 }
 
 # Resets

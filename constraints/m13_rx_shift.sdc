@@ -12,9 +12,13 @@ create_clock -name ring_clk -period 50.0 [get_ports ring_clk]
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
-# Resets
-# The tester holds both resets released while it shifts, so that the chains keep their data.
-set_case_analysis 1 [get_ports rst_n]
-set_case_analysis 1 [get_ports ring_rst_n]
-
 source [file join [file dirname [info script]] m13_rx_shared.sdc]
+
+# Resets
+# With test_mode high the resets pass their synchronizers straight to the flops, so the
+# tester drives them like scan data, half a period from its own shift clock, and the bypass
+# is timed for recovery and removal at every reset pin.
+set_input_delay {*}$core_clock -max [expr {$core_period / 2}] [get_ports rst_n]
+set_input_delay {*}$core_clock -min 0.0 [get_ports rst_n]
+set_input_delay {*}$ring_clock -max [expr {$ring_period / 2}] [get_ports ring_rst_n]
+set_input_delay {*}$ring_clock -min 0.0 [get_ports ring_rst_n]
