@@ -94,6 +94,7 @@ signoff: kit synth layout-finish
 	python3 scripts/check_cells.py $(FLOW_OUT)/final.v --approved $(KIT)/approved.txt
 	$(MAKE) --no-print-directory check-floorplan checks
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full
+	$(MAKE) --no-print-directory check-reset-tree
 
 ci:
 	scripts/ci_steps.sh

@@ -225,8 +225,8 @@ def sides_after(orient, sides):
 
 
 def check_utilization(layout, settings, sizes, shape, check):
-    cells = macros = 0.0
-    for master, _orient, box in layout.components.values():
+    cells = macros = spares = 0.0
+    for name, (master, _orient, box) in layout.components.items():
         if box is None:
             continue
         kind = sizes[master][2]
@@ -235,12 +235,17 @@ def check_utilization(layout, settings, sizes, shape, check):
             macros += area
         elif kind.startswith("CORE") and "SPACER" not in kind:
             cells += area
+            if name.startswith("spare_"):
+                spares += area
     core, notch = shape["core"], shape["core_notch"]
     core_area = (core[2] - core[0]) * (core[3] - core[1]) - (notch[2] - notch[0]) * (notch[3] - notch[1])
     utilization = 100.0 * (cells + macros) / core_area
+    bare = 100.0 * (cells - spares + macros) / core_area
     target = 100.0 * float(settings["target_utilization"])
     print(f"check_floorplan: utilization {utilization:.2f}% on the L core of {core_area / 1e6:.3f} mm2 "
           f"(cells with taps {cells / 1e6:.3f} mm2, macros {macros / 1e6:.3f} mm2)")
+    print(f"check_floorplan: spare cells {spares:.0f} um2, {100.0 * spares / max(cells, 1.0):.2f}% of the cell area; "
+          f"utilization {bare:.2f}% without them")
     check.expect(abs(utilization - target) <= UTILIZATION_TOLERANCE,
                  f"utilization {utilization:.2f}% is more than {UTILIZATION_TOLERANCE} points from {target:.0f}%")
 

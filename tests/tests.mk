@@ -7,7 +7,7 @@ CHECK_PNR ?= $(or $(FLOW_OUT),build/pnr)
 CHECK_ODB ?= $(lastword $(wildcard $(addprefix $(CHECK_PNR)/,3_place.odb 4_cts.odb 5_route.odb final.odb)))
 CHECK_DEF ?= $(lastword $(wildcard $(addprefix $(CHECK_PNR)/,3_place.def 4_cts.def 5_route.def final.def)))
 
-.PHONY: checks check-scan check-xprop check-bench-4state check-bench-4state-short check-hold-buffers check-clocks check-cases
+.PHONY: check-reset-tree checks check-scan check-xprop check-bench-4state check-bench-4state-short check-hold-buffers check-clocks check-cases
 
 checks: check-xprop check-bench-4state check-scan check-hold-buffers check-clocks
 
@@ -122,4 +122,26 @@ check-cases:
 	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-scan SCAN_WRITE=0 SCAN_OUT=$(CHECKS)/cases/scan
 	! python3 scripts/check_hold_buffers.py tests/cases/hold_buffers_heavy.def
 	! python3 scripts/check_clock_report.py tests/cases/clock_report_late_sram.txt
+	python3 tests/cases/spare_faults.py $(CHECK_PNR)/final.def $(CHECK_PNR)/spare_plan.txt $(CHECKS)/cases/spares/final.def \
+	  | tee $(CHECKS)/cases/spares.txt
+	status=0; python3 scripts/spare_map.py $(CHECKS)/cases/spares/final.def --plan $(CHECK_PNR)/spare_plan.txt --synth $(SYN)/m13_rx.v \
+	  --out $(CHECKS)/cases/spares/map.csv > $(CHECKS)/cases/spares/map.txt || status=$$?; cat $(CHECKS)/cases/spares/map.txt; \
+	  if [ $$status -ne 1 ]; then echo "check-cases: the spare map passed a layout that lost a spare flop"; exit 1; fi; \
+	  grep -qF -- "$$(sed -n 's/^fault: expected //p' $(CHECKS)/cases/spares.txt)" $(CHECKS)/cases/spares/map.txt \
+	    || { echo "check-cases: the spare map failed without naming the lost flop"; exit 1; }
 	@echo "check-cases: every check failed on its faulty input"
+
+# Reset trees in both modes at both corners, on the sign-off's extraction of the final layout
+RESET_OUT ?= $(CHECKS)/reset
+RESET_PARASITICS ?= $(BUILD)/signoff/full/parasitics
+
+check-reset-tree:
+	@mkdir -p $(RESET_OUT)
+	for mode in func shift; do for corner in slow fast; do \
+	  case $$corner in slow) view=ss_100C_1v60 ;; fast) view=ff_n40C_1v95 ;; esac; \
+	  export RESET_DB=$(CHECK_PNR)/6_final.odb RESET_CORNER=$$corner RESET_MODE=$$mode \
+	    RESET_SPEF=$(RESET_PARASITICS)/$$view.spef RESET_REPORT=$(RESET_OUT)/reset_$${mode}_$$view.txt; \
+	  $(call place_and_route,flow/reset_report.tcl,$(RESET_OUT)/reset_$${mode}_$$view.log) > /dev/null; \
+	  test -s $(RESET_OUT)/reset_$${mode}_$$view.txt || { echo "check-reset-tree: no report for $$mode at $$view"; exit 1; }; \
+	done; done
+	cat $(RESET_OUT)/reset_*.txt
