@@ -45,6 +45,10 @@ The handshake between the domains survives either reset:
 * A side takes a request only after it has seen the request low since its own reset ended, and a new request is raised only while the acknowledge is low.
 * A core reset indication flop is set by ``rst_n`` and cleared only after the core has seen the request low. The ring node samples it with the acknowledge. While it shows the core in reset, the node answers ``NOT_READY`` and drops its request. Without it, a core reset of two cycles while the request is high would leave the core ignoring the request and the ring node waiting for an acknowledge.
 
+Each synchronizer output reaches its flops through a buffered tree that the placement stage builds, after global placement and before any repair. The core reset has 5,100 reset and set pins and about 50 other loads. Its tree splits the loads by recursive bisection into groups of at most 24 within 300 um, each behind a buf_4, and then groups those 16 to a buf_8, 4 to a buf_16 and 4 to a buf_16 again, so that every load is exactly four buffers from the synchronizer. The ring reset's 70 pins get buf_4 leaves under one buf_8. Repair keeps off the leaf and middle levels and may add repeaters on the long upper nets only. A single synchronizer and a single tree were chosen over a synchronizer in each unit or a pipelined release because the units hand items to each other in the cycle after reset (the DS3 engine to the DS2 engine, the DS2 engine to the buffer stage, the alarm stage and the configuration unit to each other), and a common release edge keeps every such handshake as it is simulated. The tree's recovery and removal checks at every pin, met at both corners, prove that every flop of a domain leaves reset on the same edge. The tree's insertion delay and skew are reported at ss like those of the clock trees (Project checks, Reset trees).
+
+In ``shift`` the resets pass the bypass of their synchronizers to the same trees, and the shift constraints give them an input delay of half a shift period from their own clock, so the bypass is timed for recovery and removal as well.
+
 SRAM contents are never reset, and each RAM keeps stale words out in its own way:
 
 * A valid flag for each key of the DS2 context RAM (84) is held in flops and cleared by ``rst_n`` and by a restart of the key's line. A key whose flag is clear reads as its start value, and its first write sets the flag.
@@ -244,7 +248,7 @@ Outline
 
 The starting utilization of 45% is counted as the flow and sign-off count it. That is standard cells (with taps) plus macros over the core area of the L, at the start of placement. The six macros take 1,450,875 um2 (three 683.1 x 416.54 um, one 479.78 x 397.5 um, two 455.3 x 446.46 um), so the core area of the L is (cell area + 1,450,875 um2) / 0.45. At the estimate of 0.43 mm2 of standard cells this is 4.18 mm2. The L is a 1.5:1 bounding box with its top-right quarter notched, so its area is 0.75 x 1.5 H x H for a height H. A height of 1,928 um gives 4.18 mm2, so the bounding box is about 2,890 x 1,930 um and the notch about 1,445 x 965 um. The macros take about a third of the core. Counting standard cells alone over the area that the macros leave would give an L of about 2.4 mm2 with arms about 730 um high, too small to hold the macros with channels on every side. The die-area goal is fixed at RTL freeze from the synthesized area.
 
-The floorplan stage applies the same rule to the synthesized netlist, counting every flop at the size of its scan twin and adding the taps. For the netlist of the first synthesis it gave a die of 2,982.64 x 1,988.32 um with a notch of 1,491.32 x 995.52 um, 45.02% of the L at the floorplan and 45.57% after placement (run 2, runs record First synthesis and placement).
+Release 2.0 keeps the outline of release 1.0 (730 rows of 6,475 sites), so that the chip's floorplan and the block's LEF footprint stay as they are, and the floorplan stage reports the size that the rule above would give beside it. The floorplan stage applies the same rule to the synthesized netlist, counting every flop at the size of its scan twin and adding the taps. For the netlist of the first synthesis it gave a die of 2,982.64 x 1,988.32 um with a notch of 1,491.32 x 995.52 um, 45.02% of the L at the floorplan and 45.57% after placement (run 2, runs record First synthesis and placement).
 
 Every macro has pins on all four edges, so each side that faces logic gets a channel of at least 60 um, and a side with pin escape only gets at least 20 um. The DS1 column stacks 417 + 446 + 446 um of macros in 1,930 um of height, and the bottom arm holds three 683 um wide macros and the 100 to 150 um DS1 pin channel in 2,890 um of width, so every channel can get its 60 um with room to spare.
 
@@ -292,9 +296,16 @@ That is 74 signal pins. Pins on the bottom edge and the notch floor are on met2,
 
 Signals route on met1 to met4. The power grid has met1 rails, met4 straps at a 54.4 um pitch outside the macros and 1.6 um met5 straps at a 27.2 um pitch over the whole L, tied to the macros' met4 supply pins. Met5 carries the grid and nothing else, and the block's supply pins are its met5 straps. Static IR drop is held to 3% of the supply on each rail (54 mV at 1.80 V). The analysis adds 5 mW to each SRAM on top of its Liberty power, which is an estimate and pessimistic, and the SRAM power comes from typical-only views, so the IR-drop figures are estimates.
 
-Placement keeps a band of 30 um along every macro edge that carries signal pins at 20% of cells, aims at a density of 0.50 and at 80% of the routing capacity that global routing sees, and global routing keeps 40% of met1 and 35% of met2 for pin access and the rails. Without these, global routing overflowed at the macro corners where two pin edges meet (runs record Closure).
+Placement keeps a band of 30 um along every macro edge that carries signal pins at 20% of cells, aims at a density of 0.50 and at 80% of the routing capacity that global routing sees, and global routing keeps 40% of met1 and 35% of met2 for pin access and the rails. Without these, global routing overflowed at the macro corners where two pin edges meet (runs record Closure). Placement judges its routes with 45% of met1 kept back, five points more than global routing keeps, so that the densest logic is left a track or two of met1 to spare. Without that margin the placements of release 2.0 left one met1 edge a track over capacity (runs record Release 2.0).
 
 The clock trees are built of clkbuf_4 to clkbuf_16 and clkinv_4 to clkinv_16, because a clock inverter stage takes about half the time of a clock buffer at ss. The leaves drive at most 20 sinks within 120 um and aim at 0.2 ns of slew at ss, which is about 150 ps at tt, the sign-off limit at the register clock pins. A clock port gets a clkbuf_16 at its pin only where the tree's first cell stands over 250 um away, so that the port's driver never sees a long wire.
+
+Spare cells
+-----------
+
+Release 2.0 carries spare cells for metal-only fixes. The fixes made so far needed inversions, AND and OR terms (the DS2 hunt's held phases and the buffer stage's flush terms), equality compares of a group key, selects, and in the AIS period a counter bit, so each cluster holds one each of inv_2, nand2_1, nor2_1, a21oi_1, o21ai_1, mux2_1, xor2_1, buf_2 and sdfrtp_1, with one conb_1 whose low output ties every input and whose high output ties the flop's reset. A cluster takes 81 um2 of cells.
+
+The scan stage places the clusters after its first global placement, before it stitches the chains. Each 200 um bin with at least 30 logic cells gets a cluster at their centre of gravity. While a logic cell or a port stands more than 140 um from every cluster, a cluster goes to the middle of the uncovered cells within 140 um of the farthest one, and a unit that no cluster serves gets one at the centre of its cells. The 10 um left of the 150 um reach allows for the placement that follows. The spare flops take the clock of their region (``ring_clk`` in the ring node, ``clk`` elsewhere) and ``scan_en``, and join the scan chains, so they shift and capture like any flop and the chains stay balanced. Global placement treats the clusters as fixed, the legalizer then sets them on rows, and repairs, hold fixing and fill keep off the gates and their ties.
 
 Scan and clock gating
 ---------------------
