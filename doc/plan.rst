@@ -374,6 +374,8 @@ The assertions of the buffer stage, DS2 engine, configuration and ring node were
 
 Release 1.1 changes the logic of the DS2 engine and the buffer stage by the patches in eco/, which a failing trace and a failing bench run called for (Runs, DS2 hunt at DS2_HUNT = 1). They are applied as an ECO on release 1.0's routed layout, and rtl/ keeps the frozen RTL, so that make rebuilds release 1.0's layout.
 
+After release 1.1 the DS2 engine's AIS frame period changed, which the line_restart run's AIS period check asked for. The hunt's windows had ended the periods, so an all-ones DS2 3 of line 11 showed AIS again 409 cycles after its line read in frame, where 147 of its bytes take about 1,040 cycles. The periods are now counted in the DS2's own bytes, as Unit details, DS2 engine describes.
+
 Unit details
 ------------
 
@@ -488,7 +490,7 @@ DS2 engine
    * - S5
      - presents the context write and any hunt RAM write, three cycles after the reads, and sends events to the alarm and buffer stages
 
-Each key has in flops a valid flag, a hunt-read flag, its ring word index (3 bits), OOF and AIS, 588 flops in all. The context word has five layouts, and the key's OOF flag tells the in-frame layouts from the others:
+Each key has in flops a valid flag, a hunt-read flag, its ring word index (3 bits), OOF, AIS and the counts of its frame period (10 bits), 1,428 flops in all. The context word has five layouts, and the key's OOF flag tells the in-frame layouts from the others:
 
 .. list-table::
    :header-rows: 1
@@ -498,13 +500,13 @@ Each key has in flops a valid flag, a hunt-read flag, its ring word index (3 bit
    * - M12 in frame
      - subframe 31:30, block 29:27, bits to the next overhead bit 26:21, C-bit votes 20:19, good F-bits 18:17, group slot 15:11, partial byte 10:4
    * - M12 hunt
-     - state 31:29, word 28:26, offset 25:21, window 20:18, frames left 17:14, phase order 13, deferred bits 12:6, survivors 5:4, zeros 3:2
+     - state 31:29, word 28:26, offset 25:21, window 20:18, frames left 17:14, phase order 13, deferred bits 12:6, survivors 5:4
    * - M12 M-bit search and verify
-     - state 31:29, subframe 28:27, block 26:24, gap 23:18, last two M-bits 17:16, M-bit count 15:13, zeros 12:11
+     - state 31:29, subframe 28:27, block 26:24, gap 23:18, last two M-bits 17:16, M-bit count 15:13
    * - E2 in frame
      - set 31:30, bit in set 29:22, first control bits 21:18, errored frames 17:16, group slot 15:11, partial byte 10:4, second control bits 3:0
    * - E2 out of frame
-     - state 31:29, set 28:27, bit in set 26:19, alignment error 18, history 17:9, byte count 8:2, zeros 1:0
+     - state 31:29, set 28:27, bit in set 26:19, alignment error 18, history 17:9
 
 The M12 F-bits alternate 0 and 1 at 147-bit spacing, so the M12 hunt keeps an alive bit for each of the 147 phases in the DS2's hunt words 0 to 4 (32 phases a word, 19 in word 4). Each byte reads and writes the word that its first bit falls in, and clears the phases whose bit differs from the value expected in the current 147-bit window. Bits past that word wait in the context and are checked by the next byte, so every phase is checked once in each window. The stored bits are the alive bits XORed with the phase order. A window that leaves no survivor means that the order is wrong, and changing the order makes every phase alive again without a write.
 
@@ -512,9 +514,11 @@ The first pass takes one window and writes every hunt word. The DS2 then checks 
 
 The E2 hunt follows one candidate alignment at a time and uses no hunt RAM. It slides a 17-bit window (9 bits of history and the byte) along the E2 until the alignment signal appears, then checks the signal at the same place in the next two frames and enters frame after both. A miss returns to the search from the byte that missed. This needs no RAM, and every testbench run holds each E2 hunt on a clean signal to the latest time of the interface specification.
 
-An in-frame DS2 writes its payload a byte at a time into the current group word of its ring with the byte mask, and keeps the partial byte in the context word. DS1 1 and DS1 3 of an M12 DS2 are inverted back. The fourth byte of a group commits it and moves the ring word on. The stuffed slot of a group goes to the buffer stage as a tag (the DS1 lanes, the slot and the group index). For G.742 the stuff decision adds the current byte's control bits to the stored votes, as in the DS3 engine. An out-of-frame DS2 shows AIS when a frame period holds fewer than three zeros.
+An in-frame DS2 writes its payload a byte at a time into the current group word of its ring with the byte mask, and keeps the partial byte in the context word. DS1 1 and DS1 3 of an M12 DS2 are inverted back. The fourth byte of a group commits it and moves the ring word on. The stuffed slot of a group goes to the buffer stage as a tag (the DS1 lanes, the slot and the group index). For G.742 the stuff decision adds the current byte's control bits to the stored votes, as in the DS3 engine.
 
-A restart of a line (a ``LINE_CFG`` write, or the DS3 line entering frame) clears the flags of its seven keys and drops the line's items from the pipeline for five cycles. A concurrent assertion checks that one key's items are at least four cycles apart.
+Every DS2 counts its own bytes in frame periods of 147 bytes (106 for E2) from its restart, in frame or not. The byte count (8 bits) and a zero count that stops at 3 (2 bits) are held in flops beside the key's flags, because the in-frame layouts of the context word have no room for them. They have no reset, because the ``LINE_CFG`` write that enables a line restarts it and clears them. S0 looks them up with the flags, and S4 ends a period at its last byte. If that byte leaves the DS2 out of frame, AIS is set when the period held fewer than three zeros and cleared otherwise. A DS2 that loses frame keeps the period phase of its restart, whatever its hunt does.
+
+A restart of a line (a ``LINE_CFG`` write, or the DS3 line entering frame) clears the flags and period counts of its seven keys and drops the line's items from the pipeline for five cycles. A concurrent assertion checks that one key's items are at least four cycles apart.
 
 Buffer stage
 ~~~~~~~~~~~~

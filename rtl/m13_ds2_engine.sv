@@ -45,11 +45,11 @@ module m13_ds2_engine (
   // Context word layouts, by bit range
   //   M12 in frame     sf 31:30, block 29:27, gap 26:21, C votes 20:19, good F-bits 18:17, slot 15:11, partial 10:4
   //   M12 hunt         state 31:29, word 28:26, offset 25:21, window 20:18, frames 17:14, order 13,
-  //                    deferred bits 12:6, survivors 5:4, zeros 3:2
-  //   M12 sync         state 31:29, sf 28:27, block 26:24, gap 23:18, M history 17:16, M count 15:13, zeros 12:11
+  //                    deferred bits 12:6, survivors 5:4
+  //   M12 sync         state 31:29, sf 28:27, block 26:24, gap 23:18, M history 17:16, M count 15:13
   //   E2 in frame      set 31:30, bit 29:22, first control bits 21:18, errored frames 17:16, slot 15:11,
   //                    partial 10:4, second control bits 3:0
-  //   E2 out of frame  state 31:29, set 28:27, bit 26:19, alignment error 18, history 17:9, bytes 8:2, zeros 1:0
+  //   E2 out of frame  state 31:29, set 28:27, bit 26:19, alignment error 18, history 17:9
   // The key's ds2_oof flop tells the in-frame layouts from the others.
 
   // Out-of-frame states
@@ -68,8 +68,12 @@ module m13_ds2_engine (
   localparam logic [15:0] FAS_TABLE = {6'd0, FAS};
 
   // First context of a hunt. It starts in the last window of a frame, so the first pass takes one window.
-  localparam logic [31:0] DS2_START = {DS2_INIT, 3'd0, 5'd0, 3'd7, 4'd0, 1'b0, 7'd0, 2'd0, 2'd0, 2'd0};
+  localparam logic [31:0] DS2_START = {DS2_INIT, 3'd0, 5'd0, 3'd7, 4'd0, 1'b0, 7'd0, 2'd0, 4'd0};
   localparam logic [31:0] E2_START  = {E2_SEARCH, 29'd0};
+
+  // Last byte of a DS2 frame period
+  localparam logic [7:0] M12_PERIOD_LAST = 8'd146;
+  localparam logic [7:0] E2_PERIOD_LAST  = 8'd105;
 
   function automatic logic [3:0] line_of(input logic [6:0] key);
     logic [3:0] line;
@@ -120,6 +124,8 @@ module m13_ds2_engine (
   logic [83:0] key_valid;
   logic [83:0] key_hunt_read;
   logic [2:0]  key_word [KEYS];
+  logic [7:0]  key_period_bytes [KEYS];
+  logic [1:0]  key_period_zeros [KEYS];
 
   // Keep restarts for five cycles to kill items in the pipeline
   logic [11:0] line_restart;
@@ -153,6 +159,8 @@ module m13_ds2_engine (
   logic        p1_ais;
   logic        p1_hunt_read;
   logic [2:0]  p1_word;
+  logic [7:0]  p1_period_bytes;
+  logic [1:0]  p1_period_zeros;
 
   logic        p2_valid;
   logic [6:0]  p2_key;
@@ -164,6 +172,8 @@ module m13_ds2_engine (
   logic        p2_ais;
   logic [2:0]  p2_word;
   logic [8:0]  p2_addr;
+  logic [7:0]  p2_period_bytes;
+  logic [1:0]  p2_period_zeros;
 
   logic        p3_valid;
   logic [6:0]  p3_key;
@@ -176,6 +186,8 @@ module m13_ds2_engine (
   logic        p3_ais;
   logic [2:0]  p3_word;
   logic [8:0]  p3_addr;
+  logic [7:0]  p3_period_bytes;
+  logic [1:0]  p3_period_zeros;
 
   logic        p4_valid;
   logic [6:0]  p4_key;
@@ -188,6 +200,8 @@ module m13_ds2_engine (
   logic        p4_ais;
   logic [2:0]  p4_word;
   logic [8:0]  p4_addr;
+  logic [7:0]  p4_period_bytes;
+  logic [1:0]  p4_period_zeros;
 
   // Results of the S4 update
   logic        s4_live;
@@ -196,6 +210,8 @@ module m13_ds2_engine (
   logic        s4_ais;
   logic        s4_hunt_read;
   logic [2:0]  s4_word;
+  logic [7:0]  s4_period_bytes;
+  logic [1:0]  s4_period_zeros;
   logic [2:0]  s4_base_word;
   logic        s4_hunt_we;
   logic [3:0]  s4_hunt_mask;
@@ -233,29 +249,37 @@ module m13_ds2_engine (
   logic       s0_ais;
   logic       s0_hunt_read;
   logic [2:0] s0_word;
+  logic [7:0] s0_period_bytes;
+  logic [1:0] s0_period_zeros;
 
   always_comb begin
-    s0_kvalid    = 1'b0;
-    s0_oof       = 1'b1;
-    s0_ais       = 1'b0;
-    s0_hunt_read = 1'b0;
-    s0_word      = 3'd0;
+    s0_kvalid       = 1'b0;
+    s0_oof          = 1'b1;
+    s0_ais          = 1'b0;
+    s0_hunt_read    = 1'b0;
+    s0_word         = 3'd0;
+    s0_period_bytes = 8'd0;
+    s0_period_zeros = 2'd0;
     for (int k = 0; k < KEYS; k++) begin
       if (item_key == 7'(k)) begin
-        s0_kvalid    = key_valid[k];
-        s0_oof       = ds2_oof[k];
-        s0_ais       = ds2_ais[k];
-        s0_hunt_read = key_hunt_read[k];
-        s0_word      = key_word[k];
+        s0_kvalid       = key_valid[k];
+        s0_oof          = ds2_oof[k];
+        s0_ais          = ds2_ais[k];
+        s0_hunt_read    = key_hunt_read[k];
+        s0_word         = key_word[k];
+        s0_period_bytes = key_period_bytes[k];
+        s0_period_zeros = key_period_zeros[k];
       end
     end
     s0_bypass = s4_live && (p4_key == item_key);
     if (s0_bypass) begin
-      s0_kvalid    = 1'b1;
-      s0_oof       = s4_oof;
-      s0_ais       = s4_ais;
-      s0_hunt_read = s4_hunt_read;
-      s0_word      = s4_base_word;
+      s0_kvalid       = 1'b1;
+      s0_oof          = s4_oof;
+      s0_ais          = s4_ais;
+      s0_hunt_read    = s4_hunt_read;
+      s0_word         = s4_base_word;
+      s0_period_bytes = s4_period_bytes;
+      s0_period_zeros = s4_period_zeros;
     end
   end
 
@@ -274,13 +298,15 @@ module m13_ds2_engine (
   end
 
   always_ff @(posedge gclk) begin
-    p1_key       <= item_key;
-    p1_data      <= item_data;
-    p1_kvalid    <= s0_kvalid;
-    p1_oof       <= s0_oof;
-    p1_ais       <= s0_ais;
-    p1_hunt_read <= s0_hunt_read;
-    p1_word      <= s0_word;
+    p1_key          <= item_key;
+    p1_data         <= item_data;
+    p1_kvalid       <= s0_kvalid;
+    p1_oof          <= s0_oof;
+    p1_ais          <= s0_ais;
+    p1_hunt_read    <= s0_hunt_read;
+    p1_word         <= s0_word;
+    p1_period_bytes <= s0_period_bytes;
+    p1_period_zeros <= s0_period_zeros;
   end
 
   // Issue the RAM reads
@@ -312,17 +338,19 @@ module m13_ds2_engine (
   end
 
   always_ff @(posedge gclk) begin
-    ctx_rd_addr  <= {1'b0, p1_key};
-    hunt_rd_addr <= s1_hunt_read ? s1_addr : grp_rd_addr;
-    p2_key       <= p1_key;
-    p2_line      <= s1_line;
-    p2_e2        <= (s1_mode == 2'd2);
-    p2_data      <= p1_data;
-    p2_kvalid    <= p1_kvalid;
-    p2_oof       <= p1_oof;
-    p2_ais       <= p1_ais;
-    p2_word      <= p1_word;
-    p2_addr      <= s1_addr;
+    ctx_rd_addr     <= {1'b0, p1_key};
+    hunt_rd_addr    <= s1_hunt_read ? s1_addr : grp_rd_addr;
+    p2_key          <= p1_key;
+    p2_line         <= s1_line;
+    p2_e2           <= (s1_mode == 2'd2);
+    p2_data         <= p1_data;
+    p2_kvalid       <= p1_kvalid;
+    p2_oof          <= p1_oof;
+    p2_ais          <= p1_ais;
+    p2_word         <= p1_word;
+    p2_addr         <= s1_addr;
+    p2_period_bytes <= p1_period_bytes;
+    p2_period_zeros <= p1_period_zeros;
   end
 
   // Reverse the bit order and count zeros
@@ -338,26 +366,30 @@ module m13_ds2_engine (
   end
 
   always_ff @(posedge gclk) begin
-    p3_key    <= p2_key;
-    p3_line   <= p2_line;
-    p3_e2     <= p2_e2;
-    p3_bits   <= s2_bits;
-    p3_zeros  <= (s2_zero_sum > 4'd3) ? 2'd3 : s2_zero_sum[1:0];
-    p3_kvalid <= p2_kvalid;
-    p3_oof    <= p2_oof;
-    p3_ais    <= p2_ais;
-    p3_word   <= p2_word;
-    p3_addr   <= p2_addr;
-    p4_key    <= p3_key;
-    p4_line   <= p3_line;
-    p4_e2     <= p3_e2;
-    p4_bits   <= p3_bits;
-    p4_zeros  <= p3_zeros;
-    p4_kvalid <= p3_kvalid;
-    p4_oof    <= p3_oof;
-    p4_ais    <= p3_ais;
-    p4_word   <= p3_word;
-    p4_addr   <= p3_addr;
+    p3_key          <= p2_key;
+    p3_line         <= p2_line;
+    p3_e2           <= p2_e2;
+    p3_bits         <= s2_bits;
+    p3_zeros        <= (s2_zero_sum > 4'd3) ? 2'd3 : s2_zero_sum[1:0];
+    p3_kvalid       <= p2_kvalid;
+    p3_oof          <= p2_oof;
+    p3_ais          <= p2_ais;
+    p3_word         <= p2_word;
+    p3_addr         <= p2_addr;
+    p3_period_bytes <= p2_period_bytes;
+    p3_period_zeros <= p2_period_zeros;
+    p4_key          <= p3_key;
+    p4_line         <= p3_line;
+    p4_e2           <= p3_e2;
+    p4_bits         <= p3_bits;
+    p4_zeros        <= p3_zeros;
+    p4_kvalid       <= p3_kvalid;
+    p4_oof          <= p3_oof;
+    p4_ais          <= p3_ais;
+    p4_word         <= p3_word;
+    p4_addr         <= p3_addr;
+    p4_period_bytes <= p3_period_bytes;
+    p4_period_zeros <= p3_period_zeros;
   end
 
   // Update the context in S4
@@ -432,7 +464,6 @@ module m13_ds2_engine (
   logic        hunt_order;
   logic [6:0]  hunt_defer;
   logic [1:0]  hunt_surv;
-  logic [1:0]  hunt_zeros;
   logic [4:0]  hunt_last;
   logic        hunt_end;
   logic [3:0]  hunt_in_word;
@@ -469,7 +500,6 @@ module m13_ds2_engine (
     hunt_order = octx[13];
     hunt_defer = octx[12:6];
     hunt_surv  = octx[5:4];
-    hunt_zeros = octx[3:2];
 
     hunt_last    = (hunt_w == 3'd4) ? 5'd18 : 5'd31;
     hunt_end     = ({1'b0, hunt_o} + 6'd7) >= {1'b0, hunt_last};
@@ -651,6 +681,17 @@ module m13_ds2_engine (
     pay_next_slot = pay_slot + {1'b0, pay_count};
   end
 
+  // Count the DS2's bytes and zeros in frame periods
+  // The count runs in frame as well, so that periods keep the phase of the DS2's restart when it
+  // loses frame, whatever its hunt does.
+  logic       period_end;
+  logic [1:0] period_zeros;
+
+  assign period_zeros    = add_zeros(p4_period_zeros, p4_zeros);
+  assign period_end      = (p4_period_bytes == (p4_e2 ? E2_PERIOD_LAST : M12_PERIOD_LAST));
+  assign s4_period_bytes = period_end ? 8'd0 : p4_period_bytes + 8'd1;
+  assign s4_period_zeros = period_end ? 2'd0 : period_zeros;
+
   // Next context
   logic        s4_pay;
   logic [31:0] s4_base;
@@ -658,8 +699,6 @@ module m13_ds2_engine (
   logic [31:0] s4_base_hunt_data;
 
   always_comb begin
-    logic [1:0] zeros;
-    logic       period_end;
     logic       enter_frame;
     logic       lost;
     logic [3:0] dec;
@@ -690,8 +729,6 @@ module m13_ds2_engine (
     pay_part     = ctx_rd_data[10:4];
     s4_pay       = 1'b0;
     enter_frame  = 1'b0;
-    zeros        = 2'd0;
-    period_end   = 1'b0;
 
     if (!p4_e2 && s4_in_frame) begin
       // M12 in frame
@@ -730,14 +767,10 @@ module m13_ds2_engine (
 
     end else if (!p4_e2 && hunt_state <= DS2_LOCK) begin
       // M12 hunt
-      zeros = add_zeros(hunt_zeros, p4_zeros);
-      period_end = hunt_frame_end;
       s4_ctx[28:26] = hunt_next_w;
       s4_ctx[25:21] = hunt_next_o;
       s4_ctx[20:18] = hunt_wrap ? hunt_win + 3'd1 : hunt_win;
       s4_ctx[12:6]  = b[7:1];
-      s4_ctx[3:2]   = hunt_frame_end ? 2'd0 : zeros;
-      s4_ctx[1:0]   = 2'd0;
       s4_word       = hunt_next_w;
       s4_hunt_we    = 1'b1;
       s4_hunt_data  = (hunt_alive & ~hunt_fail_word) ^ {32{hunt_order}};
@@ -777,7 +810,6 @@ module m13_ds2_engine (
             s4_ctx[31:29] = DS2_MSEARCH;
             s4_ctx[26:24] = hunt_e ? 3'd0 : 3'd3;
             s4_ctx[23:18] = hunt_lock_gap;
-            s4_ctx[12:11] = hunt_frame_end ? 2'd0 : zeros;
             s4_word       = 3'd0;
           end else if (hunt_wrap) begin
             s4_ctx = DS2_START;
@@ -789,12 +821,9 @@ module m13_ds2_engine (
 
     end else if (!p4_e2) begin
       // M12 M-bit search and verify frames
-      zeros = add_zeros(octx[12:11], p4_zeros);
-      period_end = m12_wrap;
       s4_ctx[28:27] = m12_next_sf;
       s4_ctx[26:24] = m12_next_blk;
       s4_ctx[23:18] = m12_next_gap;
-      s4_ctx[12:11] = m12_wrap ? 2'd0 : zeros;
       lost = m12_ferr;
       if (hunt_state == DS2_MSEARCH) begin
         // Three M-bits must have been seen, the last of them 0, 1, 1
@@ -835,7 +864,6 @@ module m13_ds2_engine (
         s4_ais    = 1'b0;
         s4_word   = 3'd0;
         s4_start  = 1'b1;
-        period_end = 1'b0;
       end
 
     end else if (s4_in_frame) begin
@@ -883,7 +911,6 @@ module m13_ds2_engine (
       logic        found;
       logic [4:0]  found_p;
 
-      zeros  = add_zeros(octx[1:0], p4_zeros);
       window = {b, octx[17:9]};
       found  = 1'b0;
       found_p = 5'd0;
@@ -893,10 +920,7 @@ module m13_ds2_engine (
           found_p = 5'(17 - i);
         end
       end
-      period_end = (octx[8:2] == 7'd105);
       s4_ctx[17:9] = window[16:8];
-      s4_ctx[8:2]  = period_end ? 7'd0 : octx[8:2] + 7'd1;
-      s4_ctx[1:0]  = period_end ? 2'd0 : zeros;
       if (found) begin
         s4_ctx[31:29] = E2_CHECK_1;
         s4_ctx[28:27] = 2'd0;
@@ -906,12 +930,9 @@ module m13_ds2_engine (
 
     end else begin
       // E2 check frames
-      zeros = add_zeros(octx[1:0], p4_zeros);
       fas_bad = (e2_flag && !e2_fas_start) || (e2_errors != 4'd0);
-      period_end = e2_to_next && (e2_set == 2'd3);
       s4_ctx[28:27] = e2_to_next ? e2_next_set : e2_set;
       s4_ctx[26:19] = e2_next_p;
-      s4_ctx[1:0]   = period_end ? 2'd0 : zeros;
       if (e2_fas_mask != 8'd0) begin
         s4_ctx[18] = fas_bad;
       end
@@ -933,13 +954,12 @@ module m13_ds2_engine (
         s4_ais    = 1'b0;
         s4_word   = 3'd0;
         s4_start  = 1'b1;
-        period_end = 1'b0;
       end
     end
 
-    // AIS of an out-of-frame DS2 at the end of each frame period
-    if (period_end) begin
-      s4_ais = (zeros != 2'd3);
+    // Judge AIS at a period end that leaves the DS2 out of frame
+    if (period_end && s4_oof) begin
+      s4_ais = (period_zeros != 2'd3);
     end
   end
 
@@ -1031,6 +1051,21 @@ module m13_ds2_engine (
           ds2_oof[k]       <= s4_oof;
           ds2_ais[k]       <= s4_ais;
         end
+      end
+    end
+  end
+
+  // Update the period counts
+  // These flops have no reset, so that they map to enable flops. A line sends no item before the
+  // LINE_CFG write that enables it, and that write restarts the line and clears them.
+  always_ff @(posedge gclk) begin
+    for (int k = 0; k < KEYS; k++) begin
+      if (line_restart[k / 7]) begin
+        key_period_bytes[k] <= 8'd0;
+        key_period_zeros[k] <= 2'd0;
+      end else if (s4_live && p4_key == 7'(k)) begin
+        key_period_bytes[k] <= s4_period_bytes;
+        key_period_zeros[k] <= s4_period_zeros;
       end
     end
   end
