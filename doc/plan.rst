@@ -576,7 +576,7 @@ Alarm stage
 
 The stage registers the events of the line input stage, both engines and the buffer stage for one cycle and updates the counters in the next. Each kind of line counter (F, P, CP, FEBE and DS2 F errors) has one 16-bit saturating adder shared by the 12 lines. A counter read clears the counter and keeps an event of the same cycle.
 
-For each line the stage keeps the position in the frame period (595 bytes for DS3, 192 for E3), a zero count, a run count and the LOF and AIS flags. A line shows AIS when a frame period holds fewer than three zeros, and LOF changes after ``LOF_SET`` whole periods in the opposite frame state. The status word takes line OOF from the DS3 engine and the DS2 OOF and AIS flags from the DS2 engine, and shows every DS2 of an out-of-frame line out of frame.
+For each line the stage keeps the position in the frame period (595 bytes for DS3, 192 for E3), a zero count, a run count and the LOF and AIS flags. A line shows AIS when a frame period holds fewer than three zeros, and LOF changes after ``LOF_SET`` whole periods in the opposite frame state. The status word takes line OOF from the DS3 engine and the DS2 OOF and AIS flags from the DS2 engine, and shows every DS2 of an out-of-frame line out of frame. It does the same, and shows no DS2 AIS, in the cycle after the line enters frame, because the DS2 engine restarts the line's DS2 flags only at the end of that cycle.
 
 Ring node
 ~~~~~~~~~

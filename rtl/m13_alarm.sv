@@ -17,6 +17,7 @@ module m13_alarm (
 
   // DS3 engine
   input  logic [11:0] line_oof,
+  input  logic [11:0] line_frame_start,
   input  logic        ev3_valid,
   input  logic [3:0]  ev3_line,
   input  logic [3:0]  ev3_f_errors,
@@ -321,6 +322,9 @@ module m13_alarm (
   end
 
   // Build each line's status word, with DS2 4 to 6 of an E3 line reading 0
+  // The DS2 engine restarts a line's DS2 flags one cycle after the line enters frame, and until
+  // then they hold what they had before the line lost frame. The status word shows the DS2s out
+  // of frame and without AIS in that cycle, as it does from the next cycle on.
   logic [LINES-1:0][31:0] line_status;
 
   for (genvar line = 0; line < LINES; line++) begin : g_status
@@ -329,8 +333,8 @@ module m13_alarm (
     logic [6:0] ds2_ais_bits;
 
     assign ds2_mask          = line_e3[line] ? 7'h0F : 7'h7F;
-    assign ds2_oof_bits      = (ds2_oof[7*line +: 7] | {7{line_oof[line]}}) & ds2_mask;
-    assign ds2_ais_bits      = ds2_ais[7*line +: 7] & ds2_mask;
+    assign ds2_oof_bits      = (ds2_oof[7*line +: 7] | {7{line_oof[line] | line_frame_start[line]}}) & ds2_mask;
+    assign ds2_ais_bits      = ds2_ais[7*line +: 7] & ~{7{line_frame_start[line]}} & ds2_mask;
     assign line_status[line] = {14'h0, ds2_ais_bits, ds2_oof_bits, 1'b0, ais[line], lof[line], line_oof[line]};
   end
 

@@ -243,6 +243,7 @@ module m13_rx #(
     .lb_data      (lb_data),
     .ev_dropped   (ev_dropped),
     .line_oof     (line_oof),
+    .line_frame_start (line_frame_start),
     .ev3_valid    (ev3_valid),
     .ev3_line     (ev3_line),
     .ev3_f_errors (ev3_f_errors),
