@@ -85,6 +85,8 @@ check-floorplan: layout-check
 
 # Sign-off
 SIGNOFF_CONFIG := signoff/m13_rx.toml
+# --record renews runs/signoff.csv from a whole run
+SIGNOFF_FLAGS ?=
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
@@ -93,7 +95,7 @@ bench:
 signoff: kit synth layout-finish
 	python3 scripts/check_cells.py $(FLOW_OUT)/final.v --approved $(KIT)/approved.txt
 	$(MAKE) --no-print-directory check-floorplan checks
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full
 	$(MAKE) --no-print-directory check-reset-tree
 
 ci:

@@ -145,7 +145,9 @@ foreach role $ds1_column {
   incr index
 }
 
-# Centre the DS2 pair between the column and the inner corner, either side of the arm boundary
+# Centre the DS2 hunt RAM between the column and the inner corner below the arm boundary, and
+# set the DS2 context RAM above it a logic channel from the notch wall, which leaves the gap
+# between its pin edge and that of the DS1 context RAM as wide as it can be
 proc column_right {y0 y1} {
   set right $::core_x0
   foreach entry $::placed {
@@ -161,7 +163,7 @@ set y [expr {$inner_y - $ds2_engine_channel / 2.0 - $height}]
 put_macro ds2_hunt [expr {([column_right $y [expr {$y + $height}]] + $inner_x - $width) / 2.0}] $y
 lassign [macro_size [find_macro ds2_ctx]] width height
 set y [expr {$inner_y + $ds2_engine_channel / 2.0}]
-put_macro ds2_ctx [expr {([column_right $y [expr {$y + $height}]] + $inner_x - $width) / 2.0}] $y
+put_macro ds2_ctx [expr {$inner_x - $ds2_ctx_right_channel - $width}] $y
 
 # Put the DS3 hunt RAM low under the notch, level with the column's foot
 lassign [macro_size [find_macro ds3_hunt]] width height

@@ -39,6 +39,7 @@ set ds1_channel 120
 set ds1_channel_min 100
 set ds1_channel_max 150
 set ds2_engine_channel 200
+set ds2_ctx_right_channel 64
 set logic_channel 60
 set escape_channel 20
 set narrow_channel 100
@@ -56,7 +57,10 @@ set ds1_ctx_pattern *u_ds1_ctx_ram*
 set bitbuf0_pattern *u_bitbuf_ram0*
 set bitbuf1_pattern *u_bitbuf_ram1*
 set ds1_column {bitbuf0 bitbuf1 ds1_ctx}
-set ds1_column_weights {1 2 2 1}
+# The DS1 context RAM stands high enough in its column that its lower edge clears the top of
+# the DS2 context RAM. Where the two overlapped by 37 um, with their pin edges 83 um apart,
+# the netlist of release 2.0 put 59 gcell edges over capacity in that gap.
+set ds1_column_weights {1 2 2.4 0.6}
 set orient_ds3_hunt R0
 set orient_ds2_hunt R0
 set orient_ds2_ctx MX
