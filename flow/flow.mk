@@ -39,11 +39,11 @@ $(FLOW_OUT)/stamps/floorplan.sum: flow/floorplan.tcl $(FLOW_SCRIPTS) $(FLOW_NETL
 $(FLOW_OUT)/1_floorplan.odb: $(FLOW_OUT)/stamps/floorplan.sum
 	$(call run_stage,floorplan)
 
-$(FLOW_OUT)/stamps/scan.sum: flow/scan.tcl flow/spares.tcl $(FLOW_SCRIPTS) $(FLOW_OUT)/1_floorplan.odb
+$(FLOW_OUT)/stamps/scan.sum: flow/scan.tcl flow/scan_chains.tcl flow/spares.tcl $(FLOW_SCRIPTS) $(FLOW_OUT)/1_floorplan.odb
 $(FLOW_OUT)/2_scan.odb: $(FLOW_OUT)/stamps/scan.sum
 	$(call run_stage,scan)
 
-$(FLOW_OUT)/stamps/place.sum: flow/place.tcl flow/reset_tree.tcl flow/spares.tcl $(FLOW_SCRIPTS) $(FLOW_OUT)/2_scan.odb
+$(FLOW_OUT)/stamps/place.sum: flow/place.tcl flow/scan_chains.tcl flow/reset_tree.tcl flow/spares.tcl $(FLOW_SCRIPTS) $(FLOW_OUT)/2_scan.odb
 $(FLOW_OUT)/3_place.odb: $(FLOW_OUT)/stamps/place.sum
 	$(call run_stage,place)
 

@@ -100,6 +100,12 @@ foreach inst [$block getInsts] {
 }
 close $plan
 
+# Stitch the chains again in the order of this placement, so that the moved spare flops, like
+# every other flop, sit beside their neighbours on their chain
+source $flow_dir/scan_chains.tcl
+unstitch_chains
+stitch_chains [plan_chains] $out_dir/scan_chains.txt
+
 # Build each reset's tree from its synchronizer before repair, which would chain buffers
 source $flow_dir/reset_tree.tcl
 foreach net [reset_nets $reset_tree_minimum] {

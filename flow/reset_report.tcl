@@ -27,8 +27,13 @@ set ::clock_tree_built 1
 require_file $root/constraints/m13_rx_$mode.sdc "constraints"
 read_sdc $root/constraints/m13_rx_$mode.sdc
 set_propagated_clock [all_clocks]
-require_file $spef "parasitics"
-read_spef $spef
+if {$spef eq "placement"} {
+  set_wire_estimates
+  estimate_parasitics -placement
+} else {
+  require_file $spef "parasitics"
+  read_spef $spef
+}
 set block [ord::get_db_block]
 
 proc pin_name {iterm} {
@@ -103,6 +108,35 @@ foreach tree {core_reset ring_reset} {
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   set line [format "%s: %d loads, %d buffers in %d levels from %s; insertion %.3f to %.3f ns (mean %.3f), skew %.3f ns; recovery slack %+.3f ns, removal slack %+.3f ns" \
     $tree $sinks $buffers [expr {$top + 1}] $root_pin $low $high $mean [expr {$high - $low}] $recovery $removal]
+  puts $stream $line
+  say $line
+}
+
+# Reset assertion at the output ports
+# Timing leaves the clear arcs of the flops out by default, so a flop that a reset clears is
+# seen changing its port only at a clock edge. With the arcs in, the paths from each tree
+# through a reset pin to an output port meet the port's output delay or show where they fail.
+set ::sta_preset_clear_arcs_enabled 1
+foreach {tree ports} {core_reset {ds1_*} ring_reset {ring_out_*}} {
+  set pins {}
+  foreach net [$block getNets] {
+    if {[string match "${tree}_net_l0_*" [$net getName]]} {
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] in {RESET_B SET_B}} {
+          lappend pins [pin_name $iterm]
+        }
+      }
+    }
+  }
+  set outputs [get_ports -filter "direction == output" $ports]
+  set paths [find_timing_paths -through [get_pins $pins] -to $outputs -path_delay max -group_path_count 1]
+  if {[llength $paths] == 0} {
+    set line "$tree: no path through a reset pin reaches $ports"
+  } else {
+    set path [lindex $paths 0]
+    set line [format "%s: reset assertion at the %s ports, worst slack %+.3f ns at %s" $tree $ports \
+      [sta::time_sta_ui [$path slack]] [get_full_name [$path pin]]]
+  }
   puts $stream $line
   say $line
 }

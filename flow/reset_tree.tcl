@@ -113,6 +113,39 @@ proc build_reset_tree {net name levels} {
   foreach point $points {
     [lindex $point 0] connect $net
   }
+
+  # Move the synchronizer and the driver of the root net to the root, so that the root net is short
+  set root_x 0
+  set root_y 0
+  foreach point $points {
+    incr root_x [lindex $point 1]
+    incr root_y [lindex $point 2]
+  }
+  set root_x [expr {$root_x / [llength $points]}]
+  set root_y [expr {$root_y / [llength $points]}]
+  set moved {}
+  set pending [list $net]
+  for {set depth 0} {$depth < 4 && [llength $pending] > 0} {incr depth} {
+    set next {}
+    foreach current $pending {
+      foreach iterm [$current getITerms] {
+        if {![$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        $inst setLocation $root_x $root_y
+        $inst setPlacementStatus PLACED
+        lappend moved [$inst getName]
+        foreach pin [$inst getITerms] {
+          if {[[$pin getMTerm] getName] in {A A0 A1 D} && [$pin getNet] ne "NULL" && [llength [[$pin getNet] getBTerms]] == 0} {
+            lappend next [$pin getNet]
+          }
+        }
+      }
+    }
+    set pending $next
+  }
+  say "$name root at ([expr {$root_x / 1000.0}], [expr {$root_y / 1000.0}]) um, with [join $moved {, }] moved there"
   say "$name tree: $count loads, [llength $tree_insts] buffers in $level_index levels, [llength $points] at the root, $removed old buffers removed"
   list $tree_insts $tree_nets
 }

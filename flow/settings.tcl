@@ -128,16 +128,16 @@ set spare_required_regions {line_input ds3_engine ds2_engine buffer_stage alarm 
 
 # Reset trees, from the leaves up as {cell fanout span}, with the span of a group's loads in um
 # (0 for no bound). Leaves are bounded in span as well as fanout, because loads that straddle a
-# macro broke the slew limit behind a buf_4.
+# macro broke the slew limit behind a buf_4. Repair keeps off every level, because it chained
+# and downsized the upper levels and put 1.6 ns of skew into the tree.
 set reset_tree_levels {
-  sky130_fd_sc_hd__buf_4  24 300
-  sky130_fd_sc_hd__buf_8  16 0
+  sky130_fd_sc_hd__buf_8  24 300
+  sky130_fd_sc_hd__buf_16 16 0
   sky130_fd_sc_hd__buf_16  4 0
   sky130_fd_sc_hd__buf_16  4 0
 }
 set reset_tree_minimum 32
-# Repair keeps off the leaf and middle levels, and may add repeaters on the long upper nets.
-set reset_tree_held_levels 2
+set reset_tree_held_levels 4
 
 # Placement
 set wire_rc_signal_layer met2

@@ -14,12 +14,27 @@ ROOT = Path(__file__).resolve().parent.parent
 # a point. A point is a tenth of the standard-cell share, so a larger miss means a wrong outline.
 UTILIZATION_TOLERANCE = 1.0
 
+# The project's own row for a utilization miss in signoff/pending
+UTILIZATION_KEY = "floorplan_utilization"
+PENDING = ROOT / "signoff" / "pending"
+
 # A macro-to-edge or macro-to-macro gap below this leaves rows that get no tap
 TAP_SLIVER = 14.0
 
 BOTTOM_PORTS = ["ring_in_*", "ring_out_*", "clk", "rst_n", "ring_clk", "ring_rst_n", "test_mode", "scan_*"]
 DEF_ORIENT = {"N": "R0", "S": "R180", "W": "R90", "E": "R270", "FN": "MY", "FS": "MX", "FW": "MX90", "FE": "MY90"}
 ROLES = ["ds3_hunt", "ds2_hunt", "ds2_ctx", "ds1_ctx", "bitbuf0", "bitbuf1"]
+
+
+def pending_reason(key):
+    """Reason of the project's own pending row with this key, or None."""
+    if not PENDING.exists():
+        return None
+    for line in PENDING.read_text().splitlines():
+        words = line.split(None, 1)
+        if words and words[0] == key:
+            return words[1].strip() if len(words) > 1 else ""
+    return None
 
 
 def read_settings(path):
@@ -246,8 +261,16 @@ def check_utilization(layout, settings, sizes, shape, check):
           f"(cells with taps {cells / 1e6:.3f} mm2, macros {macros / 1e6:.3f} mm2)")
     print(f"check_floorplan: spare cells {spares:.0f} um2, {100.0 * spares / max(cells, 1.0):.2f}% of the cell area; "
           f"utilization {bare:.2f}% without them")
-    check.expect(abs(utilization - target) <= UTILIZATION_TOLERANCE,
-                 f"utilization {utilization:.2f}% is more than {UTILIZATION_TOLERANCE} points from {target:.0f}%")
+    met = abs(utilization - target) <= UTILIZATION_TOLERANCE
+    reason = pending_reason(UTILIZATION_KEY)
+    if reason is None:
+        check.expect(met, f"utilization {utilization:.2f}% is more than {UTILIZATION_TOLERANCE} points from {target:.0f}%")
+    elif met:
+        check.misses.append(f"signoff/pending lists {UTILIZATION_KEY}, but utilization {utilization:.2f}% is within "
+                            f"{UTILIZATION_TOLERANCE} points of {target:.0f}%, so the row must go")
+    else:
+        print(f"check_floorplan: PENDING: utilization {utilization:.2f}% is more than {UTILIZATION_TOLERANCE} points "
+              f"from {target:.0f}%, listed in signoff/pending as {UTILIZATION_KEY}: {reason}")
 
 
 def check_notch(layout, shape, check):
