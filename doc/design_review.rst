@@ -110,3 +110,60 @@ A second review of the plan found the cases below. Each fix was taken into the p
      - run 1 at ``UPD_BITS`` = 8, `First synthesis and placement <../runs/r01_first_placement.rst>`__
 
 The built design departs from the reviewed plan in a few places, which the plan gives under Unit details. The largest is that the DS1 context RAM is cleared by a sweep after reset instead of by the valid flags of S1. These departures have not been reviewed yet.
+
+Release 2.0 review
+------------------
+
+The architecture changes of release 2.0 were reviewed in the same way, from the requirements and the plan alone, with the library's own figures at ss_100C_1v60. The review covered the reset distribution, the spare cells, the DS2 AIS frame period and the kept outline. It found the cases below, and each fix was taken into the plan and the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - T1
+     - A core reset clears the ``ds1_`` output flops through their clear pins, about 5.5 to 6 ns after the clock edge by the library's tables, against 5.875 ns that the DS1 output budget leaves. Timing leaves the clear arcs out by default, so no check saw the path. The tree of the first 2.0 layout gave -1.6 ns there.
+     - serious
+     - The tree's synchronizer and multiplexer stand at its root, and every level is held from repair. The reset report times the assertion through the clear arcs to the ``ds1_`` and ``ring_out_`` ports and fails on a negative slack.
+     - ``make check-reset-tree``, and ``make check-cases`` with a DS1 budget that leaves the reset no time
+   * - T2
+     - A buf_4 leaf with 24 reset pins spread over 300 um can carry 260 to 330 fF, near its limit, with 1.1 to 1.4 ns of slew at ss, and repair is kept off the leaves.
+     - moderate
+     - The leaves are buf_8, and the 300 um is the half-perimeter of the group's bounding box.
+     - sign-off ``electrical``
+   * - T3
+     - The plan said that every load is exactly four buffers from the synchronizer, which fails past 256 leaves and with repeaters on the upper levels.
+     - minor
+     - The plan gives the top level as one buffer for every 64 leaves, and repair no longer adds repeaters to any level.
+     - the reset report's buffer count
+   * - T4
+     - The reason given for one tree, that units hand items to each other in the cycle after reset, does not hold, because a reset clears every ``LINE_CFG`` and no item flows in the first cycles.
+     - minor
+     - The plan gives the reason as one release edge for the whole domain, with one recovery and one removal check at each pin.
+     - sign-off ``slack`` (recovery and removal)
+   * - T5
+     - In capture cycles ``test_mode`` is 1 and ``scan_en`` 0, so the reset bypass is timed in neither mode there.
+     - moderate
+     - The tester changes the resets only in shift cycles and holds them released through capture, as the plan and the integration guide now say.
+     - the shift constraints and the integration guide
+   * - T6
+     - A cluster planned on the first placement can end far from the logic of the final placement, and nothing checked the reach on the final layout.
+     - moderate
+     - The placement stage plans the centres again on its own placement, moves the clusters there and stitches the chains again. The spare map checks the plan and the 150 um reach on the final layout, and CI runs it on the placed design.
+     - ``scripts/spare_map.py`` in ``make handoff`` and in CI
+   * - T7
+     - The plan gave no cluster count, spare area or starting utilization for release 2.0, and the added registers and spares raise the utilization on the kept outline.
+     - moderate
+     - The plan gives them, and the miss of the 45% target is listed in signoff/pending.
+     - ``make check-floorplan``
+   * - T8
+     - "730 rows of 6,475 sites" read as the core would make the die grow past the die-area goal.
+     - minor
+     - The plan gives it as the die, with the core's margins.
+     - sign-off ``goals`` and ``frozen`` (outline)
+
+The review found no fault in the DS2 AIS counters without reset, because the ``LINE_CFG`` write that enables a line clears them and every period holds at least four F-bit zeros of the DS2's own frame, nor in the spare flops on the chains, the removal margins or the placement's met1 margin.

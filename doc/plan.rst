@@ -45,9 +45,13 @@ The handshake between the domains survives either reset:
 * A side takes a request only after it has seen the request low since its own reset ended, and a new request is raised only while the acknowledge is low.
 * A core reset indication flop is set by ``rst_n`` and cleared only after the core has seen the request low. The ring node samples it with the acknowledge. While it shows the core in reset, the node answers ``NOT_READY`` and drops its request. Without it, a core reset of two cycles while the request is high would leave the core ignoring the request and the ring node waiting for an acknowledge.
 
-Each synchronizer output reaches its flops through a buffered tree that the placement stage builds, after global placement and before any repair. The core reset has 5,100 reset and set pins and about 50 other loads. Its tree splits the loads by recursive bisection into groups of at most 24 within 300 um, each behind a buf_4, and then groups those 16 to a buf_8, 4 to a buf_16 and 4 to a buf_16 again, so that every load is exactly four buffers from the synchronizer. The ring reset's 70 pins get buf_4 leaves under one buf_8. Repair keeps off the leaf and middle levels and may add repeaters on the long upper nets only. A single synchronizer and a single tree were chosen over a synchronizer in each unit or a pipelined release because the units hand items to each other in the cycle after reset (the DS3 engine to the DS2 engine, the DS2 engine to the buffer stage, the alarm stage and the configuration unit to each other), and a common release edge keeps every such handshake as it is simulated. The tree's recovery and removal checks at every pin, met at both corners, prove that every flop of a domain leaves reset on the same edge. The tree's insertion delay and skew are reported at ss like those of the clock trees (Project checks, Reset trees).
+Each synchronizer output reaches its flops through a buffered tree that the placement stage builds, after global placement and before any repair. The core reset has about 5,100 reset and set pins and 60 other loads. Its tree splits the loads by recursive bisection into groups of at most 24 whose bounding box has a half-perimeter of at most 300 um, each behind a buf_8, and then groups those 16 to a buf_16, 4 to a buf_16 and 4 to a buf_16 again. Every load is therefore four tree buffers from the synchronizer, and the top level has one buffer for every 64 leaves (two on the root net at the present 260 leaves). The ring reset's 70 pins get buf_8 leaves under one buf_16. The synchronizer's two flops and its bypass multiplexer are moved to the root of their tree, and repair keeps off every level, because when it was allowed the upper levels it chained ten repeaters from the synchronizer and downsized the tree to 3.2 to 4.9 ns of insertion at ss (runs record Release 2.0).
 
-In ``shift`` the resets pass the bypass of their synchronizers to the same trees, and the shift constraints give them an input delay of half a shift period from their own clock, so the bypass is timed for recovery and removal as well.
+One synchronizer and one tree for each domain give every flop of the domain the same release edge, as the RTL and the testbench assume, with one recovery and one removal check at each pin. A synchronizer in each unit or a pipelined release would let units leave reset in different cycles, which would need its own proof at every interface between units, for no gain at a recovery slack of several nanoseconds. The recovery and removal checks, met at both corners in both modes, prove that every flop of a domain leaves reset on the same edge. The tree's insertion delay and skew are reported at ss like those of the clock trees (Project checks, Reset trees). The skew comes mostly from the unequal spans of the upper levels, and it only moves the release within the cycle.
+
+A reset also clears the output flops of the ``ds1_`` and ``ring_out_`` ports asynchronously, so those ports change at the tree's delay after a clock edge, not at the edge. Timing leaves the flops' clear arcs out by default, so the reset report times that assertion through the clear arcs to the output ports against their output delays.
+
+In ``shift`` the resets pass the bypass of their synchronizers to the same trees, and the shift constraints give them an input delay of half a shift period from their own clock, so the bypass is timed for recovery and removal as well. The tester changes the resets only in shift cycles and holds them released through every capture cycle, so the capture cycles, which the ``func`` constraints time with ``test_mode`` at 0, need no timing of the bypass.
 
 SRAM contents are never reset, and each RAM keeps stale words out in its own way:
 
@@ -248,7 +252,7 @@ Outline
 
 The starting utilization of 45% is counted as the flow and sign-off count it. That is standard cells (with taps) plus macros over the core area of the L, at the start of placement. The six macros take 1,450,875 um2 (three 683.1 x 416.54 um, one 479.78 x 397.5 um, two 455.3 x 446.46 um), so the core area of the L is (cell area + 1,450,875 um2) / 0.45. At the estimate of 0.43 mm2 of standard cells this is 4.18 mm2. The L is a 1.5:1 bounding box with its top-right quarter notched, so its area is 0.75 x 1.5 H x H for a height H. A height of 1,928 um gives 4.18 mm2, so the bounding box is about 2,890 x 1,930 um and the notch about 1,445 x 965 um. The macros take about a third of the core. Counting standard cells alone over the area that the macros leave would give an L of about 2.4 mm2 with arms about 730 um high, too small to hold the macros with channels on every side. The die-area goal is fixed at RTL freeze from the synthesized area.
 
-Release 2.0 keeps the outline of release 1.0 (730 rows of 6,475 sites), so that the chip's floorplan and the block's LEF footprint stay as they are, and the floorplan stage reports the size that the rule above would give beside it. The floorplan stage applies the same rule to the synthesized netlist, counting every flop at the size of its scan twin and adding the taps. For the netlist of the first synthesis it gave a die of 2,982.64 x 1,988.32 um with a notch of 1,491.32 x 995.52 um, 45.02% of the L at the floorplan and 45.57% after placement (run 2, runs record First synthesis and placement).
+Release 2.0 keeps the outline of release 1.0, a die of 730 rows of 6,475 sites (2,978.50 x 1,985.60 um) with its core 20.24 um and 21.76 um inside it, so that the chip's floorplan and the block's LEF footprint stay as they are, and the floorplan stage reports the size that the rule above would give beside it. The die-area goal of the specification leaves no room to grow. The RTL fixes of release 2.0 add 880 registers, and the spare cells 6,913 um2, so the starting utilization on that outline is 46.0% at the floorplan without the spares, 46.1% with them at the start of placement and 46.8% after placement, against the 45% that sized the outline. That miss is listed in signoff/pending. The floorplan stage applies the same rule to the synthesized netlist, counting every flop at the size of its scan twin and adding the taps. For the netlist of the first synthesis it gave a die of 2,982.64 x 1,988.32 um with a notch of 1,491.32 x 995.52 um, 45.02% of the L at the floorplan and 45.57% after placement (run 2, runs record First synthesis and placement).
 
 Every macro has pins on all four edges, so each side that faces logic gets a channel of at least 60 um, and a side with pin escape only gets at least 20 um. The DS1 column stacks 417 + 446 + 446 um of macros in 1,930 um of height, and the bottom arm holds three 683 um wide macros and the 100 to 150 um DS1 pin channel in 2,890 um of width, so every channel can get its 60 um with room to spare.
 
@@ -305,7 +309,9 @@ Spare cells
 
 Release 2.0 carries spare cells for metal-only fixes. The fixes made so far needed inversions, AND and OR terms (the DS2 hunt's held phases and the buffer stage's flush terms), equality compares of a group key, selects, and in the AIS period a counter bit, so each cluster holds one each of inv_2, nand2_1, nor2_1, a21oi_1, o21ai_1, mux2_1, xor2_1, buf_2 and sdfrtp_1, with one conb_1 whose low output ties every input and whose high output ties the flop's reset. A cluster takes 81 um2 of cells.
 
-The scan stage places the clusters after its first global placement, before it stitches the chains. Each 200 um bin with at least 30 logic cells gets a cluster at their centre of gravity. While a logic cell or a port stands more than 140 um from every cluster, a cluster goes to the middle of the uncovered cells within 140 um of the farthest one, and a unit that no cluster serves gets one at the centre of its cells. The 10 um left of the 150 um reach allows for the placement that follows. The spare flops take the clock of their region (``ring_clk`` in the ring node, ``clk`` elsewhere) and ``scan_en``, and join the scan chains, so they shift and capture like any flop and the chains stay balanced. Global placement treats the clusters as fixed, the legalizer then sets them on rows, and repairs, hold fixing and fill keep off the gates and their ties.
+The number of clusters is set by the reach. The scan stage plans them on its first global placement. The first cluster goes to the densest 200 um bin, and while a logic cell or a port stands more than 122 um from every cluster, the next goes to the middle of the uncovered targets within 122 um of the farthest one. A unit with no cluster of its own gets one at the middle of its cells. The spare flops take the clock of their region (``ring_clk`` for clusters whose nearby cells are mostly the ring node's, ``clk`` elsewhere) and ``scan_en``. The placement from scratch that follows moves whole units, so the placement stage plans as many centres again on its own global placement, within 140 um, moves each cluster to the nearest free centre (the ``ring_clk`` clusters to ring node centres), and stitches the chains again in the order of that placement, so that every spare flop is on a chain beside its neighbours and the chains stay balanced. The legalizer then sets the clusters on rows, where they stay fixed, and repairs, hold fixing and fill keep off the gates and their ties. The 10 um between 140 um and the 150 um reach allows for the legalizer and for a cluster's own length of about 30 um along its row.
+
+For release 2.0 this gives 85 clusters of 10 cells, 850 cells and 6,913 um2, 1.3% of the standard-cell area, with every synthesized cell within 150 um of a cluster's centre. The spare map (``make handoff``) lists each spare with its place and region, and its script checks the plan and the reach on the final layout, and in CI on the placed design.
 
 Scan and clock gating
 ---------------------

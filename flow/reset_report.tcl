@@ -9,6 +9,8 @@ set corner $::env(RESET_CORNER)
 set mode $::env(RESET_MODE)
 set spef $::env(RESET_SPEF)
 set report_file $::env(RESET_REPORT)
+set sdc [expr {[info exists ::env(RESET_SDC)] ? $::env(RESET_SDC) : "$root/constraints/m13_rx_$mode.sdc"}]
+set failures 0
 
 # Read one corner, the routed database, its parasitics and one mode's constraints
 switch -- $corner {
@@ -24,8 +26,8 @@ foreach lib [sram_liberty_files] {
 require_file $database "database"
 read_db $database
 set ::clock_tree_built 1
-require_file $root/constraints/m13_rx_$mode.sdc "constraints"
-read_sdc $root/constraints/m13_rx_$mode.sdc
+require_file $sdc "constraints"
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 if {$spef eq "placement"} {
   set_wire_estimates
@@ -108,6 +110,9 @@ foreach tree {core_reset ring_reset} {
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   set line [format "%s: %d loads, %d buffers in %d levels from %s; insertion %.3f to %.3f ns (mean %.3f), skew %.3f ns; recovery slack %+.3f ns, removal slack %+.3f ns" \
     $tree $sinks $buffers [expr {$top + 1}] $root_pin $low $high $mean [expr {$high - $low}] $recovery $removal]
+  if {$recovery < 0 || $removal < 0} {
+    incr failures
+  }
   puts $stream $line
   say $line
 }
@@ -134,10 +139,17 @@ foreach {tree ports} {core_reset {ds1_*} ring_reset {ring_out_*}} {
     set line "$tree: no path through a reset pin reaches $ports"
   } else {
     set path [lindex $paths 0]
-    set line [format "%s: reset assertion at the %s ports, worst slack %+.3f ns at %s" $tree $ports \
-      [sta::time_sta_ui [$path slack]] [get_full_name [$path pin]]]
+    set slack [sta::time_sta_ui [$path slack]]
+    set line [format "%s: reset assertion at the %s ports, worst slack %+.3f ns at %s" $tree $ports $slack [get_full_name [$path pin]]]
+    if {$slack < 0} {
+      incr failures
+    }
   }
   puts $stream $line
   say $line
 }
+puts $stream [expr {$failures ? "FAIL: $failures negative slacks" : "PASS"}]
 close $stream
+if {$failures} {
+  error "$stage: $failures negative slacks, see $report_file"
+}

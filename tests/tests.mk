@@ -129,6 +129,15 @@ check-cases:
 	  if [ $$status -ne 1 ]; then echo "check-cases: the spare map passed a layout that lost a spare flop"; exit 1; fi; \
 	  grep -qF -- "$$(sed -n 's/^fault: expected //p' $(CHECKS)/cases/spares.txt)" $(CHECKS)/cases/spares/map.txt \
 	    || { echo "check-cases: the spare map failed without naming the lost flop"; exit 1; }
+	@mkdir -p $(CHECKS)/cases/reset
+	status=0; export RESET_DB=$(CHECK_PNR)/6_final.odb RESET_CORNER=slow RESET_MODE=func \
+	  RESET_SPEF=$(RESET_PARASITICS)/ss_100C_1v60.spef RESET_SDC=tests/cases/reset_ds1_late.sdc \
+	  RESET_REPORT=$(CHECKS)/cases/reset/report.txt; \
+	  $(call place_and_route,flow/reset_report.tcl,$(CHECKS)/cases/reset/report.log) > /dev/null || status=$$?; \
+	  cat $(CHECKS)/cases/reset/report.txt; \
+	  if [ $$status -eq 0 ]; then echo "check-cases: the reset report passed a DS1 budget that leaves no time for the reset"; exit 1; fi; \
+	  grep -q "reset assertion at the ds1_\* ports, worst slack -" $(CHECKS)/cases/reset/report.txt \
+	    || { echo "check-cases: the reset report failed without a negative slack at the DS1 ports"; exit 1; }
 	@echo "check-cases: every check failed on its faulty input"
 
 # Reset trees in both modes at both corners, on the sign-off's extraction of the final layout
