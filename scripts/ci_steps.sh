@@ -32,6 +32,7 @@ step cell_list_fails_on_bad_input make check-cell-list
 step signoff_function signoff run signoff/m13_rx.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 step place make place
 step floorplan make check-floorplan
+step spare_map python3 scripts/spare_map.py build/pnr/3_place.def --plan build/pnr/spare_plan.txt --synth build/syn/m13_rx.v --out build/ci/spares.csv
 step equivalence make equivalence
 step placed_cells python3 scripts/check_cells.py build/equiv/m13_rx_placed.v --approved build/kit/approved.txt
 step xprop make check-xprop
