@@ -69,7 +69,7 @@
       "+test=core_reset,ring_reset",
       "+test=defaults",
       "+test=restarts",
-      "+test=restart_traffic"
+      "+test=restart_traffic,line_entry"
     ]
   },
   "spec": "doc/interface.rst",
