@@ -196,3 +196,13 @@ Each row is one run of the flow that decided something. The record named in the 
      - 13 (router), 0 (sign-off)
      - 504,325 um2 (ECO)
      - `Release 1.1, third release run <r10_release11_signed_off.rst>`_
+   * - 19
+     - b5f97be (release 1.1's RTL, with the bench's AIS period and entry checks)
+     - sign-off of signoff/m13_rx.toml with --only lock, design and bench (SIGNOFF PARTIAL, the bench open on line_restart and line_entry) and the four-state bench
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - `Bench checks and bench time <r11_bench.rst>`_
