@@ -221,47 +221,30 @@ define_pdn_grid -name sram_grid -voltage_domains CORE -macro -cells {sky130_sram
 add_pdn_connect -grid sram_grid -layers {met4 met5}
 pdngen
 
-# Put the line input on both notch edges next to the inner corner
-proc on_track {value layer axis} {
-  lassign $::tracks($layer,$axis) offset pitch
-  expr {$offset + round(($value - $offset) / $pitch) * $pitch}
+# Put every signal pin where release 1.0 has it
+# The chip's floorplan holds the pins, so they come from the committed footprint of that
+# layout and not from the pin placer, which moves them with the netlist.
+require_file $footprint_def "footprint"
+set stream [open $footprint_def]
+set footprint [read $stream]
+close $stream
+if {![regexp {PINS \d+ ;(.*?)END PINS} $footprint -> section]} {
+  error "$stage: $footprint_def has no PINS section"
 }
-
-set li_ports {}
-set li_data_ports {}
+set pin_pattern {- (\S+) \+ NET \S+ \+ DIRECTION \w+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\w+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;}
+set listed {}
+foreach {- name layer x0 y0 x1 y1 px py} [regexp -all -inline -- $pin_pattern $section] {
+  set x [expr {($px + ($x0 + $x1) / 2.0) / 1000.0}]
+  set y [expr {($py + ($y0 + $y1) / 2.0) / 1000.0}]
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list [expr {($x1 - $x0) / 1000.0}] [expr {($y1 - $y0) / 1000.0}]]
+  lappend listed $name
+}
 foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {[string match li_data* $name]} {
-    lappend li_data_ports $name
-  } elseif {[string match li_* $name]} {
-    lappend li_ports $name
+  if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $listed} {
+    error "$stage: port [$bterm getName] has no pin in $footprint_def"
   }
 }
-set index 0
-foreach name [lsort -dictionary $li_data_ports] {
-  set x [expr {$die_inner_x + $li_corner_clearance + $index * $li_pin_pitch}]
-  set x [on_track $x $pin_layer_vertical x]
-  place_pin -pin_name $name -layer $pin_layer_vertical -location [list $x [expr {$die_inner_y - 0.5}]] -pin_size {0.14 1.0}
-  incr index
-}
-set index 0
-foreach name [lsort -dictionary $li_ports] {
-  set y [expr {$die_inner_y + $li_corner_clearance + $index * $li_pin_pitch}]
-  set y [on_track $y $pin_layer_horizontal y]
-  place_pin -pin_name $name -layer $pin_layer_horizontal -location [list [expr {$die_inner_x - 0.5}] $y] -pin_size {1.0 0.3}
-  incr index
-}
-say "[llength $li_data_ports] line data pins on the notch floor, [llength $li_ports] on its wall"
-
-# Put the DS1 output on the left edge, the ring at the bottom between the DS2 and DS3 hunt RAMs, the rest at the bottom
-set ds2_right [lindex [lsearch -index 0 -inline $placed ds2_hunt] 3]
-set ds3_left [lindex [lsearch -index 0 -inline $placed ds3_hunt] 1]
-set ring_middle [expr {($ds2_right + $ds3_left) / 2.0}]
-set ring_region [format "bottom:%.0f-%.0f" [expr {$ring_middle - $ring_pin_span / 2.0}] [expr {$ring_middle + $ring_pin_span / 2.0}]]
-set_io_pin_constraint -pin_names [get_ports ds1_*] -region left:*
-set_io_pin_constraint -pin_names [get_ports {ring_in_* ring_out_*}] -region $ring_region
-set_io_pin_constraint -pin_names [get_ports {clk rst_n ring_clk ring_rst_n test_mode scan_*}] -region bottom:*
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance $pin_corner_avoidance
+say "[llength $listed] signal pins placed as in $footprint_def"
 
 # Check the grid reaches every supply pin
 check_power_grid -net $power_net -floorplanning

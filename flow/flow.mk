@@ -35,7 +35,7 @@ layout-floorplan: $(FLOW_OUT)/1_floorplan.odb
 layout-scan: $(FLOW_OUT)/2_scan.odb
 layout-place: $(FLOW_OUT)/3_place.odb
 
-$(FLOW_OUT)/stamps/floorplan.sum: flow/floorplan.tcl $(FLOW_SCRIPTS) $(FLOW_NETLIST) $(FLOW_SDC)
+$(FLOW_OUT)/stamps/floorplan.sum: flow/floorplan.tcl flow/m13_rx_footprint.def $(FLOW_SCRIPTS) $(FLOW_NETLIST) $(FLOW_SDC)
 $(FLOW_OUT)/1_floorplan.odb: $(FLOW_OUT)/stamps/floorplan.sum
 	$(call run_stage,floorplan)
 

@@ -14,8 +14,8 @@ set block [ord::get_db_block]
 # Place for timing and routability from scratch, now that the chains are stitched
 # The placer judges congestion by its own global routes, so it gets layer adjustments and a
 # cap on the density that swollen cells may reach, because without them it packed the DS3
-# cluster to 88% and the router then overflowed there. It keeps back more of met1 than the
-# router does, so that the cells it swells leave a track or two of met1 to spare.
+# cluster to 88% and the router then overflowed there. It keeps back 15 points more of met1
+# than the router does, so that the cells it swells leave met1 tracks to spare.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer share} $place_route_adjustments {
   set_global_routing_layer_adjustment $layer $share

@@ -196,15 +196,53 @@ proc reset_nets {minimum} {
   lmap entry [lsort -integer -decreasing -index 0 $found] { lindex $entry 1 }
 }
 
-# Clock of the first register on a reset net
+# Clock port that most registers on a reset net run on, through no clock gate
 proc reset_domain {net} {
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] in {RESET_B SET_B}} {
-      set clock [[[$iterm getInst] findITerm CLK] getNet]
-      if {$clock ne "NULL" && [llength [$clock getBTerms]] > 0} {
-        return [[lindex [$clock getBTerms] 0] getName]
+  set votes [dict create clk 0]
+  set loads {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inner [buffer_output [$iterm getInst]]
+      if {$inner ne "NULL"} {
+        lappend pending $inner
+      } else {
+        lappend loads $iterm
       }
     }
   }
-  return clk
+  foreach iterm $loads {
+    if {[[$iterm getMTerm] getName] ni {RESET_B SET_B}} {
+      continue
+    }
+    set clock [[$iterm getInst] findITerm CLK]
+    if {$clock ne "NULL" && [$clock getNet] ne "NULL" && [llength [[$clock getNet] getBTerms]] > 0} {
+      dict incr votes [[lindex [[$clock getNet] getBTerms] 0] getName]
+    }
+  }
+  set best clk
+  dict for {port count} $votes {
+    if {$count > [dict get $votes $best]} {
+      set best $port
+    }
+  }
+  return $best
+}
+
+# Output net of a buffer, or NULL for any other cell
+proc buffer_output {inst} {
+  if {![regexp {__(buf|clkbuf)_\d+$} [[$inst getMaster] getName]]} {
+    return NULL
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
 }

@@ -84,6 +84,8 @@ set met5_strap_pitch 27.2
 set met5_strap_offset 13.6
 
 # Pins
+# Pins stand where release 1.0 has them; the rest of this group is what the floorplan check holds them to.
+set footprint_def $flow_dir/m13_rx_footprint.def
 set signal_layers met1-met4
 set clock_layers met3-met4
 set pin_layer_horizontal met3
@@ -146,10 +148,10 @@ set place_density 0.50
 set place_max_density 0.80
 set place_route_target 0.8
 set place_seed 1
-# With the router's own 40% of met1, the placements of release 2.0 left one met1 edge a track
-# over capacity in the densest logic (the DS3 context flops, the DS2 engine channel), wherever
-# that fell from run to run.
-set place_route_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+# With 40% of met1 kept back, as the router keeps it, the placements of release 2.0 left one
+# horizontal edge a track over capacity in the densest logic (the DS3 context flops, the DS2
+# engine channel), wherever that fell from run to run; 45% and 50% each left one too.
+set place_route_adjustments {met1 0.55 met2 0.35 met3 0.1 met4 0.1}
 set timing_corner ss_100C_1v60
 
 # Corners after placement

@@ -12,5 +12,5 @@ gds = "$layout/final.gds"
 
 # Release 2.0 is laid out again on the footprint of release 1.x, which the chip's floorplan holds
 [frozen]
-start = "signoff/m13_rx_footprint.def"
+start = "flow/m13_rx_footprint.def"
 keep = ["ports", "pins", "pin_order", "outline"]

@@ -35,6 +35,12 @@ name = "scan_*"
 input_pct = [0, 50]
 output_pct = [0, 50]
 
+# In shift mode the tester drives the resets like scan data
+[[timing.port]]
+name = "*rst_n"
+modes = ["shift"]
+input_pct = [0, 50]
+
 # Clocks come from the chip's clock buffers, data from an abutting block's small buffers
 [[timing.port]]
 name = "clk"
