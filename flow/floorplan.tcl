@@ -234,9 +234,17 @@ if {![regexp {PINS \d+ ;(.*?)END PINS} $footprint -> section]} {
 set pin_pattern {- (\S+) \+ NET \S+ \+ DIRECTION \w+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\w+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;}
 set listed {}
 foreach {- name layer x0 y0 x1 y1 px py} [regexp -all -inline -- $pin_pattern $section] {
-  set x [expr {($px + ($x0 + $x1) / 2.0) / 1000.0}]
-  set y [expr {($py + ($y0 + $y1) / 2.0) / 1000.0}]
-  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list [expr {($x1 - $x0) / 1000.0}] [expr {($y1 - $y0) / 1000.0}]]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "$stage: $footprint_def has a pin $name that the design lacks"
+  }
+  foreach old [$bterm getBPins] {
+    odb::dbBPin_destroy $old
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [[[ord::get_db] getTech] findLayer $layer] \
+    [expr {$px + $x0}] [expr {$py + $y0}] [expr {$px + $x1}] [expr {$py + $y1}]
+  $bpin setPlacementStatus FIRM
   lappend listed $name
 }
 foreach bterm [$block getBTerms] {
