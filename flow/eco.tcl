@@ -73,6 +73,7 @@ if {$hold_slack < 0} {
 # own count took a far diode on the same net as protection where sign-off's does not.
 set antenna_report [expr {[info exists ::env(ECO_ANTENNA_REPORT)] ? $::env(ECO_ANTENNA_REPORT) : ""}]
 set diodes 0
+set antenna_buffers 0
 if {$antenna_report ne ""} {
   require_file $antenna_report "antenna report"
   set stream [open $antenna_report]
@@ -95,6 +96,21 @@ if {$antenna_report ne ""} {
     set net [$block findNet $net_name]
     if {$inst eq "NULL" || $net eq "NULL"} {
       error "$stage: $pin_name on $net_name from $antenna_report is not in the design"
+    }
+    # A pin that a diode of an earlier round could not protect gets a buffer in front of it
+    # instead, so that its gate sees only the short wire from the buffer
+    set guarded 0
+    foreach iterm [$net getITerms] {
+      if {[string match antenna_* [[$iterm getInst] getName]] && [[$iterm getInst] getMaster] eq $diode_master} {
+        incr guarded
+      }
+    }
+    if {$guarded > 0} {
+      incr antenna_buffers
+      insert_buffer -load_pins [get_pins $pin_name] -buffer_cell $antenna_buffer \
+        -buffer_name antenna_buf_${eco_to}_$antenna_buffers -net_name antenna_net_${eco_to}_$antenna_buffers
+      say "buffer antenna_buf_${eco_to}_$antenna_buffers ahead of $pin_name on $net_name, which $guarded diodes did not protect"
+      continue
     }
     set diode [odb::dbInst_create $block $diode_master antenna_${eco_to}_[incr diodes]]
     [$diode findITerm DIODE] connect $net

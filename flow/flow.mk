@@ -105,8 +105,15 @@ eco-round:
 	$(call place_and_route,flow/eco.tcl,$(FLOW_OUT)/$(notdir $(basename $(ECO_TARGET))).log)
 	@test -f $(ECO_TARGET) || { echo "flow: ECO round $(ECO_TARGET) failed"; exit 1; }
 
-$(FLOW_OUT)/stamps/finish.sum: flow/finish.tcl $(FLOW_SCRIPTS) $(FLOW_OUT)/8_eco.odb
+# Check the second round too, and finish only with no net that breaks a rule
+$(FLOW_OUT)/stamps/antenna_eco2.sum: flow/antenna_check.tcl $(FLOW_SCRIPTS) $(FLOW_OUT)/8_eco.odb
+$(FLOW_OUT)/8_eco_openroad_antenna.rpt: $(FLOW_OUT)/stamps/antenna_eco2.sum
+	$(call antenna_check,8_eco)
+
+$(FLOW_OUT)/stamps/finish.sum: flow/finish.tcl $(FLOW_SCRIPTS) $(FLOW_OUT)/8_eco.odb $(FLOW_OUT)/8_eco_openroad_antenna.rpt
 $(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/stamps/finish.sum
+	@nets=$$(grep -c '^Net:' $(FLOW_OUT)/8_eco_openroad_antenna.rpt || true); \
+	  test "$$nets" = 0 || { echo "flow: $$nets nets still break an antenna rule after two ECO rounds, see $(FLOW_OUT)/8_eco_openroad_antenna.rpt"; exit 1; }
 	$(call run_stage,finish)
 
 # Stream the GDS from the kit's cell and macro layouts

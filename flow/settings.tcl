@@ -202,6 +202,7 @@ set hold_buffer_percent 15
 # if setup misses by less than the allowance at global route. Placement takes the same shares.
 set route_adjustments {met1 0.40 met2 0.35 met3 0.1 met4 0.1}
 set antenna_diode sky130_fd_sc_hd__diode_2
+set antenna_buffer sky130_fd_sc_hd__buf_2
 set antenna_margin 30
 set route_setup_allowance 0.1
 
