@@ -300,7 +300,7 @@ That is 74 signal pins. Pins on the bottom edge and the notch floor are on met2,
 
 Signals route on met1 to met4. The power grid has met1 rails, met4 straps at a 54.4 um pitch outside the macros and 1.6 um met5 straps at a 27.2 um pitch over the whole L, tied to the macros' met4 supply pins. Met5 carries the grid and nothing else, and the block's supply pins are its met5 straps. Static IR drop is held to 3% of the supply on each rail (54 mV at 1.80 V). The analysis adds 5 mW to each SRAM on top of its Liberty power, which is an estimate and pessimistic, and the SRAM power comes from typical-only views, so the IR-drop figures are estimates.
 
-Placement keeps a band of 30 um along every macro edge that carries signal pins at 20% of cells, aims at a density of 0.48 and at 80% of the routing capacity that global routing sees, and global routing keeps 40% of met1 and 35% of met2 for pin access and the rails. Without these, global routing overflowed at the macro corners where two pin edges meet (runs record Closure). Placement judges its routes with 55% of met1 kept back, 15 points more than global routing keeps, so that the densest logic is left met1 tracks to spare. With 40% to 60% at the density of 0.50 that release 1.x used, the placements of release 2.0 left one to three horizontal edges a track over capacity, in the DS3 context flops or the DS2 engine channel (runs record Release 2.0). The signal pins are placed from the footprint of release 1.0, and not by the pin placer, which moves them with the netlist.
+Placement keeps a band of 30 um along every macro edge that carries signal pins at 20% of cells, aims at a density of 0.47 and at 80% of the routing capacity that global routing sees, and global routing keeps 40% of met1 and 35% of met2 for pin access and the rails. Without these, global routing overflowed at the macro corners where two pin edges meet (runs record Closure). Placement judges its routes with 55% of met1 kept back, 15 points more than global routing keeps, so that the densest logic is left met1 tracks to spare. Release 2.0 does not reach global routing with no edge over capacity: every placement tried, with met1 views of 40% to 60% and densities of 0.46 to 0.50, left one to three horizontal edges a track over the router's adjusted capacity, each at another place in the densest logic, and the setting taken leaves one (runs record Release 2.0). Each such edge still has free tracks of the 40% that global routing keeps back, and detailed routing completes with no violation. The signal pins are placed from the footprint of release 1.0, and not by the pin placer, which moves them with the netlist.
 
 The clock trees are built of clkbuf_4 to clkbuf_16 and clkinv_4 to clkinv_16, because a clock inverter stage takes about half the time of a clock buffer at ss. The leaves drive at most 20 sinks within 120 um and aim at 0.2 ns of slew at ss, which is about 150 ps at tt, the sign-off limit at the register clock pins. A clock port gets a clkbuf_16 at its pin only where the tree's first cell stands over 250 um away, so that the port's driver never sees a long wire.
 

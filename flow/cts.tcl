@@ -22,9 +22,12 @@ scale_wire_estimates
 # Build the trees for clk and ring_clk
 say "building clock trees from $cts_buffers"
 pad_odd_edges 1
+source $flow_dir/spares.tcl
+hold_spare_flops 0
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
 report_cts -out_file $out_dir/4_cts_tree.rpt
+say "[hold_spare_flops 1] spare flops held from repair again after the tree"
 
 # Buffer a clock port only where the tree's root stands far from its pin
 # A root amid its sinks left the port's driver a slew over the limit on that wire. A root

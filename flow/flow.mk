@@ -62,7 +62,7 @@ layout-route: $(FLOW_OUT)/5_route.odb
 layout-eco: $(FLOW_OUT)/8_eco.odb
 layout-finish: $(FLOW_OUT)/final.gds
 
-$(FLOW_OUT)/stamps/cts.sum: flow/cts.tcl $(FLOW_SCRIPTS) $(FLOW_OUT)/3_place.odb
+$(FLOW_OUT)/stamps/cts.sum: flow/cts.tcl flow/spares.tcl $(FLOW_SCRIPTS) $(FLOW_OUT)/3_place.odb
 $(FLOW_OUT)/4_cts.odb: $(FLOW_OUT)/stamps/cts.sum
 	$(call run_stage,cts)
 

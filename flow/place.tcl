@@ -119,6 +119,9 @@ foreach net [reset_nets $reset_tree_minimum] {
   }
 }
 
+# Hold the spare flops from the repairs of this stage, which sized one up for its scan wire
+say "[hold_spare_flops 1] spare flops held from repair"
+
 # Buffer the ports and repair slew, load and fanout
 estimate_parasitics -placement
 buffer_ports

@@ -144,14 +144,15 @@ set reset_tree_held_levels 4
 # Placement
 set wire_rc_signal_layer met2
 set wire_rc_clock_layer met3
-set place_density 0.48
+set place_density 0.47
 set place_max_density 0.80
 set place_route_target 0.8
 set place_seed 1
 # With 40% of met1 kept back, as the router keeps it, the placements of release 2.0 left one
-# horizontal edge a track over capacity in the densest logic (the DS3 context flops, the DS2
-# engine channel), wherever that fell from run to run; 45%, 50%, 55% and 60% at a density of
-# 0.50 each left one to three too. 55% at a density of 0.48 left none.
+# to three horizontal edges a track over capacity in the densest logic (the DS3 context flops,
+# the DS2 engine channel, the DS1 column), wherever that fell from run to run. Views of 45% to
+# 60% and densities of 0.46 to 0.50 each left one or two; 55% at 0.47 leaves one, with the
+# best timing of those.
 set place_route_adjustments {met1 0.55 met2 0.35 met3 0.1 met4 0.1}
 set timing_corner ss_100C_1v60
 

@@ -331,3 +331,16 @@ proc spares_status {status} {
     }
   }
 }
+
+# Hold the spare flops from repair too, or release them for the tree builder, which stops on
+# a flop that may not be touched
+proc hold_spare_flops {held} {
+  set count 0
+  foreach inst [$::block getInsts] {
+    if {[string match spare_* [$inst getName]] && [regexp {__s?df} [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch $held
+      incr count
+    }
+  }
+  return $count
+}

@@ -59,6 +59,10 @@ Placement: view of met1, density                            Global route (first,
 60%, 0.50                                                   3 edges over by 1 track each
 55% with met2 at 40% and met3 and met4 at 15%, 0.50         3 edges, then 2 edges
 55%, 0.48                                                   none, then none; tightest area 97%
+55%, 0.48, with the spare flops held from repair            3 edges, then 2 edges
+55%, 0.47, with the spare flops held from repair            2 edges, then 1 edge; setup +1.097 ns
+60%, 0.48, with the spare flops held from repair            1 edge, then 1 edge; setup +0.784 ns
+55%, 0.46, with the spare flops held from repair            4 edges, then 2 edges
 ==========================================================  =========================================
 
-A lower density alone (0.46), a lower cap on swollen cells (0.70), a second full global route after the repairs and global routing without timing each left one to four edges over, and were not taken. A density of 0.48 with 55% of met1 is taken. The margin is thin: the settings around it leave one to three edges a track over, each at another place, so a small change of the netlist or the floorplan can bring one back.
+A lower density alone (0.46), a lower cap on swollen cells (0.70), a second full global route after the repairs and global routing without timing each left one to four edges over, and were not taken. The one setting that left none (55% at 0.48) lost it when the spare flops were held from repair, which a resized spare flop called for: the placement stage had sized one up to sdfrtp_2 for its scan wire, and the spare map holds every spare to its master. No setting tried since leaves none, so release 2.0 misses the aim of a global route with no edge over capacity by one edge of one track. The setting taken is 55% at a density of 0.47, which leaves one edge after the repairs and the best setup slack of those tried. Every such edge still has free tracks within the 40% of met1 that global routing keeps back, and detailed routing ends with no violation.

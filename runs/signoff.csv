@@ -14,18 +14,3 @@ m13_rx,setup_slack_ns,1.4016
 m13_rx,synth_cells,32096
 m13_rx,timed_endpoints,40960
 m13_rx,wire_length_um,2.2153e+06
-m13_rx_eco,bench_cycles,182645
-m13_rx_eco,bench_line_mbps,536.832
-m13_rx_eco,cell_area_um2,503577
-m13_rx_eco,core_area_um2,5.70587e+06
-m13_rx_eco,die_area_um2,5.91411e+06
-m13_rx_eco,excepted_endpoints,432
-m13_rx_eco,exceptions,14
-m13_rx_eco,hold_slack_ns,0.060619
-m13_rx_eco,max_delays_ns,102.5
-m13_rx_eco,period_ns,12.5
-m13_rx_eco,power_mw,84.9818
-m13_rx_eco,setup_slack_ns,0.558021
-m13_rx_eco,synth_cells,32380
-m13_rx_eco,timed_endpoints,40960
-m13_rx_eco,wire_length_um,2.465e+06
