@@ -55,6 +55,8 @@ def source(args):
     judged_name = config.get("files", {}).get("def")
     if not judged_name:
         raise Unreadable(f"{args.config} names no [files] def")
+    for name, value in config.get("vars", {}).items():
+        judged_name = judged_name.replace(f"${name}", str(value))
     judged = report.get("inputs", {}).get(judged_name)
     if not judged:
         raise Unreadable(f"{run}/report.json gives no checksum of {judged_name}")
