@@ -65,7 +65,7 @@
       "+test=alarms",
       "+test=backpressure",
       "+test=registers",
-      "+test=stopped_clock,ds2_alone,line_restart",
+      "+test=stopped_clock,ds2_alone,line_restart,ais_periods",
       "+test=core_reset,ring_reset",
       "+test=defaults",
       "+test=restarts",
