@@ -206,3 +206,13 @@ Each row is one run of the flow that decided something. The record named in the 
      - not run
      - not run
      - `Bench checks and bench time <r11_bench.rst>`_
+   * - 22
+     - d4f76b4 (the RTL of release 2.0, with the bench's ais_periods test)
+     - sign-off of signoff/m13_rx.toml with --only lock, design, bench and mutants (SIGNOFF PARTIAL, bench and mutants passed: 26 of 30, 19 of 20 in control logic) and the four-state bench
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - `Bench: AIS periods beside another line <r13_ais_periods.rst>`_
