@@ -6,52 +6,49 @@ Nankeen-M13 integration
 Figures and their source
 ------------------------
 
-Every figure below that comes from a run names it. Run 13 is the release run of the run table (Runs), which built Release 1.0 (commit e233d8b) from a clean checkout and gave SIGNOFF PASS, and "layout of run 13" means the routed layout that run judged, whose hand-off views ``make handoff`` wrote. The figures are kept in one table per topic. You refresh all of them from a later run with::
+Every figure below that comes from a run names it. run 22 is the release run of release 2.0 (commit e0e3093) in the run table (Runs), which built the block from a clean checkout and gave SIGNOFF PASS, and "layout of run 22" means the routed layout that run judged, whose hand-off views ``make handoff`` wrote in the same run. The figures are kept in one table per topic. You refresh all of them from a later run with::
 
     python3 scripts/integration_figures.py --run build/signoff/full --views build/handoff --layout build/pnr
 
 which prints each table below from that run's ``report.json`` and timing folders, the hand-off views and the layout's scan chain list. The SPEF comparison comes from ``spef_comparison.txt`` and the timing model figures from ``readback.txt`` in the hand-off folder.
 
-The hand-off run on the release 1.0 layout is a later ``make handoff`` on the layout and sign-off extraction of run 13, which added the shift models. The timing model figures name it.
+What changed for you in release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.1
-~~~~~~~~~~~
+Release 2.0 is laid out again, with the fixes of release 1.1 and the DS2 AIS frame period fix in the RTL, and replaces the ECO layout of release 1.1. For the chip:
 
-Release 1.1 hands over the ECO layout (``build/eco/pnr``), which is release 1.0's routed layout with the fixes of the DS2 hunt and the buffer stage applied as a functional ECO (Runs, Release 1.1). The outline, the pins and their order, the clock trees and the place of every remaining cell are those of release 1.0, so the outline, pin, supply, clock tree, fill and scan chain figures below hold for it as they stand. The figures that the ECO changed are these, from run 18, the release run of release 1.1 (run 16 gave the same figures from the same final DEF):
+* The footprint is that of release 1.x. The outline, the pins with their layers and shapes, and the pin order are those of release 1.1, which the sign-off's frozen check holds against a committed extract of release 1.1's layout, so the LEF's size, pins and obstructions are as before, and so are the met5 supply straps.
+* The views are the same set, taken from the design's own whole sign-off run, with one more: the spare map ``m13_rx_spares.csv`` (see Spare cells).
+* The netlist, timing models, SPEF and GDS are new. The block now has 44,247 placed cells, and its clock insertion and port timing have moved by the figures below.
+* Each reset reaches its flops through a planned buffer tree from its synchronizer (see Resets).
+* The shift models now carry arcs on ``rst_n`` and ``ring_rst_n``, because the shift constraints time the reset bypass (see Timing models).
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Release 1.0 (run 13)
      - Release 1.1 (run 18)
+     - Release 2.0 (run 22)
    * - Setup slack at ss_100C_1v60, functional mode
-     - +1.402 ns
      - +0.536 ns
+     - +1.298 ns
    * - Hold slack at ff_n40C_1v95
      - +0.061 ns
-     - +0.061 ns
-   * - Pins over the 0.75 ns slew limit at ss_100C_1v60
-     - 0
-     - 0
+     - +0.059 ns
    * - clk insertion at ss_100C_1v60, skew
-     - 3.423 ns, 0.189 ns
      - 3.457 ns, 0.230 ns
+     - 4.388 ns, 0.518 ns
    * - Placed cells, standard-cell area
-     - 38,979, 487,623 um2
      - 41,656, 504,325 um2
+     - 44,247, 540,841 um2
    * - Power at the workload (estimate)
-     - 83.85 mW
      - 84.99 mW
-
-Release 1.1 is signed off on the ECO layout (SIGNOFF PASS in run 18). The timing models, SPEF and netlist of ``make handoff`` are those of the ECO layout.
-
-The tables below that name run 13 give release 1.0's layout. For the ECO layout you print them with ``python3 scripts/integration_figures.py --run build/signoff/eco --views build/handoff --layout build/eco/pnr --chains build/pnr/scan_chains.txt`` (the ECO keeps the scan chains).
+     - 91.87 mW
 
 Hand-off views
 --------------
 
-You build the views with ``make handoff``. It writes them to ``build/handoff`` (``HANDOFF_OUT``) from the ECO's database (``HANDOFF_LAYOUT`` and ``HANDOFF_DB``) and takes the parasitics from the ECO's whole sign-off run in ``build/signoff/eco`` (``HANDOFF_SIGNOFF``). flow/handoff.mk names the settings that hand over release 1.0's layout instead. It refuses a sign-off run whose report names another checksum of ``final.def`` than the layout's, so the SPEF always belongs to the layout it is handed over with. The views are taken from the database as it stands and never start a layout stage.
+You build the views with ``make handoff``. It writes them to ``build/handoff`` (``HANDOFF_OUT``) from the routed database (``HANDOFF_LAYOUT`` and ``HANDOFF_DB``, ``build/pnr/6_final.odb``) and takes the parasitics from the whole sign-off run in ``build/signoff/full`` (``HANDOFF_SIGNOFF``). It refuses a sign-off run whose report names another checksum of ``final.def`` than the layout's, so the SPEF always belongs to the layout it is handed over with. The views are taken from the database as it stands and never start a layout stage.
 
 .. list-table::
    :header-rows: 1
@@ -74,6 +71,8 @@ You build the views with ``make handoff``. It writes them to ``build/handoff`` (
      - routed netlist without fill and taps
    * - ``m13_rx_pins.txt``
      - every signal pin with its edge, layer and position
+   * - ``m13_rx_spares.csv``
+     - every spare cell with its master, place, orientation and region (see Spare cells)
    * - ``m13_rx_dont_use.tcl``, ``cell_list.py``, ``check_cells.py``
      - the restricted cell list, the script that derives it and the script that checks a netlist against it
    * - ``spef_comparison.txt``
@@ -88,7 +87,7 @@ The boundary constraints for the chip are not generated. They are in ``constrain
 Outline and notch
 -----------------
 
-The die is the L below, in um from the block's origin (layout of run 13). The notch is 1,489.480 x 992.800 um, from x = 1,489.020 to 2,978.500 and y = 992.800 to 1,985.600. The LEF gives the bounding box as ``SIZE 2978.5 BY 1985.6`` and obstructs every layer from nwell to met5 over the two rectangles of the L only, so the notch carries no obstruction, pin or wire of the block and the line-interface block can fill it.
+The die is the L below, in um from the block's origin (layout of run 22, the same as release 1.x's). The notch is 1,489.480 x 992.800 um, from x = 1,489.020 to 2,978.500 and y = 992.800 to 1,985.600. The LEF gives the bounding box as ``SIZE 2978.5 BY 1985.6`` and obstructs every layer from nwell to met5 over the two rectangles of the L only, so the notch carries no obstruction, pin or wire of the block and the line-interface block can fill it.
 
 ======  =========  =========
 Corner  x (um)     y (um)
@@ -104,7 +103,7 @@ Corner  x (um)     y (um)
 Signal pins
 -----------
 
-The block has 74 signal pins. Pins on the bottom edge and the notch floor are on met2, and pins on the left edge and the notch wall are on met3. Each position below is the center of the pin shape, from the pin order file of the layout of run 13. The pin order file names the notch floor ``top`` and the notch wall ``right``, because each pin takes the nearest side of the outline. Pin shapes are 0.14 x 0.485 um on the bottom edge, 0.14 x 1.0 um on the notch floor, 0.8 x 0.3 um on the left edge and 1.0 x 0.3 um on the notch wall, and each touches the outline.
+The block has 74 signal pins. Pins on the bottom edge and the notch floor are on met2, and pins on the left edge and the notch wall are on met3. Each position below is the center of the pin shape, from the pin order file of the layout of run 22, the same as release 1.x's. The pin order file names the notch floor ``top`` and the notch wall ``right``, because each pin takes the nearest side of the outline. Pin shapes are 0.14 x 0.485 um on the bottom edge, 0.14 x 1.0 um on the notch floor, 0.8 x 0.3 um on the left edge and 1.0 x 0.3 um on the notch wall, and each touches the outline.
 
 Left edge (met3, x = 0.400 um, DS1 mapper):
 
@@ -214,7 +213,7 @@ Supply pins and metal
 The block routes its signals on met1 to met4. Its grid uses met1 rails, met4 straps at a 54.4 um pitch and met5 straps over the whole L, and its supply pins are those met5 straps. Met5 carries nothing else of the block, and the rest of met5 over the block belongs to the chip. Connect the chip's grid to every strap, because the IR-drop figures below assume a source on each one.
 
 ====  ================================================================================
-Pin   met5 straps (LEF of the layout of run 13)
+Pin   met5 straps (LEF of the layout of run 22)
 ====  ================================================================================
 VPWR  71 horizontal straps, 1.6 um wide, 27.2 um pitch, the first centered at y = 48.96 um
 VGND  71 horizontal straps, 1.6 um wide, 27.2 um pitch, the first centered at y = 35.36 um
@@ -232,17 +231,17 @@ Inside the block each clock pin drives one sky130_fd_sc_hd__clkbuf_16 at the roo
 ============  ========  =========  ========  ========  ======  =====  =========
 Corner        Clock     Registers  Mean      Earliest  Latest  Skew   Port skew
 ============  ========  =========  ========  ========  ======  =====  =========
-ss_100C_1v60  clk       8177       3.423     3.315     3.504   0.189  0.108
-ss_100C_1v60  ring_clk  305        1.022     1.002     1.028   0.027  0.020
-tt_025C_1v80  clk       8177       1.913     1.847     1.950   0.104  0.053
-tt_025C_1v80  ring_clk  305        0.589     0.577     0.593   0.016  0.012
-ff_n40C_1v95  clk       8177       1.294     1.239     1.327   0.088  0.030
-ff_n40C_1v95  ring_clk  305        0.410     0.402     0.413   0.011  0.009
+ss_100C_1v60  clk       9141       4.388     4.028     4.545   0.518  0.303
+ss_100C_1v60  ring_clk  308        2.458     2.444     2.467   0.023  0.009
+tt_025C_1v80  clk       9141       2.470     2.235     2.546   0.312  0.169
+tt_025C_1v80  ring_clk  308        1.406     1.394     1.421   0.027  0.014
+ff_n40C_1v95  clk       9141       1.668     1.496     1.711   0.215  0.116
+ff_n40C_1v95  ring_clk  308        0.963     0.951     0.977   0.025  0.014
 ============  ========  =========  ========  ========  ======  =====  =========
 
-All figures in ns, from run 13. The trees are built of clock buffers and clock inverters of drive 4 to 16, with 11 to 14 cells from the ``clk`` pin to a register (5 for ``ring_clk``), and 28 clock gates inside the ``clk`` tree. Clock slew at the registers is 106 ps at tt_025C_1v80. The timing models carry the insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each clock pin, so your clock tree tool can read it from there.
+All figures in ns, from run 22. The trees are built of clock buffers and clock inverters of drive 4 to 16, and 28 clock gates inside the ``clk`` tree. Clock slew at the registers is 104 ps at tt_025C_1v80. The timing models carry the insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each clock pin, so your clock tree tool can read it from there.
 
-The port budgets below count from the mean arrival, so you must balance the chip's clock tree to it at the two neighbors. The registers of the line-interface block that launch ``li_*`` and the registers of the DS1 mapper that launch ``ds1_ready`` and capture ``ds1_valid``, ``ds1_trib`` and ``ds1_data`` must be clocked at the block's mean ``clk`` arrival (3.423 ns after the ``clk`` pin at ss_100C_1v60, 1.913 ns at tt_025C_1v80 and 1.294 ns at ff_n40C_1v95). Any offset comes out of the neighbor's budget. A neighbor clocked late takes it from the ``li_*`` budget of 5.0 ns and from the hold margin at ``ds1_*``, and a neighbor clocked early takes it from the hold margin at ``li_*`` and from the ``ds1_*`` budget of 6.25 ns. The register ring is balanced the same way to the mean ``ring_clk`` arrival, against budgets of 18 ns.
+The port budgets below count from the mean arrival, so you must balance the chip's clock tree to it at the two neighbors. The registers of the line-interface block that launch ``li_*`` and the registers of the DS1 mapper that launch ``ds1_ready`` and capture ``ds1_valid``, ``ds1_trib`` and ``ds1_data`` must be clocked at the block's mean ``clk`` arrival (4.388 ns after the ``clk`` pin at ss_100C_1v60, 2.470 ns at tt_025C_1v80 and 1.668 ns at ff_n40C_1v95). Any offset comes out of the neighbor's budget. A neighbor clocked late takes it from the ``li_*`` budget of 5.0 ns and from the hold margin at ``ds1_*``, and a neighbor clocked early takes it from the hold margin at ``li_*`` and from the ``ds1_*`` budget of 6.25 ns. The register ring is balanced the same way to the mean ``ring_clk`` arrival, against budgets of 18 ns.
 
 Port budgets
 ------------
@@ -306,7 +305,7 @@ The block has one timing model for each corner and mode:
    * - ``lib/m13_rx_shift_<corner>.lib``
      - ``m13_rx_shift_<corner>``
      - scan shift
-     - ``m13_rx_shift.sdc``, both clocks at 20 MHz, ``test_mode``, ``scan_en``, ``rst_n`` and ``ring_rst_n`` at 1
+     - ``m13_rx_shift.sdc``, both clocks at 20 MHz, ``test_mode`` and ``scan_en`` at 1, the resets timed as data
 
 Each model comes from a session with only that corner loaded, the sign-off extraction and its mode's constraints without the driving cells, so your own drivers are added when you use it. The setup and hold arcs of the inputs are relative to the block's clock pin and include the block's clock tree and its 5% early and late derates. Every library names its cell ``m13_rx``, so a timing session or scene must read the models of one mode only. Use the models as follows:
 
@@ -314,65 +313,65 @@ Each model comes from a session with only that corner loaded, the sign-off extra
 * Apply your own 5% early and late ``-cell_delay`` derate to the block's instance, as to every other cell. The clock-to-output arcs carry no derate, and with it they match the block's timing. Do not derate the block's timing checks (``-cell_check``), because the input arcs already hold the derate.
 * Add your own clock uncertainty. The models leave out the block's (0.375 ns for setup and 0.05 ns for hold).
 * Time functional operation and capture cycles with the functional models, and scan shift with the shift models.
-* In shift, hold ``test_mode``, ``scan_en``, ``rst_n`` and ``ring_rst_n`` at 1 by case analysis, as ``m13_rx_shift.sdc`` does. The shift models have no arc on these four pins, because the block's shift constraints hold them constant, so the models cannot tell you when one of them moves.
+* In shift, hold ``test_mode`` and ``scan_en`` at 1 by case analysis, as ``m13_rx_shift.sdc`` does, and time ``rst_n`` and ``ring_rst_n`` against the arcs that the shift models give them.
 
-The shift models carry a setup and a hold arc on every ``scan_in`` bit and a clock-to-output arc on every ``scan_out`` bit, each on the clock of its chain (``ring_clk`` for chain 7, ``clk`` for chains 0 to 6). A Liberty arc does not depend on the clock period, and case analysis on ``scan_en`` leaves both the data and the scan arcs of the scan flops in place. The scan arcs of the two modes are therefore the same, and the shift models differ from the functional ones only in having no arc on ``rst_n`` and ``ring_rst_n``. Compared table by table, the files of the hand-off run on the release 1.0 layout agree within 0.01 ps apart from those two arcs. The shift models also hold the arcs of the data ports, which are compared in the functional models only.
+The shift models carry a setup and a hold arc on every ``scan_in`` bit and a clock-to-output arc on every ``scan_out`` bit, each on the clock of its chain (``ring_clk`` for chain 7, ``clk`` for chains 0 to 6). A Liberty arc does not depend on the clock period, and case analysis on ``scan_en`` leaves both the data and the scan arcs of the scan flops in place, so the scan arcs of the two modes are the same. The shift models also hold the arcs of the data ports, which are compared in the functional models only.
 
-With ``test_mode`` at 1 each reset synchronizer passes its pin straight through, so ``rst_n`` and ``ring_rst_n`` reach the registers that they reset without passing a flop. Neither mode's constraints time that path, because the functional constraints hold ``test_mode`` at 0 and the shift constraints hold both resets at 1. Keep both resets released while ``test_mode`` is 1, or time the bypass yourself.
+With ``test_mode`` at 1 each reset synchronizer passes its pin straight through its tree to the registers that it resets. The shift constraints give ``rst_n`` and ``ring_rst_n`` half a shift period of input delay from their own clock, like scan data, and time that path for recovery and removal at every reset pin, so the shift models carry a setup and a hold arc on each reset (recovery and removal at the block's flops). Drive the resets from your test controller on the shift clock, change them only in shift cycles, and hold them released through every capture cycle, which the functional models time with ``test_mode`` at 0.
 
-The scan port figures of the shift models are given below, in ns from the clock edge at the block's clock pin (hand-off run on the release 1.0 layout). Setup is the time that data must arrive before that edge, hold the time that it must stay after it, and clock to output the time from the edge to a change at the pin with a 10 fF load. Each figure is taken with the 5% derates applied as described above.
+The scan port figures of the shift models are given below, in ns from the clock edge at the block's clock pin (hand-off of run 22). Setup is the time that data must arrive before that edge, hold the time that it must stay after it, and clock to output the time from the edge to a change at the pin with a 10 fF load. Each figure is taken with the 5% derates applied as described above.
 
 ============  =================  ================  ==============  ====================  ====================
 Corner        Ports              Setup             Hold            Clock to output, max  Clock to output, min
 ============  =================  ================  ==============  ====================  ====================
-ss_100C_1v60  ``scan_in[0:6]``   -1.772 to -0.736  1.524 to 2.423
-ss_100C_1v60  ``scan_in[7]``     0.998             -0.457
-ss_100C_1v60  ``scan_out[0:6]``                                    5.500 to 6.419        4.940 to 5.702
-ss_100C_1v60  ``scan_out[7]``                                      3.266                 2.810
-tt_025C_1v80  ``scan_in[0:6]``   -1.059 to -0.489  0.898 to 1.379
-tt_025C_1v80  ``scan_in[7]``     0.478             -0.191
-tt_025C_1v80  ``scan_out[0:6]``                                    3.009 to 3.524        2.685 to 3.124
-tt_025C_1v80  ``scan_out[7]``                                      1.709                 1.534
-ff_n40C_1v95  ``scan_in[0:6]``   -0.749 to -0.396  0.649 to 0.961
-ff_n40C_1v95  ``scan_in[7]``     0.257             -0.089
-ff_n40C_1v95  ``scan_out[0:6]``                                    2.014 to 2.336        1.800 to 2.075
-ff_n40C_1v95  ``scan_out[7]``                                      1.122                 1.004
+ss_100C_1v60  ``scan_in[0:6]``   -2.580 to -0.739  1.793 to 3.445
+ss_100C_1v60  ``scan_in[7]``     -0.086            0.720
+ss_100C_1v60  ``scan_out[0:6]``                                    6.523 to 7.575        5.895 to 6.735
+ss_100C_1v60  ``scan_out[7]``                                      4.033                 3.589
+tt_025C_1v80  ``scan_in[0:6]``   -1.517 to -0.566  1.128 to 1.979
+tt_025C_1v80  ``scan_in[7]``     -0.177            0.487
+tt_025C_1v80  ``scan_out[0:6]``                                    3.609 to 4.152        3.248 to 3.702
+tt_025C_1v80  ``scan_out[7]``                                      2.233                 1.974
+ff_n40C_1v95  ``scan_in[0:6]``   -1.065 to -0.459  0.807 to 1.345
+ff_n40C_1v95  ``scan_in[7]``     -0.176            0.371
+ff_n40C_1v95  ``scan_out[0:6]``                                    2.411 to 2.750        2.170 to 2.448
+ff_n40C_1v95  ``scan_out[7]``                                      1.496                 1.329
 ============  =================  ================  ==============  ====================  ====================
 
-Every figure moves the same way from ss_100C_1v60 through tt_025C_1v80 to ff_n40C_1v95. The clock-to-output figures fall by a factor of 2.7 to 2.9 from ss to ff, close to that of the ``clk`` insertion delay (2.6), and the hold figures of chains 0 to 6 by 2.3 to 2.6. Chains 0 to 6 need more hold than chain 7 because the ``clk`` tree is about three times as deep as the ``ring_clk`` tree (see Clocks).
+Every figure moves the same way from ss_100C_1v60 through tt_025C_1v80 to ff_n40C_1v95. The clock-to-output figures fall by a factor of 2.7 from ss to ff, close to that of the ``clk`` insertion delay (2.6). Chains 0 to 6 need more hold than chain 7 because the ``clk`` tree is about twice as deep in delay as the ``ring_clk`` tree (see Clocks). The read-back compares the scan ports, and not the setup and hold arcs of ``rst_n`` and ``ring_rst_n``, which the shift models carry as well.
 
 ``make handoff`` checks the models in a chip-side session (``scripts/check_handoff.py``, in OpenROAD). For each corner and mode, the session reads the LEF and that Liberty, instantiates the block under a chip top built from the RTL port list, times the mode's ports from propagated clocks with the derates above, and compares setup, hold and clock-to-output with the routed design's own port paths in the same mode and corner. The functional models are compared at every ``li_*``, ``ds1_*``, ``ring_in_*`` and ``ring_out_*`` port, and the shift models at every ``scan_in`` and ``scan_out`` bit. Each of those ports must also have its setup and hold arcs, or its clock-to-output arc, on its own clock in the Liberty, and each library must carry the name in the table above. The tolerance is 10 ps. The same check compares the ports of the LEF and of every Liberty with the RTL by name, direction and bus order, the LEF's size and outline with the die, and every LEF pin with the pin order file.
 
-The hand-off run on the release 1.0 layout passed all 53 items. The largest differences between model and routed design, in ps, were:
+The hand-off read-back of run 22 passed all 53 items. The largest differences between model and routed design, in ps, were:
 
 ============  ==============  ===============  ============  =============
 Corner        Func inputs     Func outputs     ``scan_in``   ``scan_out``
 ============  ==============  ===============  ============  =============
-ss_100C_1v60  0.0             4.6              0.0           8.0
-tt_025C_1v80  0.0             2.5              0.0           3.0
-ff_n40C_1v95  0.0             1.2              0.0           1.5
+ss_100C_1v60  0.0             8.0              0.0           8.0
+tt_025C_1v80  0.0             3.0              0.0           3.8
+ff_n40C_1v95  0.0             1.7              0.0           2.3
 ============  ==============  ===============  ============  =============
 
-Input differences are under 0.05 ps. The functional figures are those of run 13. Each output arc is a table over load whose first two points lie at about 2 to 3 fF and 96 fF, and the 10 fF load is interpolated between them, so the clock-to-output arcs read a few ps off. The ``scan_out`` arcs curve most between those points at ss_100C_1v60, where the maximum reads up to 8.0 ps late and the minimum up to 5.3 ps early.
+Input differences are under 0.05 ps. Each output arc is a table over load whose first two points lie at about 2 to 3 fF and 96 fF, and the 10 fF load is interpolated between them, so the clock-to-output arcs read a few ps off, most at ss_100C_1v60 (up to 8.0 ps).
 
 Extraction
 ----------
 
-The SPEF of the hand-off is the extraction that sign-off timed. The flow's own extraction uses the same rules files but the layout tool's via resistances, and it reads setup worse at every corner. The table compares the two on the worst setup and hold path of each corner in the functional mode (layout and sign-off extraction of run 13). Differences are the flow's extraction minus sign-off's.
+The SPEF of the hand-off is the extraction that sign-off timed. The flow's own extraction uses the same rules files but the layout tool's via resistances, and it reads setup 174 ps worse at ss_100C_1v60 and up to 45 ps better at the other corners. The table compares the two on the worst setup and hold path of each corner in the functional mode (layout and sign-off extraction of run 22). Differences are the flow's extraction minus sign-off's.
 
 ============  =====  ========  ========  ==========  ==========  =====================================================
 Corner        Check  Sign-off  Flow      Slack (ps)  Arrival     Path
                      slack     slack                 (ps)
 ============  =====  ========  ========  ==========  ==========  =====================================================
-ss_100C_1v60  setup  +1.400    +1.287    -112.9      +72.8       ``u_ds2_engine.u_ds2_ctx_ram.rd_data[24]`` to ``u_ds2_engine.key_word[36][1]``
-ss_100C_1v60  hold   +0.334    +0.348    +14.5       +7.4        ``ring_in_data[6]`` to ``u_ring_node.line_data[6]``
-tt_025C_1v80  setup  +4.128    +4.090    -38.2       -20.4       ``ds1_ready`` to ``u_buffer_stage.out_rd[1]``
-tt_025C_1v80  hold   +0.134    +0.141    +6.6        -1.9        ``ring_in_data[6]`` to ``u_ring_node.line_data[6]``
-ff_n40C_1v95  setup  +4.773    +4.749    -23.7       -20.1       ``ds1_ready`` to ``u_buffer_stage.out_rd[1]``
-ff_n40C_1v95  hold   +0.061    +0.065    +4.2        -2.1        ``ring_in_data[6]`` to ``u_ring_node.line_data[6]``
+ss_100C_1v60  setup  +1.272    +1.098    -174.2      +100.6      ``u_ds2_engine.p4_kvalid`` to ``u_ds2_engine.ctx_wr_data[16]``
+ss_100C_1v60  hold   +0.345    +0.353    +8.1        -48.3       ``ring_in_data[2]`` to ``u_ring_node.line_data[2]``
+tt_025C_1v80  setup  +3.864    +3.909    +45.2       -114.3      ``scan_in[3]`` to ``u_buffer_stage.tag_index[45][2]``
+tt_025C_1v80  hold   +0.136    +0.146    +9.5        -45.8       ``ring_in_data[2]`` to ``u_ring_node.line_data[2]``
+ff_n40C_1v95  setup  +4.593    +4.628    +35.1       -86.9       ``scan_in[3]`` to ``u_buffer_stage.tag_index[45][2]``
+ff_n40C_1v95  hold   +0.059    +0.070    +11.0       -31.4       ``ring_in_data[0]`` to ``u_ring_node.line_data[0]``
 ============  =====  ========  ========  ==========  ==========  =====================================================
 
-Slack is in ns. On the flow's extraction alone the worst setup path at ss_100C_1v60 ends at ``u_ds2_engine.key_word[9][0]`` with +1.286 ns. The hand-off session's slack on the sign-off extraction matches run 13's report within 0.1 ps at tt_025C_1v80 and ff_n40C_1v95 and within 1.4 ps at ss_100C_1v60.
+Slack is in ns. On the flow's extraction alone the worst setup path at ss_100C_1v60 is the same, with +1.098 ns. The hand-off session's slack on the sign-off extraction matches run 22's report within 0.2 ps at tt_025C_1v80 and ff_n40C_1v95, and reads 25.9 ps under it at ss_100C_1v60, where the session's worst path ends at another register of the same group (``ctx_wr_data[16]``, where the report's ends at ``key_word[49][1]``).
 
 Boundary constraints
 --------------------
@@ -395,7 +394,7 @@ What you must apply at the boundary:
    * - ``rst_n``, ``ring_rst_n``
      - asynchronous. Bound each from the chip's reset source to one period of its own clock with ``-ignore_clock_latency``, with no hold check.
    * - ``test_mode``, ``scan_en``
-     - static. Hold both at 0 by case analysis in the functional mode, and both at 1 with both resets at 1 in the shift mode.
+     - static. Hold both at 0 by case analysis in the functional mode, and both at 1 in the shift mode, where the resets are timed as data on the shift clock.
 
 ``constraints/m13_rx_boundary.sdc`` applies these rules. Source it after you create your clocks, with the block's instance, your clocks at its two clock pins and the mode set:
 
@@ -418,26 +417,26 @@ The specification's limit on static IR drop is 3% of the supply on each rail, 54
 Rail  Block's drop (%)     Block's drop (mV)    Left for chip (%)  Left for chip (mV)
 ====  ===================  ===================  =================  =================
 VPWR  0.046                0.83                 2.954              53.2
-VGND  0.034                0.62                 2.966              53.4
+VGND  0.036                0.64                 2.964              53.4
 ====  ===================  ===================  =================  =================
 
-Figures from run 13. The worst drop is at the DS3 hunt RAM for VPWR and the DS2 context RAM for VGND. The SRAM power that drives it is an estimate (see SRAM estimates).
+Figures from run 22. The worst drop is at the DS3 hunt RAM for VPWR and the DS1 context RAM for VGND. The SRAM power that drives it is an estimate (see SRAM estimates).
 
 Power
 -----
 
-Power at the workload (the bench's workload test, functional mode, tt_025C_1v80, 12.5 ns and 40 ns clocks), from run 13:
+Power at the workload (the bench's workload test, functional mode, tt_025C_1v80, 12.5 ns and 40 ns clocks), from run 22:
 
 =============================  ========
 Figure                         mW
 =============================  ========
-Total                          83.85
-Internal                       39.17
-Switching                      14.60
+Total                          91.87
+Internal                       44.71
+Switching                      17.08
 Leakage                        0.08
-Clock network                  11.60
-Sequential                     17.68
-Combinational                  8.31
+Clock network                  15.60
+Sequential                     21.28
+Combinational                  8.72
 SRAM macros                    46.27
 =============================  ========
 
@@ -446,19 +445,19 @@ The activity comes from a simulation without cell delays, so glitch power is lef
 Fill and density
 ----------------
 
-The block holds standard-cell fill in every free site of its rows, and tap cells. It holds no decap cells and no metal fill on any layer. The counts below are from the layout of run 13.
+The block holds standard-cell fill in every free site of its rows, and tap cells. It holds no decap cells and no metal fill on any layer. The counts below are from the layout of run 22.
 
 ================================  =======
 Cell                              Count
 ================================  =======
-sky130_fd_sc_hd__fill_8           195,863
-sky130_fd_sc_hd__fill_4           18,584
-sky130_fd_sc_hd__fill_2           39,400
-sky130_fd_sc_hd__fill_1           42,680
-sky130_fd_sc_hd__tapvpwrvgnd_1    36,942
+sky130_fd_sc_hd__fill_8           189,486
+sky130_fd_sc_hd__fill_4           20,249
+sky130_fd_sc_hd__fill_2           39,614
+sky130_fd_sc_hd__fill_1           44,067
+sky130_fd_sc_hd__tapvpwrvgnd_1    36,949
 ================================  =======
 
-The block's DRC run (236 KLayout rules in run 13) did not check density. Metal fill and the density checks of every layer are left to you: fill over the block's area on the merged chip layout with your fill tool, keeping to the spacing from the block's own shapes, and run the density rules on the whole chip. Met5 over the block is free outside the supply straps.
+The block's DRC run (236 KLayout rules in run 22) did not check density. Metal fill and the density checks of every layer are left to you: fill over the block's area on the merged chip layout with your fill tool, keeping to the spacing from the block's own shapes, and run the density rules on the whole chip. Met5 over the block is free outside the supply straps.
 
 Resets
 ------
@@ -473,6 +472,20 @@ Pin             Clock           Synchronizer            Bypass
 ==============  ==============  ======================  ===========================================
 
 * Drive ``rst_n`` and ``ring_rst_n`` low for at least two cycles of their own clock, with that clock running. They are asynchronous at the pins, and each synchronizer takes both assertion and release onto its own clock.
+* Inside the block each synchronizer drives its reset pins through a buffer tree with the synchronizer at its root (four levels for the core reset, two for the ring reset), so every flop of a domain enters and leaves reset on the same clock edge. The tree's figures from the sign-off extraction of run 22 are below (``make check-reset-tree``), in ns from the synchronizer's bypass multiplexer, with the worst recovery and removal slack at its reset pins and the worst slack of a reset's assertion through the flops' clear arcs to the output ports.
+
+========  ============  =====  =======  ============  ====  ========  =======  =========
+Tree      Mode, corner  Loads  Buffers  Insertion     Skew  Recovery  Removal  Assertion
+========  ============  =====  =======  ============  ====  ========  =======  =========
+``core``  func, ss      5,164  318      2.31 to 2.75  0.44  +8.02     +2.30    +0.36
+``core``  func, ff      5,164  318      0.87 to 1.06  0.19  +10.66    +0.78    +3.96
+``core``  shift, ss     5,164  318      2.21 to 2.55  0.35  +20.34    +2.16    +12.48
+``ring``  func, ss      70     5        0.66 to 0.71  0.05  +37.96    +0.81    +18.41
+``ring``  func, ff      70     5        0.25 to 0.27  0.02  +39.04    +0.26    +20.62
+``ring``  shift, ss     70     5        0.66 to 0.71  0.05  +22.74    +0.73    +3.09
+========  ============  =====  =======  ============  ====  ========  =======  =========
+
+* A reset clears the flops of ``ds1_valid``, ``ds1_trib``, ``ds1_data`` and ``ring_out_*`` through their clear pins, so those ports change at the tree's delay after a clock edge, inside the output budget (the assertion slack above).
 * Either reset can be asserted alone. A core reset leaves the ring forwarding frames, and an access to this block answers ``NOT_READY`` until the core has left reset. A ring reset leaves the core framing with its configuration.
 * Hold ``test_mode`` and ``scan_en`` at 0 in functional use.
 * The SRAMs are never reset. After power-up, assert ``rst_n`` once, and nothing from before it reaches a port.
@@ -482,22 +495,35 @@ The full rules are in the interface specification, Clocks and resets.
 Scan
 ----
 
-Every flop is a scan flop in one of eight chains, stitched by the layout flow. Chains 0 to 6 hold the ``clk`` flops and chain 7 the ``ring_clk`` flops, so no chain changes clock and none needs a lockup latch. To shift, hold ``test_mode`` and ``scan_en`` at 1 and both resets at 1, and run both clocks at 20 MHz (50 ns). Capture cycles use the functional clocks at no more than their functional rate. Each ``scan_in`` and ``scan_out`` has half a period of its chain's clock outside the block. Connect each pair to your test controller.
+Every flop is a scan flop in one of eight chains, stitched by the layout flow in the order of the final placement, the spare flops included. Chains 0 to 6 hold the ``clk`` flops and chain 7 the ``ring_clk`` flops, so no chain changes clock and none needs a lockup latch. To shift, hold ``test_mode`` and ``scan_en`` at 1 and both resets at 1, and run both clocks at 20 MHz (50 ns). Capture cycles use the functional clocks at no more than their functional rate. Each ``scan_in`` and ``scan_out`` has half a period of its chain's clock outside the block. Connect each pair to your test controller.
 
 =====  ============  ==============  ===============  =====
 Chain  Clock         In              Out              Flops
 =====  ============  ==============  ===============  =====
-0      ``clk``       ``scan_in[0]``  ``scan_out[0]``  1169
-1      ``clk``       ``scan_in[1]``  ``scan_out[1]``  1168
-2      ``clk``       ``scan_in[2]``  ``scan_out[2]``  1168
-3      ``clk``       ``scan_in[3]``  ``scan_out[3]``  1168
-4      ``clk``       ``scan_in[4]``  ``scan_out[4]``  1168
-5      ``clk``       ``scan_in[5]``  ``scan_out[5]``  1168
-6      ``clk``       ``scan_in[6]``  ``scan_out[6]``  1168
-7      ``ring_clk``  ``scan_in[7]``  ``scan_out[7]``  305
+0      ``clk``       ``scan_in[0]``  ``scan_out[0]``  1306
+1      ``clk``       ``scan_in[1]``  ``scan_out[1]``  1306
+2      ``clk``       ``scan_in[2]``  ``scan_out[2]``  1306
+3      ``clk``       ``scan_in[3]``  ``scan_out[3]``  1306
+4      ``clk``       ``scan_in[4]``  ``scan_out[4]``  1306
+5      ``clk``       ``scan_in[5]``  ``scan_out[5]``  1306
+6      ``clk``       ``scan_in[6]``  ``scan_out[6]``  1305
+7      ``ring_clk``  ``scan_in[7]``  ``scan_out[7]``  308
 =====  ============  ==============  ===============  =====
 
-Chain lengths are from the scan chain list of the layout of run 13. Each chain shifts in its first bit on ``scan_in`` and shows it on ``scan_out`` one chain length later.
+Chain lengths are from the scan chain list of the layout of run 22. Each chain shifts in its first bit on ``scan_in`` and shows it on ``scan_out`` one chain length later.
+
+Spare cells
+-----------
+
+The block carries spare cells for metal-only fixes, in 87 clusters spread over every unit so that every synthesized cell is within 150 um of a cluster's centre. Each cluster holds one each of inv_2, nand2_1, nor2_1, a21oi_1, o21ai_1, mux2_1, xor2_1, buf_2 and sdfrtp_1, with one conb_1 whose low output ties every input and whose high output ties the flop's reset. The gates' outputs are open. The spare flop runs on the clock of its region and is on a scan chain, with its D tied low, so it shifts and captures like any flop and holds 0 in functional operation. Spare cells are named ``spare_<cluster>_<kind>``, and their tie nets ``spare_<cluster>_lo`` and ``spare_<cluster>_hi``.
+
+``m13_rx_spares.csv`` lists every spare with its master, the origin of its placement in um, its orientation and its region (the unit with most cells within 150 um: ``line_input``, ``ds3_engine``, ``ds2_engine``, ``buffer_stage``, ``alarm``, ``ring_node``, ``config``, or ``other`` where none is near). ``scripts/spare_map.py`` wrote it from the final layout and held every planned spare to its master and place. In run 22:
+
+* 87 clusters of 10 cells, 870 cells and 7,076 um2, 1.3% of the standard-cell area, all in place with their masters
+* every synthesized cell within 143 um of a cluster's centre (the layout's own buffers and repeaters up to 470 um, which the check does not judge)
+* clusters by region: buffer stage 24, DS3 engine 19, DS2 engine 16, alarm stage 8, ring node 2, line input 1, and 17 among cells of no one unit
+
+A metal-only fix takes the spare's inputs off their tie net, wires them and its output into the logic on metal and vias only, and leaves every base layer as it is. The functional ECO flow of the block (``eco/``) derives a gate-level patch from changed RTL and applies it to the routed database.
 
 Cell list
 ---------

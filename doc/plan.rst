@@ -252,7 +252,7 @@ Outline
 
 The starting utilization of 45% is counted as the flow and sign-off count it. That is standard cells (with taps) plus macros over the core area of the L, at the start of placement. The six macros take 1,450,875 um2 (three 683.1 x 416.54 um, one 479.78 x 397.5 um, two 455.3 x 446.46 um), so the core area of the L is (cell area + 1,450,875 um2) / 0.45. At the estimate of 0.43 mm2 of standard cells this is 4.18 mm2. The L is a 1.5:1 bounding box with its top-right quarter notched, so its area is 0.75 x 1.5 H x H for a height H. A height of 1,928 um gives 4.18 mm2, so the bounding box is about 2,890 x 1,930 um and the notch about 1,445 x 965 um. The macros take about a third of the core. Counting standard cells alone over the area that the macros leave would give an L of about 2.4 mm2 with arms about 730 um high, too small to hold the macros with channels on every side. The die-area goal is fixed at RTL freeze from the synthesized area.
 
-Release 2.0 keeps the outline of release 1.0, a die of 730 rows of 6,475 sites (2,978.50 x 1,985.60 um) with its core 20.24 um and 21.76 um inside it, so that the chip's floorplan and the block's LEF footprint stay as they are, and the floorplan stage reports the size that the rule above would give beside it. The die-area goal of the specification leaves no room to grow. The RTL fixes of release 2.0 add 880 registers, and the spare cells 6,913 um2, so the starting utilization on that outline is 46.0% at the floorplan without the spares, 46.1% with them at the start of placement and 46.8% after placement, against the 45% that sized the outline. That miss is listed in signoff/pending. The floorplan stage applies the same rule to the synthesized netlist, counting every flop at the size of its scan twin and adding the taps. For the netlist of the first synthesis it gave a die of 2,982.64 x 1,988.32 um with a notch of 1,491.32 x 995.52 um, 45.02% of the L at the floorplan and 45.57% after placement (run 2, runs record First synthesis and placement).
+Release 2.0 keeps the outline of release 1.0, a die of 730 rows of 6,475 sites (2,978.50 x 1,985.60 um) with its core 20.24 um and 21.76 um inside it, so that the chip's floorplan and the block's LEF footprint stay as they are, and the floorplan stage reports the size that the rule above would give beside it. The die-area goal of the specification leaves no room to grow. The RTL fixes of release 2.0 add 880 registers, and the spare cells 7,076 um2, so the starting utilization on that outline is 45.98% at the start of placement without the spares, 46.15% with them, and 46.83% after placement (46.66% without the spares), against the 45% that sized the outline (run 22). That miss is listed in signoff/pending. The floorplan stage applies the same rule to the synthesized netlist, counting every flop at the size of its scan twin and adding the taps. For the netlist of the first synthesis it gave a die of 2,982.64 x 1,988.32 um with a notch of 1,491.32 x 995.52 um, 45.02% of the L at the floorplan and 45.57% after placement (run 2, runs record First synthesis and placement).
 
 Every macro has pins on all four edges, so each side that faces logic gets a channel of at least 60 um, and a side with pin escape only gets at least 20 um. The DS1 column stacks 417 + 446 + 446 um of macros in 1,930 um of height, and the bottom arm holds three 683 um wide macros and the 100 to 150 um DS1 pin channel in 2,890 um of width, so every channel can get its 60 um with room to spare.
 
@@ -311,7 +311,7 @@ Release 2.0 carries spare cells for metal-only fixes. The fixes made so far need
 
 The number of clusters is set by the reach. The scan stage plans them on its first global placement. The first cluster goes to the densest 200 um bin, and while a logic cell or a port stands more than 122 um from every cluster, the next goes to the middle of the uncovered targets within 122 um of the farthest one. A unit with no cluster of its own gets one at the middle of its cells. The spare flops take the clock of their region (``ring_clk`` for clusters whose nearby cells are mostly the ring node's, ``clk`` elsewhere) and ``scan_en``. The placement from scratch that follows moves whole units, so the placement stage plans as many centres again on its own global placement, within 140 um, moves each cluster to the nearest free centre (the ``ring_clk`` clusters to ring node centres), and stitches the chains again in the order of that placement, so that every spare flop is on a chain beside its neighbours and the chains stay balanced. The legalizer then sets the clusters on rows, where they stay fixed, and repairs, hold fixing and fill keep off the gates and their ties. The 10 um between 140 um and the 150 um reach allows for the legalizer and for a cluster's own length of about 30 um along its row.
 
-For release 2.0 this gives 85 clusters of 10 cells, 850 cells and 6,913 um2, 1.3% of the standard-cell area, with every synthesized cell within 150 um of a cluster's centre. The spare map (``make handoff``) lists each spare with its place and region, and its script checks the plan and the reach on the final layout, and in CI on the placed design.
+For release 2.0 this gives 87 clusters of 10 cells, 870 cells and 7,076 um2, 1.3% of the standard-cell area after placement, with every synthesized cell within 143 um of a cluster's centre (run 22). The spare map (``make handoff``) lists each spare with its place and region, and its script checks the plan and the reach on the final layout, and in CI on the placed design.
 
 Scan and clock gating
 ---------------------
@@ -389,9 +389,25 @@ The RTL is frozen at commit dd84d81, the last commit that changed the logic in r
 
 The assertions of the buffer stage, DS2 engine, configuration and ring node were changed after the freeze, because every testbench run failed in four states while the reset synchronizers were still unknown. Synthesis of the changed RTL gives the same netlist, byte for byte. The run that asked for the change is described in Project checks, Four-state testbench.
 
-Release 1.1 changes the logic of the DS2 engine and the buffer stage by the patches in eco/, which a failing trace and a failing bench run called for (Runs, DS2 hunt at DS2_HUNT = 1). They are applied as an ECO on release 1.0's routed layout, and rtl/ keeps the frozen RTL, so that make rebuilds release 1.0's layout.
+Release 1.1 changed the logic of the DS2 engine and the buffer stage by two patches, which a failing trace and a failing bench run called for (Runs, DS2 hunt at DS2_HUNT = 1), applied as an ECO on release 1.0's routed layout.
 
-After release 1.1 the DS2 engine's AIS frame period changed, which the line_restart run's AIS period check asked for. The hunt's windows had ended the periods, so an all-ones DS2 3 of line 11 showed AIS again 409 cycles after its line read in frame, where 147 of its bytes take about 1,040 cycles. The periods are now counted in the DS2's own bytes, as Unit details, DS2 engine describes.
+Release 2.0 is an all-layer revision, and its RTL changes are these, each with the test or report that asked for it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Asked for by
+   * - The DS2 hunt starts its M-bit search at the byte that holds the sole surviving phase, whatever its bit (release 1.1's first patch, now in rtl/).
+     - the DS2 hunt trace of runs record DS2 hunt at DS2_HUNT = 1
+   * - A ``LINE_CFG`` restart or a flush clears the pending candidate bits and cancels a pick of the flushed ring (release 1.1's second patch, now in rtl/).
+     - the restart_traffic run, whose ``ring_pop`` assertion failed at the faulty read
+   * - The DS2 engine's AIS frame period is counted in the DS2's own bytes from its restart, in per-key counters. The hunt's windows had ended the periods, so an all-ones DS2 3 of line 11 showed AIS again 409 cycles after its line read in frame, where 147 of its bytes take about 1,040 cycles.
+     - the line_restart run's AIS period check, which fails on release 1.1's RTL (runs record Bench checks and bench time)
+   * - The alarm stage shows a line's DS2s out of frame and without AIS in the cycle in which the line enters frame, before the DS2 engine has restarted them.
+     - the line_entry run, whose status read in that cycle gave ``00000002`` on release 1.1's RTL
+
+The release 2.0 RTL is frozen at commit 5dbf3c0, the last commit that changed rtl/. The bench passed there in two states (every run, sign-off bench at commit 269375e) and in four states (24 of 24, run 20). Its synthesis gives 34,059 cells, of which 9,362 are registers.
 
 Unit details
 ------------

@@ -206,7 +206,37 @@ Each row is one run of the flow that decided something. The record named in the 
      - not run
      - not run
      - `Bench checks and bench time <r11_bench.rst>`_
+   * - 20
+     - 8fdd48a (release 2.0's RTL, reset trees, spare cells, release 1.x's outline)
+     - make signoff, first whole sign-off of release 2.0 (stopped in DRC: frozen failed on 52 pins and 45 places of the pin order, sdc on the shift-mode reset budget, every other check that ran passed)
+     - +0.881 (global route)
+     - 0
+     - +0.060 (global route)
+     - none after the macro moves (51 edges before them)
+     - not run
+     - 528,000 um2 (placed, with taps)
+     - `Release 2.0 <r12_release20_layout.rst>`_
+   * - 21
+     - c67ddf7 (pins from the footprint, density 0.48)
+     - make signoff --record (stopped in DRC: antenna failed on net2693, every other check that ran passed)
+     - +0.793 (route stage)
+     - 0
+     - +0.069 (route stage)
+     - none
+     - not run
+     - 46.79% on the L after placement
+     - `Release 2.0 <r12_release20_layout.rst>`_
    * - 22
+     - e0e3093 (Release 2.0)
+     - clean checkout: make signoff --record (SIGNOFF PASS, 30 passed), make handoff and check-handoff-case (rerun with the fix of 1063113 after the first refused the run), check-cases, equivalence and eco-layout
+     - +1.298 (sign-off)
+     - 0
+     - +0.059 (sign-off)
+     - 2 edges a track over at the first global route, 1 after the repairs
+     - 0 (sign-off)
+     - 540,841 um2
+     - `Release 2.0, release run <r13_release20.rst>`_
+   * - 23
      - d4f76b4 (the RTL of release 2.0, with the bench's ais_periods test)
      - sign-off of signoff/m13_rx.toml with --only lock, design, bench and mutants (SIGNOFF PARTIAL, bench and mutants passed: 26 of 30, 19 of 20 in control logic) and the four-state bench
      - not timed
@@ -215,4 +245,4 @@ Each row is one run of the flow that decided something. The record named in the 
      - not run
      - not run
      - not run
-     - `Bench: AIS periods beside another line <r13_ais_periods.rst>`_
+     - `Bench: AIS periods beside another line <r14_ais_periods.rst>`_

@@ -1,7 +1,7 @@
 Bench: AIS periods beside another line
 ======================================
 
-Run 22 is a sign-off of ``signoff/m13_rx.toml`` with ``--only lock,design,bench,mutants`` at commit d4f76b4, on the RTL of release 2.0. The bench and the mutant check passed, with 26 of 30 mutants and 19 of 20 in control logic caught. The same draw on this RTL with the bench of commit 269375e had left 102, 107 and 108 in control logic, 17 of 20.
+Run 23 is a sign-off of ``signoff/m13_rx.toml`` with ``--only lock,design,bench,mutants`` at commit d4f76b4, on the RTL of release 2.0. The bench and the mutant check passed, with 26 of 30 mutants and 19 of 20 in control logic caught. The same draw on this RTL with the bench of commit 269375e had left 102, 107 and 108 in control logic, 17 of 20.
 
 Mutants 102 and 107
 -------------------
@@ -33,7 +33,7 @@ Both lines' tributaries then lock again. Copies of the RTL with each mutant plan
 
    * - Mutant draw on the RTL of release 2.0
      - Bench of 269375e
-     - Bench of d4f76b4 (run 22)
+     - Bench of d4f76b4 (run 23)
    * - All modules
      - 26 of 30
      - 26 of 30 (86.7%)
@@ -66,7 +66,7 @@ The test adds 38,192 cycles to its run, which now takes 297,380 of the bench's 2
      - 8 to 10
      -
      - 38.7 s
-   * - run 22, mutant draw at d4f76b4
+   * - run 23, mutant draw at d4f76b4
      - about 10
      -
      - 38.4 s
