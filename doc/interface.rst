@@ -250,7 +250,15 @@ The DS3 formats are those of ANSI T1.107, Digital Hierarchy - Formats Specificat
      - C
      - F
 
-The F-bits are 1, 0, 0, 1 in every subframe. Both P-bits equal the XOR of the 4,704 information bits of the previous M-frame. The X-bits are not checked.
+The F-bits are 1, 0, 0, 1 in every subframe. Both P-bits equal the XOR of the 4,704 information bits of the previous M-frame.
+
+The X-bits (the overhead bits of block 1 in subframes 1 and 2) carry the far end's remote defect indication, ``RDI`` in ``LINE_STATUS``, in both DS3 modes. An M-frame is judged only when the line receives both of its X-bits in frame:
+
+* both X-bits 0: ``RDI`` sets;
+* both X-bits 1: ``RDI`` clears;
+* X-bits that differ leave ``RDI`` as it was.
+
+A line can enter frame only at the end of an M-frame, so a line that is in frame at the second X-bit was in frame at the first. A loss of frame or a write to ``LINE_CFG`` between the two X-bits leaves the line out of frame at the second, so that M-frame is not judged. ``RDI`` reads 0 while the line is out of frame (Alarms).
 
 In M23 mode, the three C-bits of subframe ``i`` (``i`` from 1 to 7) carry the stuffing decision for DS2 ``i - 1``: the majority of the three (two or three ones) means that the DS2's stuff bit in that subframe is a stuff bit and is removed. The stuff bit of DS2 ``i - 1`` is its information bit in block 8 of subframe ``i``, which is the ``i``-th information bit after that block's F-bit.
 
@@ -298,8 +306,11 @@ The E3 format is that of ITU-T G.751, Digital multiplex equipments operating at 
      - 1 to 10
      - frame alignment signal 1111010000
    * - I
-     - 11, 12
-     - alarm and national bits, not checked
+     - 11
+     - alarm bit, the far end's remote defect indication (``RDI``)
+   * - I
+     - 12
+     - national bit, not checked
    * - I
      - 13 to 384
      - tributary bits
@@ -318,6 +329,8 @@ The E3 format is that of ITU-T G.751, Digital multiplex equipments operating at 
    * - IV
      - 9 to 384
      - tributary bits
+
+``RDI`` follows the alarm bit of each frame whose alarm bit the line receives in frame: 1 sets it and 0 clears it. The alarm bit follows the alignment signal, so the frame whose alignment signal brings the line into frame counts too, with one exception: where the line's next byte after the byte that completes that alignment signal comes in the very next cycle, the framer drops that byte, for the tributaries as for ``RDI``, and an alarm bit in it is not judged. The national bit is not checked.
 
 The majority of an E2's three control bits decides whether its opportunity bit is a stuff bit and is removed. Note that the third control bits and the opportunity bits can share one line byte, so the decision must use the control bits of that same byte.
 
@@ -439,6 +452,9 @@ Alarms
    * - OOF (DS2)
      - while the DS2 or its line is out of frame
      - on the DS2 entering frame
+   * - RDI (line)
+     - DS3: at an M-frame whose two X-bits, both received in frame, are 0. E3: at a frame whose alarm bit, received in frame, is 1
+     - DS3: at an M-frame whose two X-bits, both received in frame, are 1. E3: at a frame whose alarm bit, received in frame, is 0. Always: while the line is out of frame or disabled (it reads 0 then and starts at 0 when the line enters frame), at a write to the line's ``LINE_CFG``, and at reset
    * - AIS (DS2)
      - at the end of a DS2 frame period with fewer than 3 zero bits, while the DS2 is out of frame and its line in frame
      - at the end of a DS2 frame period with 3 or more zero bits, on the DS2 entering frame, or when the DS2 restarts: at a write to its line's ``LINE_CFG`` and when its line enters frame (a loss of frame of the line leaves it set)
@@ -534,7 +550,7 @@ Registers are 32 bits wide, at word addresses. Bits that the table does not name
      - ``LINE_STATUS`` n
      - read
      - 0x7F1
-     - 0 OOF, 1 LOF, 2 AIS, 10:4 OOF of DS2 0 to 6, 17:11 AIS of DS2 0 to 6
+     - 0 OOF, 1 LOF, 2 AIS, 3 RDI, 10:4 OOF of DS2 0 to 6, 17:11 AIS of DS2 0 to 6
    * - 0x0030 + n
      - ``F_ERRORS`` n
      - read, clears
@@ -571,7 +587,9 @@ Registers are 32 bits wide, at word addresses. Bits that the table does not name
      - 0
      - 15:0 tributary bytes dropped at a full queue
 
-``LINE_STATUS`` reads 0x7F1 for a DS3 line that is disabled, or out of frame after reset, because its DS2 bits read 1 for OOF while the line is out of frame. For an E3 line, bits 10:8 and 17:15 read 0.
+``LINE_STATUS`` reads 0x7F1 for a DS3 line that is disabled, or out of frame after reset, because its DS2 bits read 1 for OOF while the line is out of frame. For an E3 line, bits 10:8 and 17:15 read 0. ``RDI`` (bit 3) reads 0 whenever OOF (bit 0) reads 1.
+
+``RDI`` changes in the cycle in which OOF would change for a loss or entry of frame decided at the line byte that carries the deciding X-bit or alarm bit, so a read sees it no earlier and no later than a frame decision of the same byte.
 
 Counters stop at 0xFFFF. A read returns the count of every event up to the cycle before the read is executed in the core and clears the counter in the same cycle. An event in that cycle is kept, so the counter reads 1 afterwards. No event is lost or counted twice.
 
