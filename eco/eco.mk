@@ -19,22 +19,20 @@ ECO_LIBERTY := $(CELLS)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(MACROS:%=$(KIT)/
 .PHONY: eco-rtl eco-synth eco-layout
 
 # Patch a copy of the RTL
-inputs_eco_rtl = $(RTL) $(ECO_PATCHES)
+inputs_eco_rtl = $(RTL) $(ECO_PATCHES) $(wildcard eco/bench.json)
 $(ECO)/rtl/inputs.sum: FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(inputs_eco_rtl) | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco: RTL or patches changed"; fi
 
-$(ECO)/design.json $(ECO_RTL) &: $(ECO)/rtl/inputs.sum design.json
+$(ECO)/design.json $(ECO_RTL) &: $(ECO)/rtl/inputs.sum design.json eco/eco_design.py
 	rm -f $(ECO_RTL)
 	cp $(RTL) $(ECO)/rtl/
 	for patch in $(ECO_PATCHES); do \
 	  echo "eco: applying $$patch"; \
 	  patch --no-backup-if-mismatch -p1 -d $(ECO) < $$patch; \
 	done
-	python3 -c 'import json, sys; d = json.load(open("design.json")); \
-	  d["files"] = [f.replace("rtl/", "$(ECO)/rtl/", 1) for f in d["files"]]; \
-	  json.dump(d, open("$(ECO)/design.json", "w"), indent=2)'
+	python3 eco/eco_design.py design.json $(wildcard eco/bench.json) --rtl $(ECO)/rtl --out $(ECO)/design.json
 
 eco-rtl: $(ECO)/design.json
 

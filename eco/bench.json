@@ -1,0 +1,4 @@
+{
+  "plusargs": ["+rdi"],
+  "runs": []
+}

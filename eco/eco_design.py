@@ -1,0 +1,28 @@
+"""Design description of the patched RTL
+
+Points the design's files at the patched copy, and takes the bench's extra plusargs and runs for
+the patched RTL from the bench file of eco/ where there is one.
+"""
+
+import argparse
+import json
+
+parser = argparse.ArgumentParser()
+parser.add_argument('design')
+parser.add_argument('bench', nargs='?')
+parser.add_argument('--rtl', required=True)
+parser.add_argument('--out', required=True)
+args = parser.parse_args()
+
+design = json.load(open(args.design))
+design['files'] = [name.replace('rtl/', args.rtl.rstrip('/') + '/', 1) for name in design['files']]
+
+# Add the patched RTL's plusargs to every run, then its own runs
+if args.bench:
+    bench = json.load(open(args.bench))
+    extra = ' '.join(bench.get('plusargs', []))
+    runs = design['bench']['plusargs'] + bench.get('runs', [])
+    design['bench']['plusargs'] = [(run + ' ' + extra).strip() for run in runs]
+    print('eco: bench runs %d, each with "%s"' % (len(runs), extra))
+
+json.dump(design, open(args.out, 'w'), indent=2)
