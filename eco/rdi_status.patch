@@ -1,6 +1,6 @@
 diff -ru a/rtl/m13_alarm.sv b/rtl/m13_alarm.sv
 --- a/rtl/m13_alarm.sv	2026-12-21 22:58:38.944328598 +0000
-+++ b/rtl/m13_alarm.sv	2026-12-21 22:58:38.976062598 +0000
++++ b/rtl/m13_alarm.sv	2026-12-21 23:03:37.918888385 +0000
 @@ -17,6 +17,7 @@
  
    // DS3 engine
@@ -20,7 +20,7 @@ diff -ru a/rtl/m13_alarm.sv b/rtl/m13_alarm.sv
    // Read port
 diff -ru a/rtl/m13_ds3_engine.sv b/rtl/m13_ds3_engine.sv
 --- a/rtl/m13_ds3_engine.sv	2026-12-21 22:58:38.944831698 +0000
-+++ b/rtl/m13_ds3_engine.sv	2026-12-21 22:58:38.975752634 +0000
++++ b/rtl/m13_ds3_engine.sv	2026-12-21 23:03:37.937494856 +0000
 @@ -19,6 +19,7 @@
  
    output logic [11:0] line_frame_start,
@@ -50,19 +50,19 @@ diff -ru a/rtl/m13_ds3_engine.sv b/rtl/m13_ds3_engine.sv
 +    // Judge the remote defect indication
 +    // X1 waits in check bit 15 for X2. That bit holds P1 only from subframe 3 to the end of the
 +    // M-frame, and X1 and X2 lie in subframes 1 and 2.
-+    rdi_x = is_xpm && !e3 && !s2_state[2] && s2_ovh_sub[2:1] == 2'd0;
++    rdi_x = is_xpm && !e3 && s2_state == ST_INFRAME && s2_ovh_sub[2:1] == 2'd0;
 +    if (rdi_x && !s2_ovh_sub[0]) begin
 +      check_out[15] = ovh_value;
 +    end
 +
 +    // The E3 alarm bit follows the alignment signal, so byte 1 of set I has seen it in every phase
 +    rdi_alarm = window[5'd5 + 5'(s2_phase)];
-+    rdi_e3    = e3 && s2_blk[1:0] == 2'd0 && s2_pos[5:0] == 6'd1 && (!s2_state[2] || enter);
++    rdi_e3    = e3 && s2_blk[1:0] == 2'd0 && s2_pos[5:0] == 6'd1 && (s2_state == ST_INFRAME || enter);
 +    rdi_judge = (rdi_x && s2_ovh_sub[0] && ovh_value == check_in[15]) || rdi_e3;
 +    rdi_value = e3 ? rdi_alarm : !ovh_value;
 +
 +    // Every byte of a line out of frame clears it, so that the line enters frame with RDI at 0
-+    rdi_touch = s2_valid && (rdi_judge || s2_state[2]);
++    rdi_touch = s2_valid && (rdi_judge || s2_state != ST_INFRAME);
 +
      // Set up the hunt RAM operation
      op_excl = '0;
@@ -94,7 +94,7 @@ diff -ru a/rtl/m13_ds3_engine.sv b/rtl/m13_ds3_engine.sv
      if (!rst_n) begin
 diff -ru a/rtl/m13_rx.sv b/rtl/m13_rx.sv
 --- a/rtl/m13_rx.sv	2026-12-21 22:58:38.945103503 +0000
-+++ b/rtl/m13_rx.sv	2026-12-21 22:58:41.072773763 +0000
++++ b/rtl/m13_rx.sv	2026-12-21 23:03:37.919497146 +0000
 @@ -100,6 +100,7 @@
    logic [7:0]  item_data;
    logic [11:0] line_frame_start;
