@@ -121,6 +121,31 @@ def offset_rate(rate, ppm):
     return Fraction(rate) * (1_000_000 + Fraction(ppm)) / 1_000_000
 
 
+def frame_pattern(control, default):
+    """Overhead bits of each frame from a callable, a list of [frame, bits...] steps, or the default."""
+    if control is None:
+        return lambda frame: default
+    if callable(control):
+        def call(frame):
+            values = control(frame)
+            return tuple(values) if isinstance(values, (list, tuple)) else (values,)
+        return call
+
+    steps = sorted((step[0], tuple(step[1:])) for step in control)
+    for _, values in steps:
+        if len(values) != len(default) or any(value not in (0, 1) for value in values):
+            raise ValueError(f"pattern step {list(values)} does not hold {len(default)} bits")
+
+    def lookup(frame):
+        values = default
+        for first, step_values in steps:
+            if first > frame:
+                break
+            values = step_values
+        return values
+    return lookup
+
+
 # Frame layouts, one (kind, argument) pair a bit
 
 def ds3_layout():
@@ -215,7 +240,8 @@ class Multiplexer:
         self.owners = []
         self.frame_owners = []
         self.stuffing = [0] * self.tributary_count
-        self.slot = {kind: slots(self.layout, kind) for kind in ("F", "M", "P", "C", "X", "FAS")}
+        self.slot = {kind: slots(self.layout, kind) for kind in ("F", "M", "P", "C", "X", "FAS", "service")}
+        self.marks = []
 
     def take(self, count):
         while len(self.pending) < count:
@@ -259,12 +285,32 @@ class Multiplexer:
         # inject the errors of this frame
         number = self.frame_count
         self.frame_count += 1
-        for error in self.errors.get(number, ()):
+        errors = self.errors.get(number, ())
+        for error in errors:
             self.inject(bits, error)
         for error in self.ais:
             if error[1] <= number <= error[2]:
                 bits = self.all_ones(len(bits), error[3] if len(error) > 3 else 0)
+        self.record_marks(bits, errors)
         return bits
+
+    def mark_slots(self):
+        return []
+
+    def record_marks(self, bits, errors):
+        """Keep where the far end's alarm bits went and what they carry, as (offset, bit) pairs."""
+        offsets = []
+        for offset in self.mark_slots():
+            for error in errors:
+                if error[0] == "SLIP" and offset is not None:
+                    offset = offset - 1 if error[2] < offset else None if error[2] == offset else offset
+            offsets.append(offset)
+        self.marks = [(offset, None if offset is None else bits[offset]) for offset in offsets]
+
+        # invert on the wire only, after the record was taken
+        for error in errors:
+            if error[0] == "CORRUPT_RDI" and offsets[error[2]] is not None:
+                bits[offsets[error[2]]] ^= 1
 
     @staticmethod
     def all_ones(count, zeros):
@@ -296,10 +342,14 @@ class Ds3Mux(Multiplexer):
     frame_bits = 4760
     tributary_count = 7
 
-    def __init__(self, tributaries, justifiers, rng, errors, cbit):
+    def __init__(self, tributaries, justifiers, rng, errors, cbit, x_bits=None):
         super().__init__(tributaries, justifiers, rng, errors)
         self.cbit = cbit
         self.parity = 0
+        self.x_bits = frame_pattern(x_bits, (1, 1))
+
+    def mark_slots(self):
+        return self.slot["X"]
 
     def payload_bits(self):
         return 672
@@ -310,7 +360,7 @@ class Ds3Mux(Multiplexer):
         if kind == "M":
             return (0, 1, 0)[argument]
         if kind == "X":
-            return 1
+            return self.x_bits(self.frame_count)[argument]
         if kind == "P":
             return self.parity
         subframe = argument // 3
@@ -341,7 +391,7 @@ class Ds3Mux(Multiplexer):
             self.flip(bits, "C", [3 * error[2] + error[3]])
         elif kind == "SLIP":
             del bits[error[2]]
-        elif kind != "CORRUPT":
+        elif kind not in ("CORRUPT", "CORRUPT_RDI"):
             super().inject(bits, error)
 
 
@@ -402,13 +452,25 @@ class G75xMux(Multiplexer):
             self.flip(bits, "C", [4 * error[4] + error[3]])
         elif kind == "SLIP":
             del bits[error[2]]
-        elif kind != "CORRUPT":
+        elif kind not in ("CORRUPT", "CORRUPT_RDI"):
             super().inject(bits, error)
 
 
 class E3Mux(G75xMux):
     layout = E3_LAYOUT
     frame_bits = 1536
+
+    def __init__(self, tributaries, justifiers, rng, errors, alarm_bits=None):
+        super().__init__(tributaries, justifiers, rng, errors)
+        self.alarm_bits = frame_pattern(alarm_bits, (0,))
+
+    def mark_slots(self):
+        return self.slot["service"][:1]
+
+    def overhead(self, kind, argument, stuffed):
+        if kind == "service" and argument == 0:
+            return self.alarm_bits(self.frame_count)[0]
+        return super().overhead(kind, argument, stuffed)
 
     def payload_bits(self):
         return 378
@@ -430,14 +492,14 @@ class LineGenerator:
     """
 
     def __init__(self, line=0, mode="m23", seed=1, start_bit=None, ds1_ppm=None, ds2_ppm=None,
-                 errors=(), ds2_aligned=False):
+                 errors=(), ds2_aligned=False, x_bits=None, alarm_bits=None):
         self.line = line
         self.mode = mode
         self.rng = random.Random(seed)
         rng = self.rng
         self.errors = [tuple(error) for error in errors]
-        known = {"F", "M", "X", "P", "CP", "FEBE", "C", "FAS", "CTRL", "AIS", "SLIP", "CORRUPT", "DS2_F",
-                 "DS2_M", "DS2_C", "DS2_AIS", "E2_FAS", "E2_CTRL", "E2_AIS"}
+        known = {"F", "M", "X", "P", "CP", "FEBE", "C", "FAS", "CTRL", "AIS", "SLIP", "CORRUPT", "CORRUPT_RDI",
+                 "DS2_F", "DS2_M", "DS2_C", "DS2_AIS", "E2_FAS", "E2_CTRL", "E2_AIS"}
         unknown = [error for error in self.errors if error[0] not in known]
         if unknown:
             raise ValueError(f"unknown errors {unknown}")
@@ -481,14 +543,14 @@ class LineGenerator:
         if e3:
             justifiers = [Justifier(offset_rate(E2_RATE, ds2_ppm[ds2]), E3_RATE, 1536, 377, rng.random())
                           for ds2 in range(4)]
-            self.mux = E3Mux(self.ds2, justifiers, rng, line_errors)
+            self.mux = E3Mux(self.ds2, justifiers, rng, line_errors, alarm_bits)
         elif mode in ("m23", "cbit"):
             if mode == "cbit":
                 justifiers = [Always() for _ in range(7)]
             else:
                 justifiers = [Justifier(offset_rate(DS2_RATE, ds2_ppm[ds2]), DS3_RATE, 4760, 671,
                                         rng.random()) for ds2 in range(7)]
-            self.mux = Ds3Mux(self.ds2, justifiers, rng, line_errors, mode == "cbit")
+            self.mux = Ds3Mux(self.ds2, justifiers, rng, line_errors, mode == "cbit", x_bits)
         else:
             raise ValueError(f"unknown mode {mode}")
 
@@ -501,14 +563,18 @@ class LineGenerator:
         self.start_bit = rng.randrange(self.frame_bits) if start_bit is None else start_bit
         self.bits = []
         self.frames = 0
+        self.line_bits = 0
+        self.far_end = []
 
     def generate(self, frames):
         """Return the line bytes of the next frames, bit 7 first."""
         for _ in range(frames):
             bits = self.mux.frame()
-            if self.frames == 0:
-                bits = bits[self.start_bit:]
+            skip = self.start_bit if self.frames == 0 else 0
+            self.note_far_end(skip)
+            bits = bits[skip:]
             self.bits.extend(bits)
+            self.line_bits += len(bits)
             self.frames += 1
         whole = len(self.bits) // 8 * 8
         data = bytearray()
@@ -520,6 +586,14 @@ class LineGenerator:
             data.append(byte)
         self.bits = bits[whole:]
         return bytes(data)
+
+    def note_far_end(self, skip):
+        """Record the X-bits (or the E3 alarm bit) of the frame just made, as line bit indexes and values."""
+        marks = self.mux.marks
+        if any(offset is None or offset < skip for offset, _ in marks):
+            return
+        indexes = tuple(self.line_bits + offset - skip for offset, _ in marks)
+        self.far_end.append((indexes, tuple(value for _, value in marks)))
 
     def sent(self, index):
         return self.sources[index].sent
@@ -544,10 +618,14 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--start-bit", type=int)
     parser.add_argument("--errors", default="[]", help='JSON list of error tuples, e.g. [["F", 12, 3]]')
+    parser.add_argument("--x-bits", help='JSON list of [frame, x1, x2] steps, e.g. [[10, 0, 0], [20, 1, 1]]')
+    parser.add_argument("--alarm-bits", help="JSON list of [frame, bit] steps of the E3 alarm bit")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    generator = LineGenerator(args.line, args.mode, args.seed, args.start_bit, errors=json.loads(args.errors))
+    generator = LineGenerator(args.line, args.mode, args.seed, args.start_bit, errors=json.loads(args.errors),
+                              x_bits=json.loads(args.x_bits) if args.x_bits else None,
+                              alarm_bits=json.loads(args.alarm_bits) if args.alarm_bits else None)
     print(f"line_gen: {args.mode} line {args.line}, {args.frames} frames, start bit {generator.start_bit}")
     data = generator.generate(args.frames)
     Path(args.out).write_bytes(data)
