@@ -16,6 +16,8 @@ LINE_COUNTERS = {0x30: "F_ERRORS", 0x40: "P_ERRORS", 0x50: "CP_ERRORS", 0x60: "F
 
 FAS = (1, 1, 1, 1, 0, 1, 0, 0, 0, 0)
 FAS_WORD = 0b1111010000
+E3_ALARM = 10
+X_SECOND = 680
 
 HUNT, VERIFY, IN_FRAME = "hunt", "verify", "in frame"
 
@@ -461,6 +463,7 @@ class Ds3Framer(PatternHunt):
         self.previous_parity = None
         self.votes = [0] * 7
         self.p_bits = []
+        self.x_first = None
         self.line.enter_frame()
 
     def track(self, bit):
@@ -491,6 +494,8 @@ class Ds3Framer(PatternHunt):
                 if self.m_bad_frames >= 3:
                     self.lose_frame()
                     return
+        elif code == X_BIT:
+            self.x_bit(position, bit)
         elif code == P_BIT:
             self.p_bits.append(bit)
             if len(self.p_bits) == 2:
@@ -504,6 +509,16 @@ class Ds3Framer(PatternHunt):
             self.parity = 0
             self.votes = [0] * 7
         self.position = position
+
+    def x_bit(self, position, bit):
+        if position != X_SECOND:
+            self.x_first = bit
+            return
+
+        # judge the M-frame at its second X-bit if the first was taken in frame
+        if self.x_first == bit:
+            self.line.set_rdi(not bit)
+        self.x_first = None
 
     def c_bit(self, subframe, position, bit):
         self.votes[subframe] += bit
@@ -539,6 +554,8 @@ class E3Framer:
     def bit(self, bit):
         self.received += 1
         if self.state == IN_FRAME:
+            if self.g75x.position == E3_ALARM:
+                self.line.set_rdi(bool(bit))
             if self.g75x.track_bit(bit, self.line.ds2):
                 self.state = HUNT
                 self.received = 0
@@ -565,6 +582,7 @@ class Line:
         self.oof = True
         self.lof = False
         self.ais = False
+        self.rdi = False
         self.period_bytes = 192 if self.e3 else 595
         self.period_fill = 0
         self.period_zeros = 0
@@ -601,6 +619,7 @@ class Line:
                 ds2.lose_frame()
             ds2.restart()
         self.event("OOF", 1)
+        self.set_rdi(False)
 
     def byte(self, data):
         framer = self.framer
@@ -634,15 +653,20 @@ class Line:
             self.ais = value
             self.event("AIS", int(value))
 
+    def set_rdi(self, value):
+        if value != self.rdi:
+            self.rdi = value
+            self.event("RDI", int(value))
+
     def alarms(self):
-        states = {"OOF": int(self.oof), "LOF": int(self.lof), "AIS": int(self.ais)}
+        states = {"OOF": int(self.oof), "LOF": int(self.lof), "AIS": int(self.ais), "RDI": int(self.rdi)}
         for index, ds2 in enumerate(self.ds2):
             states[f"DS2_OOF{index}"] = int(self.oof or ds2.state != IN_FRAME)
             states[f"DS2_AIS{index}"] = int(ds2.ais)
         return states
 
     def status(self):
-        value = int(self.oof) | int(self.lof) << 1 | int(self.ais) << 2
+        value = int(self.oof) | int(self.lof) << 1 | int(self.ais) << 2 | int(self.rdi) << 3
         for index, ds2 in enumerate(self.ds2):
             value |= int(self.oof or ds2.state != IN_FRAME) << (4 + index)
             value |= int(ds2.ais) << (11 + index)

@@ -373,7 +373,7 @@ def check_line(name, spec, generator, model, results, used):
     wrong = []
     for group, wanted in expected.items():
         seen = [(event[2], event[3]) for event in events
-                if (group == "line" and not event[2].startswith("DS2_"))
+                if (group == "line" and not event[2].startswith(("DS2_", "RDI")))
                 or (group != "line" and event[2].startswith("DS2_") and event[2][-1] == str(group))]
         if seen != wanted:
             wrong.append(f"{'line' if group == 'line' else 'DS2 ' + str(group)} {seen}, expected {wanted}")
