@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import math
 import random
 import sys
 import time
@@ -108,12 +109,13 @@ CASES = [
         "ds2_events": LOST, "garbage": True,
         "counters": {"F_ERRORS": [3, 28], "P_ERRORS": [0, 2], "DS2_F_ERRORS": None},
         "events": [["OOF", 0], ["OOF", 1], ["OOF", 0]]}]},
+    # After the slip the framer takes the national bit (1) for the alarm bit until it loses frame
     {"name": "e3_slip", "lines": [{
         "mode": "e3", "seed": 17, "frames": 140,
         "errors": [["SLIP", 66, 500]], "segments": 2,
         "ds2_events": LOST, "garbage": True,
         "counters": {"F_ERRORS": 12, "DS2_F_ERRORS": None},
-        "events": [["OOF", 0], ["OOF", 1], ["OOF", 0]]}]},
+        "events": [["OOF", 0], ["OOF", 1], ["OOF", 0]], "rdi": [1, 0]}]},
     {"name": "m23_ais_lof", "hunt": 0x022C, "lines": [{
         "mode": "m23", "seed": 18, "frames": 58,
         "errors": [["AIS", 23, 33]], "segments": 2, "garbage": True,
@@ -125,18 +127,19 @@ CASES = [
         "ds2_events": LOST, "rehunt_bound": False,
         "counters": {"F_ERRORS": 3, "DS2_F_ERRORS": [0, 14]},
         "events": [["OOF", 0], ["OOF", 1], ["AIS", 1], ["AIS", 0], ["OOF", 0]]}]},
+    # An all-ones E3 signal carries the alarm bit at 1, so RDI sets in the three frames before the loss of frame
     {"name": "e3_ais_three_zeros", "lines": [{
         "mode": "e3", "seed": 28, "frames": 150,
         "errors": [["AIS", 66, 76, 3]], "segments": 2, "garbage": True,
         "ds2_events": LOST, "rehunt_bound": False,
         "counters": {"F_ERRORS": 20, "DS2_F_ERRORS": [0, 40]},
-        "events": [["OOF", 0], ["OOF", 1], ["OOF", 0]]}]},
+        "events": [["OOF", 0], ["OOF", 1], ["OOF", 0]], "rdi": [1, 0]}]},
     {"name": "e3_ais", "lines": [{
         "mode": "e3", "seed": 19, "frames": 150,
         "errors": [["AIS", 66, 76]], "segments": 2, "garbage": True,
         "ds2_events": LOST, "rehunt_bound": False,
         "counters": {"F_ERRORS": 20, "DS2_F_ERRORS": [0, 40]},
-        "events": [["OOF", 0], ["AIS", 1], ["OOF", 1], ["AIS", 0], ["OOF", 0]]}]},
+        "events": [["OOF", 0], ["AIS", 1], ["OOF", 1], ["AIS", 0], ["OOF", 0]], "rdi": [1, 0]}]},
     {"name": "short_hunt", "hunt": 0x0001, "lines": [{
         "mode": "m23", "seed": 20, "frames": 40,
         "errors": [["AIS", 23, 26]], "segments": 2, "garbage": True,
@@ -256,7 +259,8 @@ def run_case(case, results):
             line=line, mode=spec["mode"], seed=spec["seed"],
             ds1_ppm=[rng.uniform(-ppm, ppm) for _ in range(count)] if ppm else None,
             ds2_ppm=[rng.uniform(-ppm, ppm) for _ in range(count // 4)] if ppm else None,
-            errors=spec.get("errors", ()), ds2_aligned=spec.get("ds2_aligned", False))
+            errors=spec.get("errors", ()), ds2_aligned=spec.get("ds2_aligned", False),
+            x_bits=spec.get("x_bits"), alarm_bits=spec.get("alarm_bits"))
         generators.append(generator)
         streams.append((line, generator.generate(spec["frames"])))
         enable = 0 if spec.get("disabled") else 4
@@ -272,15 +276,22 @@ def run_case(case, results):
     # run the model, with a LINE_CFG rewrite where the case asks for one
     write_line, write_byte = case.get("write_at", (None, None))
     line_bytes = [0] * 16
+    samples = {spec.get("line", 0): [] for spec in case["lines"] if "x_bits" in spec or "alarm_bits" in spec}
     for channel, value in traffic:
         if channel == write_line and line_bytes[channel] == write_byte:
             model.write(0x0010 + channel, model.read(0x0010 + channel)[1])
+            sample_status(model, channel, 8 * write_byte, samples)
         line_bytes[channel] += 1
         model.line_byte(channel, value)
+        sample_status(model, channel, 8 * line_bytes[channel], samples)
 
     used = set()
+    rewrites = {write_line: 8 * write_byte} if write_line is not None else {}
     for spec, generator in zip(case["lines"], generators):
         check_line(name, spec, generator, model, results, used)
+        if not spec.get("disabled"):
+            check_rdi(name, spec, generator, model, results, rewrites.get(spec.get("line", 0), 0),
+                      samples.get(spec.get("line", 0)))
     stray = [tributary for tributary, output in enumerate(model.ds1_bytes) if output and tributary not in used]
     results.check(f"{name} no bytes on unused tributaries", not stray, f"tributaries {stray[:8]}")
     if len(streams) > 1:
@@ -403,6 +414,126 @@ def check_line(name, spec, generator, model, results, used):
         if not last <= times.get(0, -1) <= last + period:
             wrong.append(f"AIS 0 at bit {times.get(0)}, all ones until bit {last}")
     results.check(f"{label} alarms", not wrong, "; ".join(wrong[:3]))
+
+
+def sample_status(model, channel, bit, samples):
+    """Keep LINE_STATUS bits 3 and 0 of a sampled line wherever they change."""
+    if channel not in samples:
+        return
+    status = model.read(0x0020 + channel)[1] & 0x9
+    history = samples[channel]
+    if not history or history[-1][1] != status:
+        history.append((bit, status))
+
+
+def line_timeline(events, rewrite_bit):
+    """The line's events with bits counted from its first generated bit, across a LINE_CFG rewrite."""
+    timeline = []
+    offset = 0
+    for _, bit, name, value, _ in events:
+        if name == "CONFIG":
+            offset = rewrite_bit
+        timeline.append((bit + offset, name, value))
+    return timeline
+
+
+def in_frame_stretches(timeline):
+    """Line bit indexes [first, end) that the line received in frame."""
+    stretches = []
+    start = None
+    for bit, name, value in timeline:
+        if name == "OOF" and value == 0:
+            start = bit
+        elif start is not None and (name == "OOF" or name == "CONFIG"):
+            stretches.append((start, bit))
+            start = None
+    if start is not None:
+        stretches.append((start, math.inf))
+    return stretches
+
+
+def expected_rdi(far_end, stretches):
+    """RDI changes that the generator's record calls for, as (line bit, value)."""
+    changes = []
+    rdi = 0
+    for start, end in stretches:
+        for indexes, values in far_end:
+            if not start <= indexes[0] <= indexes[-1] < end:
+                continue
+            if len(values) == 1:
+                value = values[0]
+            else:
+                value = 1 - values[0] if values[0] == values[1] else rdi
+            if value != rdi:
+                changes.append((indexes[-1] + 1, value))
+                rdi = value
+
+        # loss of frame or a LINE_CFG write
+        if rdi and end != math.inf:
+            changes.append((end, 0))
+            rdi = 0
+    return changes
+
+
+def slip_windows(spec, generator, stretches):
+    """From each slip to the loss of frame it causes, where the framer reads the wrong bits."""
+    windows = []
+    slips = [error for error in spec.get("errors", ()) if error[0] == "SLIP"]
+    for count, (_, frame, bit) in enumerate(slips):
+        index = frame * generator.frame_bits - generator.start_bit + bit - count
+        ends = [end for start, end in stretches if start <= index < end]
+        if ends:
+            windows.append((index, ends[0]))
+    return windows
+
+
+def byte_changes(changes):
+    """RDI changes as a read after each line byte sees them."""
+    by_byte = {}
+    for bit, value in changes:
+        by_byte[-(-bit // 8) * 8] = value
+    seen = []
+    rdi = 0
+    for bit in sorted(by_byte):
+        if by_byte[bit] != rdi:
+            rdi = by_byte[bit]
+            seen.append((bit, rdi))
+    return seen
+
+
+def check_rdi(name, spec, generator, model, results, rewrite_bit, samples):
+    line = spec.get("line", 0)
+    label = f"{name} line {line}"
+    timeline = line_timeline([event for event in model.events if event[0] == line], rewrite_bit)
+    changes = [(bit, value) for bit, event_name, value in timeline if event_name == "RDI"]
+
+    # the changes that the case lists
+    wanted = spec.get("rdi", [])
+    values = [value for _, value in changes]
+    results.check(f"{label} RDI changes", values == wanted, f"{values}, expected {wanted}")
+
+    # each change at the bit that the generator's record and the in-frame stretches call for
+    stretches = in_frame_stretches(timeline)
+    expected = expected_rdi(generator.far_end, stretches)
+    windows = slip_windows(spec, generator, stretches)
+    outside = [change for change in changes if not any(first <= change[0] <= last for first, last in windows)]
+    expected = [change for change in expected if not any(first <= change[0] <= last for first, last in windows)]
+    results.check(f"{label} RDI at the judged bits", outside == expected,
+                  f"changes {outside[:6]}, expected {expected[:6]}")
+
+    # LINE_STATUS bit 3 read after every line byte
+    if samples is None:
+        return
+    seen = []
+    rdi = 0
+    for bit, status in samples:
+        if status >> 3 != rdi:
+            rdi = status >> 3
+            seen.append((bit, rdi))
+    together = [bit for bit, status in samples if status == 0x9]
+    wanted = byte_changes(expected)
+    results.check(f"{label} LINE_STATUS RDI", seen == wanted and not together,
+                  f"bit 3 changes {seen[:6]}, expected {wanted[:6]}, with OOF at {together[:3]}")
 
 
 def check_registers(results):
