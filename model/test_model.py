@@ -145,6 +145,35 @@ CASES = [
         "errors": [["AIS", 23, 26]], "segments": 2, "garbage": True,
         "ds2_events": LOST, "rehunt_bound": False, "bound": False,
         "counters": {"F_ERRORS": 3, "DS2_F_ERRORS": [0, 14]}, "events": AIS_LOF}]},
+    # X-bits set, hold and clear, then stay 0 while the line is out of frame and differ after it re-enters
+    {"name": "m23_rdi", "lines": [{
+        "mode": "m23", "seed": 30, "frames": 34,
+        "x_bits": [[10, 0, 0], [11, 1, 0], [12, 0, 1], [13, 1, 1], [14, 0, 1], [15, 1, 0], [16, 0, 0], [17, 0, 0],
+                   *[[frame, frame % 2, 1 - frame % 2] for frame in range(23, 30)], [30, 0, 0], [31, 1, 1]],
+        "errors": [["F", 19, 24], ["F", 19, 25], ["F", 19, 26]], "segments": 2, "ds2_events": LOST,
+        "events": [["OOF", 0], ["OOF", 1], ["OOF", 0]], "rdi": [1, 0, 1, 0, 1, 0]}]},
+    # M-frame 17 loses frame at its third F-bit, between its X-bits, so its X-bits at 0 are not judged
+    {"name": "cbit_rdi", "lines": [{
+        "mode": "cbit", "seed": 31, "frames": 34,
+        "x_bits": [[9, 0, 0], [10, 0, 1], [11, 1, 1], [12, 1, 0], [13, 0, 0], [14, 1, 1], [15, 0, 0], [16, 1, 1],
+                   [17, 0, 0], *[[frame, 1 - frame % 2, frame % 2] for frame in range(19, 29)], [29, 0, 0],
+                   [30, 1, 1]],
+        "errors": [["F", 17, 0], ["F", 17, 1], ["F", 17, 2]], "segments": 2, "ds2_events": LOST,
+        "events": [["OOF", 0], ["OOF", 1], ["OOF", 0]], "rdi": [1, 0, 1, 0, 1, 0, 1, 0]}]},
+    # The alarm bit is 1 during both hunts, so the frame of each entry sets RDI
+    {"name": "e3_rdi", "lines": [{
+        "mode": "e3", "seed": 32, "frames": 80,
+        "alarm_bits": [[0, 1], [40, 0], [42, 1], [43, 0], [44, 1], [70, 0]],
+        "errors": [["FAS", 50, 1], ["FAS", 51, 1], ["FAS", 52, 2], ["FAS", 53, 1]], "segments": 2,
+        "ds2_events": LOST, "events": [["OOF", 0], ["OOF", 1], ["OOF", 0]], "rdi": [1, 0, 1, 0, 1, 0, 1, 0]}]},
+    # Each line its own RDI, and a LINE_CFG write on line 6 while its RDI is set
+    {"name": "rdi_lines", "write_at": [6, 8000], "lines": [
+        {"line": 1, "mode": "m23", "seed": 33, "frames": 30, "x_bits": [[8, 0, 0], [16, 1, 1]], "rdi": [1, 0]},
+        {"line": 6, "mode": "cbit", "seed": 34, "frames": 40, "x_bits": [[8, 0, 0], [30, 1, 1]],
+         "segments": 2, "ds2_events": LOST, "events": [["OOF", 0], ["CONFIG", 5], ["OOF", 1], ["OOF", 0]],
+         "rdi": [1, 0, 1, 0]},
+        {"line": 9, "mode": "e3", "seed": 35, "frames": 90, "alarm_bits": [[30, 1], [60, 0]], "rdi": [1, 0]},
+        {"line": 4, "mode": "m23", "seed": 36, "frames": 24, "x_bits": []}]},
     {"name": "mixed", "write_at": [3, 14000], "lines": [
         {"line": 0, "mode": "m23", "seed": 21, "frames": 30},
         {"line": 3, "mode": "cbit", "seed": 22, "frames": 50, "segments": 2, "ds2_events": LOST,
