@@ -148,7 +148,7 @@ CASES = [
     # X-bits set, hold and clear, then stay 0 while the line is out of frame and differ after it re-enters
     {"name": "m23_rdi", "lines": [{
         "mode": "m23", "seed": 30, "frames": 34,
-        "x_bits": [[10, 0, 0], [11, 1, 0], [12, 0, 1], [13, 1, 1], [14, 0, 1], [15, 1, 0], [16, 0, 0], [17, 0, 0],
+        "x_bits": [[10, 0, 0], [11, 1, 0], [12, 0, 1], [13, 1, 1], [14, 0, 1], [15, 1, 0], [16, 0, 0],
                    *[[frame, frame % 2, 1 - frame % 2] for frame in range(23, 30)], [30, 0, 0], [31, 1, 1]],
         "errors": [["F", 19, 24], ["F", 19, 25], ["F", 19, 26]], "segments": 2, "ds2_events": LOST,
         "events": [["OOF", 0], ["OOF", 1], ["OOF", 0]], "rdi": [1, 0, 1, 0, 1, 0]}]},
@@ -166,14 +166,14 @@ CASES = [
         "alarm_bits": [[0, 1], [40, 0], [42, 1], [43, 0], [44, 1], [70, 0]],
         "errors": [["FAS", 50, 1], ["FAS", 51, 1], ["FAS", 52, 2], ["FAS", 53, 1]], "segments": 2,
         "ds2_events": LOST, "events": [["OOF", 0], ["OOF", 1], ["OOF", 0]], "rdi": [1, 0, 1, 0, 1, 0, 1, 0]}]},
-    # Each line its own RDI, and a LINE_CFG write on line 6 while its RDI is set
+    # Each line its own RDI (line 4's X-bits always differ), and a LINE_CFG write on line 6 while its RDI is set
     {"name": "rdi_lines", "write_at": [6, 8000], "lines": [
         {"line": 1, "mode": "m23", "seed": 33, "frames": 30, "x_bits": [[8, 0, 0], [16, 1, 1]], "rdi": [1, 0]},
         {"line": 6, "mode": "cbit", "seed": 34, "frames": 40, "x_bits": [[8, 0, 0], [30, 1, 1]],
          "segments": 2, "ds2_events": LOST, "events": [["OOF", 0], ["CONFIG", 5], ["OOF", 1], ["OOF", 0]],
          "rdi": [1, 0, 1, 0]},
         {"line": 9, "mode": "e3", "seed": 35, "frames": 90, "alarm_bits": [[30, 1], [60, 0]], "rdi": [1, 0]},
-        {"line": 4, "mode": "m23", "seed": 36, "frames": 24, "x_bits": []}]},
+        {"line": 4, "mode": "m23", "seed": 36, "frames": 24, "x_bits": [[0, 0, 1]]}]},
     {"name": "mixed", "write_at": [3, 14000], "lines": [
         {"line": 0, "mode": "m23", "seed": 21, "frames": 30},
         {"line": 3, "mode": "cbit", "seed": 22, "frames": 50, "segments": 2, "ds2_events": LOST,
@@ -536,21 +536,21 @@ def check_rdi(name, spec, generator, model, results, rewrite_bit, samples):
     timeline = line_timeline([event for event in model.events if event[0] == line], rewrite_bit)
     changes = [(bit, value) for bit, event_name, value in timeline if event_name == "RDI"]
 
-    # the changes that the case lists
+    # match the case's list
     wanted = spec.get("rdi", [])
     values = [value for _, value in changes]
     results.check(f"{label} RDI changes", values == wanted, f"{values}, expected {wanted}")
 
-    # each change at the bit that the generator's record and the in-frame stretches call for
+    # place each change at the bit that the generator's record and the in-frame stretches call for
     stretches = in_frame_stretches(timeline)
     expected = expected_rdi(generator.far_end, stretches)
     windows = slip_windows(spec, generator, stretches)
     outside = [change for change in changes if not any(first <= change[0] <= last for first, last in windows)]
     expected = [change for change in expected if not any(first <= change[0] <= last for first, last in windows)]
     results.check(f"{label} RDI at the judged bits", outside == expected,
-                  f"changes {outside[:6]}, expected {expected[:6]}")
+                  f"changes {outside[:10]}, expected {expected[:10]}")
 
-    # LINE_STATUS bit 3 read after every line byte
+    # follow LINE_STATUS bit 3 from byte to byte
     if samples is None:
         return
     seen = []
@@ -562,7 +562,7 @@ def check_rdi(name, spec, generator, model, results, rewrite_bit, samples):
     together = [bit for bit, status in samples if status == 0x9]
     wanted = byte_changes(expected)
     results.check(f"{label} LINE_STATUS RDI", seen == wanted and not together,
-                  f"bit 3 changes {seen[:6]}, expected {wanted[:6]}, with OOF at {together[:3]}")
+                  f"bit 3 changes {seen[:10]}, expected {wanted[:10]}, with OOF at {together[:3]}")
 
 
 def check_registers(results):
