@@ -330,7 +330,7 @@ The E3 format is that of ITU-T G.751, Digital multiplex equipments operating at 
      - 9 to 384
      - tributary bits
 
-``RDI`` follows the alarm bit of each frame whose alarm bit the line receives in frame: 1 sets it and 0 clears it. The alarm bit follows the alignment signal, so the frame whose alignment signal brings the line into frame counts too, with one exception: where the line's next byte after the byte that completes that alignment signal comes in the very next cycle, the framer drops that byte, for the tributaries as for ``RDI``, and an alarm bit in it is not judged. The national bit is not checked.
+``RDI`` follows the alarm bit of each frame that the line receives in frame: 1 sets it and 0 clears it. An alarm bit counts when the line byte that carries it is checked in frame. In the frame whose alignment signal brings the line into frame, that holds only where the signal ends with the last bit of a line byte, so that the alarm bit opens the line's next byte, and that next byte does not reach the pins at the clock edge right after the byte that ends the signal, because the framer drops such a byte, for the tributaries as for ``RDI``. The national bit is not checked.
 
 The majority of an E2's three control bits decides whether its opportunity bit is a stuff bit and is removed. Note that the third control bits and the opportunity bits can share one line byte, so the decision must use the control bits of that same byte.
 
@@ -453,8 +453,8 @@ Alarms
      - while the DS2 or its line is out of frame
      - on the DS2 entering frame
    * - RDI (line)
-     - DS3: at an M-frame whose two X-bits, both received in frame, are 0. E3: at a frame whose alarm bit, received in frame, is 1
-     - DS3: at an M-frame whose two X-bits, both received in frame, are 1. E3: at a frame whose alarm bit, received in frame, is 0. Always: while the line is out of frame or disabled (it reads 0 then and starts at 0 when the line enters frame), at a write to the line's ``LINE_CFG``, and at reset
+     - DS3: at an M-frame whose two X-bits, both received in frame, are 0. E3: at a frame whose alarm bit, received in frame (G.751 E3), is 1
+     - DS3: at an M-frame whose two X-bits, both received in frame, are 1. E3: at a frame whose alarm bit, received in frame, is 0. Always: while the line is out of frame or disabled (it reads 0 then and is 0 in the cycle in which the line enters frame), at a write to the line's ``LINE_CFG``, and at reset
    * - AIS (DS2)
      - at the end of a DS2 frame period with fewer than 3 zero bits, while the DS2 is out of frame and its line in frame
      - at the end of a DS2 frame period with 3 or more zero bits, on the DS2 entering frame, or when the DS2 restarts: at a write to its line's ``LINE_CFG`` and when its line enters frame (a loss of frame of the line leaves it set)
@@ -589,7 +589,7 @@ Registers are 32 bits wide, at word addresses. Bits that the table does not name
 
 ``LINE_STATUS`` reads 0x7F1 for a DS3 line that is disabled, or out of frame after reset, because its DS2 bits read 1 for OOF while the line is out of frame. For an E3 line, bits 10:8 and 17:15 read 0. ``RDI`` (bit 3) reads 0 whenever OOF (bit 0) reads 1.
 
-``RDI`` changes in the cycle in which OOF would change for a loss or entry of frame decided at the line byte that carries the deciding X-bit or alarm bit, so a read sees it no earlier and no later than a frame decision of the same byte.
+``RDI`` takes its new value at the fifth rising edge of ``clk`` after the one at which the pin register takes the line byte that carries the deciding X-bit or alarm bit. That is two edges after the one at which OOF changes for a loss or entry of frame decided at the same byte.
 
 Counters stop at 0xFFFF. A read returns the count of every event up to the cycle before the read is executed in the core and clears the counter in the same cycle. An event in that cycle is kept, so the counter reads 1 afterwards. No event is lost or counted twice.
 

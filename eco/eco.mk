@@ -1,8 +1,9 @@
 # Functional ECO on the routed layout
 #
-# The RTL and scripts build build/pnr. An ECO applies the RTL patches of eco/ to a copy of
-# the RTL, synthesizes that copy, derives a gate-level patch against the routed netlist and
-# applies it to the routed database. With no patch in eco/ the gate-level patch is empty.
+# The RTL and scripts build release 2.1's layout in build/pnr. The ECO applies the RTL patches of
+# eco/ to a copy of the RTL and synthesizes that copy. The gate-level patch, written in the types
+# of the spare cells, is mapped onto the spares that build/pnr placed, checked against that
+# synthesis and connected on the routed database, and only the changed nets are routed again.
 
 ECO := $(BUILD)/eco
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
@@ -11,12 +12,8 @@ ECO_PATCHED := $(if $(ECO_PATCHES),$(sort $(shell sed -n 's|^+++ b/||p' $(ECO_PA
 ECO_RTL := $(RTL:rtl/%=$(ECO)/rtl/%)
 ECO_SYN := $(ECO)/syn
 ECO_PNR := $(ECO)/pnr
-ECO_STAGE := 9_function
-# Instances of the units that the RTL patches change
-ECO_UNITS ?= u_ds2_engine. u_buffer_stage.
-ECO_LIBERTY := $(CELLS)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(MACROS:%=$(KIT)/%$(SRAM_VIEW))
 
-.PHONY: eco-rtl eco-synth eco-layout
+.PHONY: eco-rtl eco-synth eco-layout eco-checks signoff-eco handoff-eco check-handoff-case-eco
 
 # Patch a copy of the RTL
 inputs_eco_rtl = $(RTL) $(ECO_PATCHES) $(wildcard eco/bench.json)
@@ -46,23 +43,43 @@ $(ECO_SYN)/m13_rx.v: $(ECO)/design.json $(KIT_FILES) $(SDC) tools/synth.tcl tool
 
 eco-synth: $(ECO_SYN)/m13_rx.v
 
-# Derive the gate-level patch against the routed netlist
-$(ECO_PNR)/patch.tcl: $(FLOW_OUT)/final.v $(ECO_SYN)/m13_rx.v eco/eco_patch.py
-	@mkdir -p $(ECO_PNR)
-	python3 eco/eco_patch.py --old $(FLOW_OUT)/final.v --new $(ECO_SYN)/m13_rx.v \
-	  $(addprefix --liberty ,$(ECO_LIBERTY)) --hold scan_en=0 --skip 'port:scan_out*' \
-	  $(addprefix --scope ,$(ECO_UNITS)) --out $@.new 2>&1 | tee $(ECO_PNR)/patch.log
-	mv $@.new $@
+# Metal-only ECO on release 2.1's routed layout: the patch on its spare cells
+# Each stage reruns when the content of its inputs changes, as the layout stages do.
+ECO_PATCH := eco/rdi_patch.py
+ECO_TOOLS := eco/netsim.py eco/spare_patch.py $(ECO_PATCH)
+ECO_LIBERTY_TT := $(CELLS)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+export ECO_TOP_LAYER ?= met3
 
-# Apply it to the routed database
-$(ECO_PNR)/$(ECO_STAGE).odb: $(FLOW_OUT)/6_final.odb $(ECO_PNR)/patch.tcl eco/eco.tcl $(FLOW_SCRIPTS)
+$(ECO_PNR)/stamps/%.sum: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco: inputs of $* changed"; fi
+
+# Extraction of the start layout, for the loads that its nets carry
+$(ECO_PNR)/stamps/start.sum: eco/start_parasitics.tcl $(FLOW_SCRIPTS) $(FLOW_OUT)/final.def
+$(ECO_PNR)/start_max.spef: $(ECO_PNR)/stamps/start.sum
 	@rm -f $@
-	@echo "eco: $(ECO_STAGE) started at $$(date +%T)"
-	export ECO_START=$(FLOW_OUT)/6_final.odb ECO_PATCH=$(ECO_PNR)/patch.tcl ECO_TO=$(ECO_STAGE) FLOW_OUT=$(ECO_PNR); \
-	  $(call place_and_route,eco/eco.tcl,$(ECO_PNR)/$(ECO_STAGE).log)
-	@test -f $@ || { echo "eco: $(ECO_STAGE) failed, see $(ECO_PNR)/$(ECO_STAGE).log"; exit 1; }
+	export ECO_START_DEF=$(FLOW_OUT)/final.def ECO_START_SPEF=$@; \
+	  $(call place_and_route,eco/start_parasitics.tcl,$(ECO_PNR)/start_parasitics.log)
+	@test -f $@ || { echo "eco: the start extraction failed, see $(ECO_PNR)/start_parasitics.log"; exit 1; }
 
-$(ECO_PNR)/final.gds: $(ECO_PNR)/$(ECO_STAGE).odb scripts/gds_merge.py
+# Map the patch onto the spares, connect them on the routed database, route the changed nets
+# with every other wire held, and splice and check the result, leaving out spares whose pins the
+# route could not reach
+$(ECO_PNR)/stamps/layout.sum: $(ECO_TOOLS) eco/spare_flow.py eco/spare_eco.tcl eco/spare_route.tcl eco/def_splice.py \
+  eco/spare_finish.tcl $(FLOW_SCRIPTS) $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/final.v $(FLOW_OUT)/final.def $(ECO_SYN)/m13_rx.v \
+  $(ECO_PNR)/start_max.spef
+$(ECO_PNR)/final.odb: $(ECO_PNR)/stamps/layout.sum
+	@rm -f $@
+	export ECO_START=$(FLOW_OUT)/6_final.odb; \
+	python3 eco/spare_flow.py --out $(ECO_PNR) --layout-command "$(LAYOUT_COMMAND)" -- \
+	  --start $(FLOW_OUT)/final.v --start-def $(FLOW_OUT)/final.def --new $(ECO_SYN)/m13_rx.v \
+	  --patch $(ECO_PATCH) --liberty $(ECO_LIBERTY_TT) --liberty-slow $(CELLS)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	  --start-spef $(ECO_PNR)/start_max.spef --hold scan_en=0 --hold test_mode=0 2>&1 | tee $(ECO_PNR)/flow.log
+	@test -f $@ || { echo "eco: the layout stage failed, see $(ECO_PNR)/flow.log"; exit 1; }
+	cp $(FLOW_OUT)/spare_plan.txt $(FLOW_OUT)/scan_chains.txt $(ECO_PNR)/
+
+$(ECO_PNR)/final.gds: $(ECO_PNR)/final.odb scripts/gds_merge.py
 	python3 scripts/gds_merge.py $(ECO_PNR)/final.def $@ \
 	  --map $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map \
 	  --lef $(PDK_REF)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
@@ -71,4 +88,40 @@ $(ECO_PNR)/final.gds: $(ECO_PNR)/$(ECO_STAGE).odb scripts/gds_merge.py
 	  $(foreach master,$(SRAM_MASTERS),--gds $(PDK_REF)/sky130_sram_macros/gds/$(master).gds) \
 	  --gds $(PDK_REF)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds 2>&1 | tee $(ECO_PNR)/gds_merge.log
 
-eco-layout: $(ECO_PNR)/final.gds
+# Timing of the ECO layout on its own extraction, with the paths through the patch
+$(ECO_PNR)/stamps/timing.sum: eco/spare_timing.tcl $(FLOW_SCRIPTS) $(ECO_PNR)/final.odb
+$(ECO_PNR)/timing.rpt: $(ECO_PNR)/stamps/timing.sum
+	@rm -f $@
+	export ECO_DEF=$(ECO_PNR)/final.def ECO_TIMING=$@ ECO_CELLS=$(ECO_PNR)/spare_cells.txt; \
+	  $(call place_and_route,eco/spare_timing.tcl,$(ECO_PNR)/timing.log)
+	@test -f $@ || { echo "eco: timing failed, see $(ECO_PNR)/timing.log"; exit 1; }
+	head -3 $@
+
+eco-layout: $(ECO_PNR)/final.gds $(ECO_PNR)/timing.rpt
+
+# Gate-level checks on the ECO netlist: outputs after reset, the four-state bench runs, the scan
+# shift through every chain with the used spare flops on theirs, hold buffers and clock arrival
+ECO_CHECKS := $(BUILD)/checks/eco
+ECO_BENCH4_RUNS ?= $(shell python3 -c 'import json; print(" ".join(",".join(w.lstrip("+") for w in p.split()) for p in json.load(open("$(ECO)/design.json"))["bench"]["plusargs"]))' 2>/dev/null)
+
+eco-checks: $(ECO_PNR)/final.odb $(ECO)/design.json
+	$(MAKE) --no-print-directory check-xprop XPROP_NETLIST=$(ECO_PNR)/final.v XPROP_OUT=$(ECO_CHECKS)/xprop
+	$(MAKE) --no-print-directory check-bench-4state-short BENCH4_DESIGN=$(ECO)/design.json BENCH4_NETLIST=$(ECO_PNR)/final.v \
+	  BENCH4_SHORT_OUT=$(ECO_CHECKS)/bench_4state BENCH4_SHORT_RUNS="$(ECO_BENCH4_RUNS)" BENCH4_LIMIT=1800
+	$(MAKE) --no-print-directory check-scan check-hold-buffers check-clocks CHECK_PNR=$(ECO_PNR) CHECKS=$(ECO_CHECKS)
+
+# Whole sign-off of the ECO level
+signoff-eco: $(ECO_PNR)/final.gds $(ECO_PNR)/timing.rpt
+	python3 scripts/check_cells.py $(ECO_PNR)/final.v --approved $(KIT)/approved.txt
+	$(MAKE) --no-print-directory eco-checks
+	signoff run signoff/m13_rx_eco.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/eco
+
+# Hand-off views of the ECO layout, with the used spares marked in the spare map
+ECO_HANDOFF := HANDOFF_LAYOUT=$(ECO_PNR) HANDOFF_DB=$(ECO_PNR)/final.odb HANDOFF_SIGNOFF=$(BUILD)/signoff/eco \
+	HANDOFF_CONFIG=signoff/m13_rx_eco.toml HANDOFF_SYNTH=$(ECO_SYN)/m13_rx.v HANDOFF_USED=$(ECO_PNR)/spare_report.txt
+
+handoff-eco:
+	$(MAKE) --no-print-directory handoff $(ECO_HANDOFF)
+
+check-handoff-case-eco:
+	$(MAKE) --no-print-directory check-handoff-case $(ECO_HANDOFF)

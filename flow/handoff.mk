@@ -11,6 +11,9 @@ HANDOFF_MODES := func shift
 HANDOFF_SDC := $(HANDOFF_MODES:%=constraints/m13_rx_%.sdc) constraints/m13_rx_shared.sdc
 HANDOFF_RUN := $(HANDOFF_OUT)/run
 HANDOFF_TOLERANCE ?= 0.010
+# The synthesized netlist of the layout, and an ECO's spare report, whose used spares the map marks
+HANDOFF_SYNTH ?= $(SYN)/m13_rx.v
+HANDOFF_USED ?=
 export HANDOFF_OUT HANDOFF_DB
 
 # Keep the run's own copies, extractions and reports for the comparison and the read-back
@@ -26,7 +29,7 @@ handoff: $(HANDOFF_OUT)/manifest.txt
 HANDOFF_INPUTS := $(HANDOFF_DB) $(HANDOFF_LAYOUT)/final.v $(HANDOFF_LAYOUT)/final.gds $(HANDOFF_LAYOUT)/final.def \
 	$(FLOW_KIT)/dont_use.tcl flow/handoff.tcl flow/settings.tcl flow/common.tcl $(HANDOFF_SDC) \
 	$(HANDOFF_SIGNOFF)/report.json $(HANDOFF_CORNERS:%=$(HANDOFF_SIGNOFF)/parasitics/%.spef) \
-	$(HANDOFF_LAYOUT)/spare_plan.txt $(SYN)/m13_rx.v scripts/spare_map.py
+	$(HANDOFF_LAYOUT)/spare_plan.txt $(HANDOFF_SYNTH) $(HANDOFF_USED) scripts/spare_map.py
 
 $(HANDOFF_RUN)/inputs.sum: FORCE
 	@for file in $(HANDOFF_INPUTS); do test -f $$file || { echo "handoff: $$file is missing"; exit 1; }; done
@@ -100,7 +103,8 @@ $(HANDOFF_OUT)/m13_rx.gds: $(HANDOFF_RUN)/inputs.sum
 
 # Map the spare cells, and hold them to the plan of the scan stage
 $(HANDOFF_OUT)/m13_rx_spares.csv: $(HANDOFF_RUN)/inputs.sum
-	python3 scripts/spare_map.py $(HANDOFF_LAYOUT)/final.def --plan $(HANDOFF_LAYOUT)/spare_plan.txt --synth $(SYN)/m13_rx.v --out $@.new \
+	python3 scripts/spare_map.py $(HANDOFF_LAYOUT)/final.def --plan $(HANDOFF_LAYOUT)/spare_plan.txt --synth $(HANDOFF_SYNTH) \
+	  $(HANDOFF_USED:%=--used %) --out $@.new \
 	  | tee $(HANDOFF_RUN)/spare_map.txt
 	mv $@.new $@
 

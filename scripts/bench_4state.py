@@ -2,6 +2,7 @@
 """Testbench runs in four states."""
 
 import argparse
+import os
 import json
 import re
 import sys
@@ -62,7 +63,15 @@ def prepare(args):
             return 1
         say(f"{original} swapped for {replacement}")
 
-    sources = rtl + bench_files + [args.clock_gate]
+    # A gate-level netlist stands for the RTL with the kit's functional cell models, which model
+    # the clock gate cell too
+    defines = []
+    if args.netlist:
+        models = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "sky130A/libs.ref/sky130_fd_sc_hd/verilog"
+        rtl = [str(models / "primitives.v"), str(models / "sky130_fd_sc_hd.v"), args.netlist]
+        defines = ["+define+FUNCTIONAL", "+define+UNIT_DELAY="]
+        say(f"netlist {args.netlist} in place of the RTL")
+    sources = rtl + bench_files + ([] if args.netlist else [args.clock_gate])
     missing = [name for name in sources if not Path(name).is_file()]
     if missing:
         say(f"missing sources: {' '.join(missing)}")
@@ -91,7 +100,7 @@ def prepare(args):
     out.mkdir(parents=True, exist_ok=True)
     for old in out.glob("*.log"):
         old.unlink()
-    (out / "files.f").write_text("\n".join(sources + [f"+incdir+{folder}" for folder in include]) + "\n")
+    (out / "files.f").write_text("\n".join(defines + sources + [f"+incdir+{folder}" for folder in include]) + "\n")
     (out / "runs.txt").write_text("\n".join(rows) + "\n")
     say(f"wrote {out / 'files.f'} with {len(sources)} sources")
     say(f"{len(rows)} runs: {' '.join(chosen)}, seeds {' '.join(args.seeds)}, {period}")
@@ -175,6 +184,7 @@ def main():
     step.add_argument("--inc", action="append", default=[], metavar="FOLDER", help="include folder ahead of the bench's")
     step.add_argument("--run", action="append", default=[], metavar="NAME", help="a run by name, such as test=core_reset")
     step.add_argument("--seeds", nargs="*", default=[])
+    step.add_argument("--netlist", help="gate-level netlist to run in place of the RTL")
     step.add_argument("--out", default="build/checks/bench_4state")
 
     step = steps.add_parser("report", help="print the result of one run")

@@ -2,6 +2,7 @@
 """Unknown outputs after reset."""
 
 import argparse
+import os
 import json
 import re
 import sys
@@ -28,7 +29,15 @@ def prepare(args):
         files[files.index(original)] = replacement
         say(f"{original} swapped for {replacement}")
 
-    sources = [args.bench, args.clock_gate, args.sram_model] + files
+    # A gate-level netlist stands for the RTL with the kit's functional cell models, which model
+    # the clock gate cell too
+    defines = []
+    if args.netlist:
+        models = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "sky130A/libs.ref/sky130_fd_sc_hd/verilog"
+        files = [str(models / "primitives.v"), str(models / "sky130_fd_sc_hd.v"), args.netlist]
+        defines = ["+define+FUNCTIONAL", "+define+UNIT_DELAY="]
+        say(f"netlist {args.netlist} in place of the RTL")
+    sources = [args.bench] + ([] if args.netlist else [args.clock_gate]) + [args.sram_model] + files
     missing = [name for name in sources if not Path(name).is_file()]
     if missing:
         say(f"missing sources: {' '.join(missing)}")
@@ -36,7 +45,7 @@ def prepare(args):
 
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-    (out / "files.f").write_text("\n".join(sources) + "\n")
+    (out / "files.f").write_text("\n".join(defines + sources) + "\n")
     (out / "sim.log").unlink(missing_ok=True)
     say(f"wrote {out / 'files.f'} with {len(sources)} sources")
     return 0
@@ -82,6 +91,7 @@ def main():
     step.add_argument("--sram-model", default="tb/models/m13_sram_model.v")
     step.add_argument("--swap", action="append", default=[], metavar="RTL=FILE")
     step.add_argument("--out", default="build/checks/xprop")
+    step.add_argument("--netlist", help="gate-level netlist to run in place of the RTL")
 
     step = steps.add_parser("judge", help="judge the simulation log")
     step.add_argument("log")

@@ -15,9 +15,11 @@ checks: check-xprop check-bench-4state check-scan check-hold-buffers check-clock
 XPROP_SEED ?= 1
 XPROP_SWAP ?=
 XPROP_OUT ?= $(CHECKS)/xprop
+# A gate-level netlist to run in place of the RTL
+XPROP_NETLIST ?=
 
 check-xprop:
-	python3 scripts/xprop_test.py prepare --out $(XPROP_OUT) $(XPROP_SWAP:%=--swap %)
+	python3 scripts/xprop_test.py prepare --out $(XPROP_OUT) $(XPROP_SWAP:%=--swap %) $(XPROP_NETLIST:%=--netlist %)
 	$(call simulate_pinned,$(XPROP_OUT)/files.f,xprop_tb,$(XPROP_SEED),$(XPROP_OUT)/sim.log) \
 	  || echo "simulator exit $$?" >> $(XPROP_OUT)/sim.log
 	python3 scripts/xprop_test.py judge $(XPROP_OUT)/sim.log
@@ -31,12 +33,15 @@ BENCH4_SHORT_RUNS ?= test=core_reset,ring_reset test=backpressure
 # Faulty copies of a source and a folder of include files ahead of tb/, for check-cases
 BENCH4_SWAP ?=
 BENCH4_INC ?=
+# The design description of the bench and its runs, and a gate-level netlist in place of its RTL
+BENCH4_DESIGN ?= design.json
+BENCH4_NETLIST ?=
 BENCH4_LIMIT ?= 600
 
 # Run each listed run in turn, then judge them all: output folder, seeds, runs (all when empty)
 define bench_4state
 	python3 scripts/bench_4state.py prepare --out $(1) --seeds $(2) $(addprefix --run ,$(3)) \
-	  $(BENCH4_SWAP:%=--swap %) $(BENCH4_INC:%=--inc %)
+	  --design $(BENCH4_DESIGN) $(BENCH4_NETLIST:%=--netlist %) $(BENCH4_SWAP:%=--swap %) $(BENCH4_INC:%=--inc %)
 	while read -r -u 3 stem seed top name plusargs; do \
 	  echo "bench_4state: $$name seed $$seed starts"; \
 	  start=$$SECONDS; \
