@@ -13,7 +13,10 @@ define synthesize
 	THREADS=$(THREADS) $(SYNTH) tools/synth.tcl $(RTL) 2>&1 | tee $(SYN)/synth.log
 endef
 
-# Layout: a Tcl script on OpenROAD's command line
+# Layout: a Tcl script on OpenROAD's command line, also as a command for scripts that run
+# several layout steps, with the script last
+LAYOUT_COMMAND = $(PNR) -no_init -threads $(THREADS) -exit
+
 define place_and_route
 	$(PNR) -no_init -threads $(THREADS) -exit $(1) 2>&1 | tee $(2)
 endef
