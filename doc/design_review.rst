@@ -219,3 +219,94 @@ The group clock gates of release 2.1 change the plan's clocking, so they were re
      - the plan and the integration guide
 
 The review found the enable setup time at the gates, the shift through two gates in series, the DS2 flags under a restart and an S4 item in the same cycle and the saturating counters under a clear with an event right.
+
+
+Release 2.2 review
+------------------
+
+The remote defect indication (release 2.2) was reviewed before its layout, by a reviewer who had only the interface specification and the plan. The review covered ordinary operation, mode changes and writes or losses of frame between the X-bits, E3 and DS3 switches and reset, scan, and timing on long spare-to-spare nets. The first RTL of the change kept each line's ``RDI`` flop in the DS3 engine and judged the E3 alarm bit at byte 1 of set I from the byte's history, and V1 to V4 changed it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - V1
+     - An E3 line at phase 3 to 7 carries its alarm bit in byte 0 of set I, but the alarm bit was judged at byte 1. In frame, ``RDI`` changed one line byte late, and at an entry whose byte 1 follows in the next cycle, the framer drops byte 1 and the entry frame went unjudged.
+     - serious
+     - The alarm bit is taken from the byte that carries it, bit (phase + 5) mod 8 of the byte, and judged only in frame, because the byte that completes an entry still carries the hunt's phase. The specification says exactly which entry frames count.
+     - the bench's rdi_entry run; the interface specification (G.751 E3)
+   * - V2
+     - A byte that the framer drops after an override still has an out-of-frame context, so it would clear ``RDI`` right after the byte before set it.
+     - serious
+     - An RDI event needs ``active``, which no dropped byte has, and a byte that judges ``RDI`` carries the judged value even while its line is out of frame.
+     - equivalence of the patched netlist to the patched RTL; the bench's rdi_entry run
+   * - V3
+     - A 12:1 select on four address bits answers for codes 12 to 15 too, so reads of 0x002C to 0x002F would show bit 3.
+     - serious
+     - Bit 3 is set only for a found LINE_STATUS address with an index below 12, as the other status bits are. The gate-level patch has the same term.
+     - the bench's registers run (reads of every address), equivalence
+   * - V4
+     - Spare flops near the ring node run on ``ring_clk``, so an ``rdi`` flop there would sample a one-cycle event of ``clk``.
+     - serious
+     - Only spare flops on the ungated ``clk`` tree are used; the mapping reads each flop's clock net and leaves out the two ``ring_clk`` ones.
+     - the spare report (build/eco/pnr/spare_report.txt); sign-off ``crossings``
+   * - V5
+     - Raising ``ev3_valid`` for RDI events might reach more than the counters.
+     - moderate
+     - ``ev3_valid`` reaches only the alarm stage's event flags and clock enable and the DS3 engine's clock enable. An RDI event adds no error of its own, a counter read in the same cycle clears to the byte's own errors, and ``ev3_line`` loads at every engine edge.
+     - reading of the RTL; the bench's errors and registers runs (counter reads beside RDI events)
+   * - V6
+     - X1 in check bit 15 might leak into the P-bit check or E3's bad-frame count.
+     - moderate
+     - X1 is written only by a DS3 byte checked in frame, at subframe 1, and P1 overwrites it at subframe 3 before any use. An entry clears the check field, and every ``LINE_CFG`` write restarts the context, so an E3 line never sees it.
+     - the bench's errors run (P and CP errors in frame); rdi_restart (mode change between the X-bits)
+   * - V7
+     - The nearest reset leaf of a used flop might belong to the ring reset tree.
+     - moderate
+     - Only leaves of the core reset tree are taken, and sign-off's recovery and removal checks time every used flop.
+     - sign-off ``slack`` (recovery and removal); ``make check-reset-tree``
+   * - V8
+     - The check-stage cone of the patch had no timing budget, and its depth behind the late overhead decode put it over 12.5 ns.
+     - serious
+     - The RDI event is registered beside the check stage and again in the alarm stage, so the long way between the units has a cycle of its own. The subframe decode is taken from registers early in the cycle, so the late decode meets it only at the last gates.
+     - the ECO runs' timing (runs record Release 2.2)
+   * - V9
+     - Long and multi-pin nets of spare cells of drive 1 or 2 exceed the 0.75 ns slew limit at ss.
+     - serious
+     - The mapping estimates every net's load against its driver's limit at ss, builds trees for the fanout nets, and puts a buffer where no spare can drive a net within the limit (runs record Release 2.2).
+     - sign-off ``electrical``
+   * - V10
+     - Taps load nets of release 2.1 whose drivers have little room.
+     - moderate
+     - Each tap is judged against the room of its net's driver from release 2.1's extraction, and a tap beyond it gets its own buffer.
+     - sign-off ``electrical`` and ``slack``
+   * - V11
+     - The patch was checked by simulation only.
+     - moderate
+     - Simulation against the synthesized patched RTL runs before any layout step. The ECO netlist is then proved equal to that synthesis (``make equivalence`` and sign-off ``equiv``) and to the patched RTL (sign-off ``rtl``), and the bench runs on it in two and four states.
+     - sign-off ``equiv``, ``rtl`` and ``gatesim``; ``make eco-checks``
+   * - V12
+     - Scan responses change once the spare flops capture function.
+     - minor
+     - The project has no test patterns to regenerate. The scan shift check runs on the ECO netlist through all eight chains.
+     - ``make eco-checks`` (scan shift)
+   * - V13
+     - The specification's cycle relation between OOF and ``RDI`` referred to a decision that cannot be seen at the ports.
+     - moderate
+     - The specification gives the edge from the pin register.
+     - the bench's rdi_timing run
+   * - V14
+     - Wording: "shows RDI at 0 from its entry on" read against the E3 entry rule, and the entry exception applies only where the signal ends a byte.
+     - minor
+     - The specification was reworded (Alarms, G.751 E3).
+     - the interface specification
+   * - V15
+     - A ``LINE_CFG`` write does not clear the ``rdi`` flop at once.
+     - minor
+     - The status word shows ``rdi`` only while the line is in frame, and a line re-enters frame only after thousands of bytes out of frame, each of which clears the flop, so the register reads 0 from the write on.
+     - the bench's rdi_restart run

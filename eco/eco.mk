@@ -49,6 +49,8 @@ ECO_PATCH := eco/rdi_patch.py
 ECO_TOOLS := eco/netsim.py eco/spare_patch.py $(ECO_PATCH)
 ECO_LIBERTY_TT := $(CELLS)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 export ECO_TOP_LAYER ?= met3
+# New buffers where the spares cannot drive a net within the slew limit; empty keeps every cell
+ECO_REPAIR_BUFFER ?= buf_4
 
 $(ECO_PNR)/stamps/%.sum: FORCE
 	@mkdir -p $(@D)
@@ -66,15 +68,16 @@ $(ECO_PNR)/start_max.spef: $(ECO_PNR)/stamps/start.sum
 # Map the patch onto the spares, connect them on the routed database, route the changed nets
 # with every other wire held, and splice and check the result, leaving out spares whose pins the
 # route could not reach
-$(ECO_PNR)/stamps/layout.sum: $(ECO_TOOLS) eco/spare_flow.py eco/spare_eco.tcl eco/spare_route.tcl eco/def_splice.py \
+$(ECO_PNR)/stamps/layout.sum: $(ECO_TOOLS) eco/spare_flow.py eco/spare_walled.txt eco/spare_eco.tcl eco/spare_route.tcl eco/def_splice.py \
   eco/spare_finish.tcl $(FLOW_SCRIPTS) $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/final.v $(FLOW_OUT)/final.def $(ECO_SYN)/m13_rx.v \
   $(ECO_PNR)/start_max.spef
 $(ECO_PNR)/final.odb: $(ECO_PNR)/stamps/layout.sum
 	@rm -f $@
 	export ECO_START=$(FLOW_OUT)/6_final.odb; \
-	python3 eco/spare_flow.py --out $(ECO_PNR) --layout-command "$(LAYOUT_COMMAND)" -- \
+	python3 eco/spare_flow.py --out $(ECO_PNR) --layout-command "$(LAYOUT_COMMAND)" --walled eco/spare_walled.txt -- \
 	  --start $(FLOW_OUT)/final.v --start-def $(FLOW_OUT)/final.def --new $(ECO_SYN)/m13_rx.v \
 	  --patch $(ECO_PATCH) --liberty $(ECO_LIBERTY_TT) --liberty-slow $(CELLS)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	  $(ECO_REPAIR_BUFFER:%=--repair-buffer %) \
 	  --start-spef $(ECO_PNR)/start_max.spef --hold scan_en=0 --hold test_mode=0 2>&1 | tee $(ECO_PNR)/flow.log
 	@test -f $@ || { echo "eco: the layout stage failed, see $(ECO_PNR)/flow.log"; exit 1; }
 	cp $(FLOW_OUT)/spare_plan.txt $(FLOW_OUT)/scan_chains.txt $(ECO_PNR)/

@@ -77,21 +77,22 @@ def active(r, m):
 
 
 # Nets found by their place in the start netlist
-#   dpin: the net on a register's D pin
+#   dpin, qpin: the net on a register's D or Q pin
 #   common_input: the one net that the drivers of several registers' D pins share
 STRUCTURAL_ANCHORS = {
     'D0': ('dpin', C + 'reg_rdata[0]'),
     'D3': ('dpin', C + 'reg_rdata[3]'),
     'CO15': ('dpin', E + 's2_check_last[15]'),
-    'OLDEV': ('dpin', E + 'ev3_valid'),
+    'EVQR': ('qpin', E + 'ev3_valid'),
 }
 
-# Nets whose loads the patch takes over: every load of the net that computes the anchor's function
-# moves to the patch net, so check bit 15 takes X1
-REDRIVE = {'CO15N': ('complement', 'CO15')}
+# Nets whose loads the patch takes over: every functional load of the net that computes the
+# anchor's function, or its complement, moves to the patch net, so check bit 15 takes X1 and the
+# alarm stage sees the RDI event
+REDRIVE = {'CO15N': ('complement', 'CO15'), 'EVQ': ('same', 'EVQR')}
 
 # Register pins that the patch drives
-PIN_INTERCEPTS = {'D3NEW': [(C + 'reg_rdata[3]', 'D')], 'EVNEW': [(E + 'ev3_valid', 'D')]}
+PIN_INTERCEPTS = {'D3NEW': [(C + 'reg_rdata[3]', 'D')]}
 
 
 def cells():
@@ -141,12 +142,14 @@ def cells():
     cell('r_valuep', 'inv', A='r_valuen', Y='r_value')
     cell('r_quiet', 'nor', A='x_judge', B='a_byte', Y='r_quiet')
     cell('r_event', 'aoi', A1='r_quiet', A2='INF', B1='ACTN', Y='r_event')
-    cell('r_flag', 'nor', A='OLDEV', B='r_event', Y='r_flagn')
-    cell('r_flagp', 'inv', A='r_flagn', Y='EVNEW')
 
     # Stage 3 beside the check stage, then a buffered way to stage 4 in the alarm stage
     cell('e_touch', 'flop', D='r_event', RESET_B='RESET', Q='E_TOUCH')
     cell('e_value', 'flop', D='r_value', RESET_B='RESET', Q='E_VALUE')
+
+    # The alarm stage and the engine's clock enable take the RDI event as an event of the line
+    cell('e_any', 'nor', A='EVQ', B='E_TOUCH', Y='e_anyn')
+    cell('e_anyp', 'inv', A='e_anyn', Y='EVQ_NEW')
     for stage in range(2):
         source = ('E_TOUCH', 'E_VALUE') if stage == 0 else ('e_touch_b0', 'e_value_b0')
         cell('e_touchb%d' % stage, 'buf', A=source[0], X='e_touch_b%d' % stage)
@@ -189,8 +192,10 @@ def cells():
     return out
 
 
-# Nets on the path from the framer's late entry decision, which weigh more in the placement
-CRITICAL = set()
+# Nets of the one-cycle read path from the read address to read data bit 3, which weigh more in the
+# placement, so that the read select gathers near the configuration unit
+CRITICAL = ({'IDX0', 'IDX1', 'IDX2', 'IDX3', 'i0', 'i1', 'm2_0', 'm_rdi', 's_rdin', 's_read', 's_groupn'}
+            | {'i0_%d' % branch for branch in range(3)} | {'m0_%d' % pair for pair in range(6)} | {'m1_%d' % pair for pair in range(3)})
 
 
 # RDI flops of the patch against the patched RTL's registers

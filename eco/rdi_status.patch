@@ -1,6 +1,6 @@
 diff -ru a/rtl/m13_alarm.sv b/rtl/m13_alarm.sv
 --- a/rtl/m13_alarm.sv	2026-12-21 22:58:38.944328598 +0000
-+++ b/rtl/m13_alarm.sv	2026-12-21 23:49:17.198736695 +0000
++++ b/rtl/m13_alarm.sv	2026-12-22 00:47:09.397400632 +0000
 @@ -24,6 +24,8 @@
    input  logic        ev3_p_error,
    input  logic        ev3_cp_error,
@@ -10,7 +10,32 @@ diff -ru a/rtl/m13_alarm.sv b/rtl/m13_alarm.sv
  
    // DS2 engine
    input  logic [83:0] ds2_oof,
-@@ -339,6 +341,28 @@
+@@ -58,11 +60,14 @@
+   // The clock also runs during reset, so that a simulation that starts with the reset already
+   // low, and so sees no reset edge, still clears the gated flops.
+   logic gclk;
++  logic ds3_event;
+   logic events_in;
+   logic events_held;
+   logic clock_enable;
+ 
+-  assign events_in    = lb_valid | ev3_valid | ev2_valid | ev_dropped | ev_overflow;
++  // An RDI event of the DS3 engine counts as an event of its line
++  assign ds3_event    = ev3_valid | ev3_rdi;
++  assign events_in    = lb_valid | ds3_event | ev2_valid | ev_dropped | ev_overflow;
+   assign clock_enable = events_in | events_held | alarm_rd_en | (|cfg_restart) | ~rst_n;
+ 
+   m13_clock_gate u_clock_gate (
+@@ -98,7 +103,7 @@
+       events_held <= events_in;
+       byte_valid  <= lb_valid;
+       for (int line = 0; line < LINES; line++) begin
+-        ds3_hit[line] <= ev3_valid && ev3_line == 4'(line);
++        ds3_hit[line] <= ds3_event && ev3_line == 4'(line);
+         ds2_hit[line] <= ev2_valid && ev2_line == 4'(line);
+       end
+       dropped  <= ev_dropped;
+@@ -339,6 +344,28 @@
      end
    end
  
@@ -39,7 +64,7 @@ diff -ru a/rtl/m13_alarm.sv b/rtl/m13_alarm.sv
    // Build each line's status word, with DS2 4 to 6 of an E3 line reading 0
    // The DS2 engine restarts a line's DS2 flags one cycle after the line enters frame, and until
    // then they hold what they had before the line lost frame. The status word shows the DS2s out
-@@ -353,7 +377,7 @@
+@@ -353,7 +380,7 @@
      assign ds2_mask          = line_e3[line] ? 7'h0F : 7'h7F;
      assign ds2_oof_bits      = (ds2_oof[7*line +: 7] | {7{line_oof[line] | line_frame_start[line]}}) & ds2_mask;
      assign ds2_ais_bits      = ds2_ais[7*line +: 7] & ~{7{line_frame_start[line]}} & ds2_mask;
@@ -50,7 +75,7 @@ diff -ru a/rtl/m13_alarm.sv b/rtl/m13_alarm.sv
    // Read port
 diff -ru a/rtl/m13_ds3_engine.sv b/rtl/m13_ds3_engine.sv
 --- a/rtl/m13_ds3_engine.sv	2026-12-21 22:58:38.944831698 +0000
-+++ b/rtl/m13_ds3_engine.sv	2026-12-22 00:08:31.041910442 +0000
++++ b/rtl/m13_ds3_engine.sv	2026-12-22 00:47:09.396585281 +0000
 @@ -25,7 +25,9 @@
    output logic [3:0]  ev3_f_errors,
    output logic        ev3_p_error,
@@ -104,17 +129,12 @@ diff -ru a/rtl/m13_ds3_engine.sv b/rtl/m13_ds3_engine.sv
      // Set up the hunt RAM operation
      op_excl = '0;
      if (s2_cand_excl && s2_slot == s2_cand_slot) begin
-@@ -869,11 +899,22 @@
-       ev3_valid        <= 1'b0;
-       line_frame_start <= '0;
-     end else begin
--      ev3_valid        <= ev_f != 4'd0 || ev_p || ev_cp || ev_febe;
-+      ev3_valid        <= ev_f != 4'd0 || ev_p || ev_cp || ev_febe || rdi_event;
-       line_frame_start <= enter ? s2_sel : 12'd0;
+@@ -874,6 +904,18 @@
      end
    end
  
-+  // The RDI event travels with the line's other events to the alarm stage
++  // The RDI event travels beside the line's other events to the alarm stage, which takes either
++  // as an event of the line
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      ev3_rdi       <= 1'b0;
@@ -128,6 +148,14 @@ diff -ru a/rtl/m13_ds3_engine.sv b/rtl/m13_ds3_engine.sv
    always_ff @(posedge eclk) begin
      ev3_line     <= s2_line;
      ev3_f_errors <= ev_f;
+@@ -883,6 +925,6 @@
+   end
+ 
+   // Run the gated clocks during reset, so that the flops behind them are reset even without a falling edge of rst_n
+-  assign engine_en = lin_valid || s2_valid || hunt_busy || accum_busy || ev3_valid || |line_frame_start || !rst_n;
++  assign engine_en = lin_valid || s2_valid || hunt_busy || accum_busy || ev3_valid || ev3_rdi || |line_frame_start || !rst_n;
+ 
+ endmodule
 diff -ru a/rtl/m13_rx.sv b/rtl/m13_rx.sv
 --- a/rtl/m13_rx.sv	2026-12-21 22:58:38.945103503 +0000
 +++ b/rtl/m13_rx.sv	2026-12-21 23:48:38.627611051 +0000

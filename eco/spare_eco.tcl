@@ -87,6 +87,39 @@ proc eco_connect {inst_name pin net_name} {
   dict set ::changed [$net getName] 1
 }
 
+# Put a new cell in place of a fill_8, with a fill_2 in the rest of its sites
+set replaced {}
+set added {}
+proc eco_replace_fill {fill_name name master_name} {
+  set fill [find_inst $fill_name]
+  set master [[ord::get_db] findMaster $master_name]
+  set rest [[ord::get_db] findMaster sky130_fd_sc_hd__fill_2]
+  if {$master eq "NULL" || $rest eq "NULL"} {
+    error "$::stage: no master $master_name or fill_2"
+  }
+  lassign [$fill getLocation] x y
+  set orient [$fill getOrient]
+  set width [expr {[[$fill getMaster] getWidth] - [$master getWidth]}]
+  if {$width != [$rest getWidth]} {
+    error "$::stage: $master_name leaves [expr {$width / 1000.0}] um of $fill_name, not a fill_2"
+  }
+  odb::dbInst_destroy $fill
+  foreach {cell cell_master cell_x} [list $name $master $x ${fill_name}_eco $rest [expr {$x + [$master getWidth]}]] {
+    set inst [odb::dbInst_create $::block $cell_master $cell]
+    $inst setOrient $orient
+    $inst setLocation $cell_x $y
+    $inst setPlacementStatus PLACED
+    foreach {pin supply} {VPWR VPWR VPB VPWR VGND VGND VNB VGND} {
+      set iterm [$inst findITerm $pin]
+      if {$iterm ne "NULL"} {
+        $iterm connect [$::block findNet $supply]
+      }
+    }
+  }
+  lappend ::replaced $fill_name
+  lappend ::added $name ${fill_name}_eco
+}
+
 say "applying $connect_file"
 set held_nets {}
 source $connect_file
@@ -105,19 +138,36 @@ dict for {name _} $changed {
 }
 say "[dict size $changed] nets changed, $wires of them lose their wires"
 
-# Check that no cell was added, removed, moved, flipped or given another master
+# Check that no cell was added, removed, moved, flipped or given another master, but for the
+# fill cells that new cells replaced
 set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  if {$name in $added} {
+    continue
+  }
   if {![dict exists $cells_before $name] ||
       [dict get $cells_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
     incr moved
   }
 }
-if {$moved > 0 || [llength [$block getInsts]] != [dict size $cells_before]} {
+set expected [expr {[dict size $cells_before] - [llength $replaced] + [llength $added]}]
+if {$moved > 0 || [llength [$block getInsts]] != $expected} {
   error "$::stage: $moved cells changed and the count went from [dict size $cells_before] to [llength [$block getInsts]]"
 }
-say "[dict size $cells_before] cells kept their masters and places"
+say "[expr {[dict size $cells_before] - [llength $replaced]}] cells kept their masters and places; [llength $replaced] fill cells gave way to [llength $added] new cells"
+
+# The frozen check counts each replaced fill cell as removed, so the names go into a table that
+# the ECO's sign-off configuration includes
+set stream [open $patched.frozen.toml w]
+puts $stream "# Written by eco/spare_eco.tcl: fill cells of the start layout that new cells replaced"
+puts $stream "\[frozen\]"
+puts $stream "except = \["
+foreach name $replaced {
+  puts $stream "  \"$name\","
+}
+puts $stream "\]"
+close $stream
 
 # Write the patched database, its DEF and the list of changed nets
 write_db $patched.odb

@@ -18,14 +18,17 @@ def say(text):
     print('spare_flow: ' + text, flush=True)
 
 
-def run(command, log, env):
+def run(command, log, env, may_fail=False):
     say('running %s' % ' '.join(command[-2:]) if len(command) > 2 else ' '.join(command))
     with open(log, 'w') as handle:
         result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, env=env)
+    if result.returncode != 0 and may_fail:
+        return False
     if result.returncode != 0:
         tail = Path(log).read_text(errors='replace').splitlines()[-15:]
         print('\n'.join(tail))
         sys.exit('spare_flow: %s failed, see %s' % (command[-1], log))
+    return True
 
 
 def violations(report, changed):
@@ -76,7 +79,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--out', required=True)
     parser.add_argument('--layout-command', required=True, help='command that runs a layout script, the script last')
-    parser.add_argument('--attempts', type=int, default=6)
+    parser.add_argument('--attempts', type=int, default=8)
+    parser.add_argument('--walled', help='spares known to have pins that the route cannot reach, left out from the start')
     parser.add_argument('--reach', type=float, default=3.0, help='um around a spare within which a violation counts as its own')
     parser.add_argument('map_args', nargs=argparse.REMAINDER, help='-- then the arguments of spare_patch.py')
     args = parser.parse_args()
@@ -85,7 +89,7 @@ def main():
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     excluded_file = out / 'excluded_spares.txt'
-    excluded_file.write_text('')
+    excluded_file.write_text(Path(args.walled).read_text() if args.walled else '')
     feedback_file = out / 'feedback.txt'
     feedback_file.write_text('')
     layout = shlex.split(args.layout_command)
@@ -101,7 +105,21 @@ def main():
             '--tcl', str(out / 'spare_connect.tcl'), '--report', str(out / 'spare_report.txt'),
             '--netlist-out', str(out / 'spare_patch.v')], out / 'map.log', env)
         run(layout + [str(here / 'spare_eco.tcl')], out / 'connect.log', env)
-        run(layout + [str(here / 'spare_route.tcl')], out / 'route.log', env)
+        if not run(layout + [str(here / 'spare_route.tcl')], out / 'route.log', env, may_fail=True):
+            # pins with no way in: leave out their spares or the fill slots of their new cells
+            walled = set(re.findall(r'No access point for (\S+?)/', Path(out / 'route.log').read_text()))
+            if not walled:
+                sys.exit('spare_flow: the route failed, see %s' % (out / 'route.log'))
+            fills = {}
+            for line in (out / 'spare_report.txt').read_text().splitlines():
+                parts = line.split(',')
+                if len(parts) >= 7 and parts[0].startswith('eco_buf'):
+                    fills[parts[0]] = parts[2]
+            blamed = sorted(fills.get(name, name) for name in walled)
+            say('pins without access on %s; leaving out %s' % (' '.join(sorted(walled)), ' '.join(blamed)))
+            with open(excluded_file, 'a') as handle:
+                handle.write(''.join(name + '\n' for name in blamed))
+            continue
         run([sys.executable, str(here / 'def_splice.py'), str(out / 'patched.def'), str(out / 'routed.def'),
              '--nets', str(out / 'patched.nets'), '--out', str(out / 'final.def')], out / 'splice.log', env)
         run(layout + [str(here / 'spare_finish.tcl')], out / 'finish.log', env)
@@ -123,11 +141,14 @@ def main():
                 handle.write(''.join('buffer %s\n' % net for net in slow))
             say('buffering ' + ' '.join(slow))
             continue
+        # used spares, and the fill cells that new cells replaced, by place
         places = {}
         for line in (out / 'spare_report.txt').read_text().splitlines():
             parts = line.split(',')
             if len(parts) == 8 and parts[0].startswith('spare_'):
                 places[parts[0]] = (float(parts[4]), float(parts[5]))
+            elif len(parts) >= 7 and parts[0].startswith('eco_buf'):
+                places[parts[2]] = (float(parts[3]), float(parts[4]))
         blamed = set()
         for kind, nets, (x1, y1, x2, y2) in left:
             say('  %s on %s at (%.2f, %.2f)' % (kind, ' '.join(nets), x1, y1))

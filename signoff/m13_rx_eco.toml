@@ -1,5 +1,6 @@
-# Release 2.2: the remote defect indication as a metal-only ECO on release 2.1's routed layout
-include = ["signoff/m13_rx.limits.toml", "signoff/m13_rx_block.toml"]
+# Release 2.2: the remote defect indication as a functional ECO on release 2.1's routed layout
+# The ECO stage writes the fill cells that new buffers replaced as [frozen] except
+include = ["signoff/m13_rx.limits.toml", "signoff/m13_rx_block.toml", "build/eco/pnr/patched.frozen.toml"]
 design = "build/eco/design.json"
 
 # The ECO layout and the netlist synthesized from the patched RTL
@@ -8,11 +9,11 @@ synth = "build/eco/syn/m13_rx.v"
 def = "build/eco/pnr/final.def"
 gds = "build/eco/pnr/final.gds"
 
-# Every gate of the patch is a spare cell of release 2.1, and only the changed nets are routed
-# again, on met1 to met3, so the cells, fill, clock tree and the masks from via3 up are those of
-# the start layout
+# The patch's logic is on spare cells of release 2.1, and new buffers stand in place of fill
+# cells where no spare can drive a net within the slew limit, so the base layers change there.
+# Only the changed nets are routed again, on met1 to met3.
 [frozen]
 start = "build/pnr/final.def"
-keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+keep = ["placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = ["via3", "met4", "via4", "met5"]
-reason = "release 2.2 changes the metal and via masks up to met3 of release 2.1's routed layout, which build/pnr rebuilds from the same commit"
+reason = "every start cell keeps its place and master except the fill cells that the ECO stage lists as replaced by new buffers (build/eco/pnr/spare_report.txt, New cells); the masks from via3 up are those of release 2.1"
