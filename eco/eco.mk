@@ -13,7 +13,7 @@ ECO_RTL := $(RTL:rtl/%=$(ECO)/rtl/%)
 ECO_SYN := $(ECO)/syn
 ECO_PNR := $(ECO)/pnr
 
-.PHONY: eco-rtl eco-synth eco-layout eco-checks signoff-eco handoff-eco check-handoff-case-eco
+.PHONY: eco-rtl eco-synth eco-layout eco-checks signoff-eco handoff-eco check-handoff-case-eco check-cases-eco
 
 # Patch a copy of the RTL
 inputs_eco_rtl = $(RTL) $(ECO_PATCHES) $(wildcard eco/bench.json)
@@ -128,3 +128,16 @@ handoff-eco:
 
 check-handoff-case-eco:
 	$(MAKE) --no-print-directory check-handoff-case $(ECO_HANDOFF)
+
+# The patch check must fail on a patch with one wrong input
+check-cases-eco: $(ECO_PNR)/start_max.spef $(ECO_SYN)/m13_rx.v
+	@mkdir -p $(ECO_CHECKS)/cases
+	status=0; python3 eco/spare_patch.py --start $(FLOW_OUT)/final.v --start-def $(FLOW_OUT)/final.def --new $(ECO_SYN)/m13_rx.v \
+	  --patch tests/cases/rdi_patch_fault.py --liberty $(ECO_LIBERTY_TT) --liberty-slow $(CELLS)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	  --start-spef $(ECO_PNR)/start_max.spef --hold scan_en=0 --hold test_mode=0 --anneal-steps 2000 --assign-rounds 2 \
+	  --tcl $(ECO_CHECKS)/cases/connect.tcl --report $(ECO_CHECKS)/cases/report.txt --netlist-out $(ECO_CHECKS)/cases/patch.v \
+	  > $(ECO_CHECKS)/cases/patch.log 2>&1 || status=$$?; tail -3 $(ECO_CHECKS)/cases/patch.log; \
+	  if [ $$status -ne 1 ]; then echo "check-cases-eco: the patch check passed a patch with a wrong input"; exit 1; fi; \
+	  grep -q "mismatch u_ds3_engine.ev3_rdi_value" $(ECO_CHECKS)/cases/patch.log \
+	    || { echo "check-cases-eco: the patch check failed without naming ev3_rdi_value"; exit 1; }
+	@echo "check-cases-eco: the patch check fails on the faulty patch, as it must"

@@ -157,18 +157,6 @@ if {$moved > 0 || [llength [$block getInsts]] != $expected} {
 }
 say "[expr {[dict size $cells_before] - [llength $replaced]}] cells kept their masters and places; [llength $replaced] fill cells gave way to [llength $added] new cells"
 
-# The frozen check counts each replaced fill cell as removed, so the names go into a table that
-# the ECO's sign-off configuration includes
-set stream [open $patched.frozen.toml w]
-puts $stream "# Written by eco/spare_eco.tcl: fill cells of the start layout that new cells replaced"
-puts $stream "\[frozen\]"
-puts $stream "except = \["
-foreach name $replaced {
-  puts $stream "  \"$name\","
-}
-puts $stream "\]"
-close $stream
-
 # Write the patched database, its DEF and the list of changed nets
 write_db $patched.odb
 write_def $patched.def

@@ -79,7 +79,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--out', required=True)
     parser.add_argument('--layout-command', required=True, help='command that runs a layout script, the script last')
-    parser.add_argument('--attempts', type=int, default=8)
+    parser.add_argument('--attempts', type=int, default=10)
     parser.add_argument('--walled', help='spares known to have pins that the route cannot reach, left out from the start')
     parser.add_argument('--reach', type=float, default=3.0, help='um around a spare within which a violation counts as its own')
     parser.add_argument('map_args', nargs=argparse.REMAINDER, help='-- then the arguments of spare_patch.py')

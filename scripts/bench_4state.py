@@ -94,7 +94,9 @@ def prepare(args):
     for seed in args.seeds:
         for name in chosen:
             entry = plusargs[names.index(name)]
-            rows.append(f"{log_stem(name, seed)} {seed} {bench['top']} {name} {entry} {period}")
+            # a netlist run tells the bench, whose chain outputs then carry the chains' last flops
+            extra = " +netlist" if args.netlist else ""
+            rows.append(f"{log_stem(name, seed)} {seed} {bench['top']} {name} {entry}{extra} {period}")
 
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)

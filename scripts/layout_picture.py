@@ -21,6 +21,8 @@ STYLE = {
     "pins": (5, "#d02020", "#d02020", 0),
     "die": (6, "#000000", "#202020", 1),
     "congestion": (7, "#e0201a", "#a00000", 0),
+    "eco_nets": (8, "#1f9e3a", "#1f9e3a", 0),
+    "eco_cells": (9, "#e0207a", "#a0104a", 0),
 }
 
 
@@ -30,6 +32,8 @@ def main():
     parser.add_argument("png_file")
     parser.add_argument("--width", type=int, default=800)
     parser.add_argument("--congestion", help="global-route congestion report whose gcells over capacity are drawn")
+    parser.add_argument("--mark-cells", help="file of cell names, one a line, drawn large (an ECO's used spares and new cells)")
+    parser.add_argument("--mark-nets", help="file of net names, one a line, whose wires are drawn (an ECO's changed nets)")
     parser.add_argument("--settings", default=str(Path(__file__).resolve().parent.parent / "flow" / "settings.tcl"))
     args = parser.parse_args()
 
@@ -81,6 +85,24 @@ def main():
             box = db.DBox(*[float(value) for value in corners])
             top.shapes(layers["congestion"]).insert(box.enlarged(10.0, 10.0))
         print(f"layout_picture: {len(entries)} gcell edges over capacity marked", flush=True)
+
+    # Mark an ECO's cells and the wires of its nets
+    if args.mark_nets:
+        wanted = set(Path(args.mark_nets).read_text().split())
+        count = 0
+        for kind, net, layer, box in design.wires:
+            if kind == "NETS" and net.replace("\\", "") in wanted:
+                top.shapes(layers["eco_nets"]).insert(db.DBox(*box).enlarged(1.5, 1.5))
+                count += 1
+        print(f"layout_picture: {count} wire shapes of {len(wanted)} ECO nets marked", flush=True)
+    if args.mark_cells:
+        wanted = set(Path(args.mark_cells).read_text().split())
+        found = 0
+        for name, (_master, _orient, box) in design.components.items():
+            if name.replace("\\", "") in wanted and box is not None:
+                top.shapes(layers["eco_cells"]).insert(db.DBox(*box).enlarged(6.0, 6.0))
+                found += 1
+        print(f"layout_picture: {found} of {len(wanted)} ECO cells marked", flush=True)
 
     # Render at the requested width, keeping the die's proportions
     view = lay.LayoutView()
