@@ -1,4 +1,8 @@
 {
   "plusargs": ["+rdi"],
-  "runs": []
+  "runs": [
+    "+test=e3_mixed,rdi_lines",
+    "+test=defaults,rdi_entry",
+    "+test=restart_traffic,line_entry,rdi_restart,rdi_timing"
+  ]
 }
