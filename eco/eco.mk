@@ -68,13 +68,14 @@ $(ECO_PNR)/start_max.spef: $(ECO_PNR)/stamps/start.sum
 # Map the patch onto the spares, connect them on the routed database, route the changed nets
 # with every other wire held, and splice and check the result, leaving out spares whose pins the
 # route could not reach
-$(ECO_PNR)/stamps/layout.sum: $(ECO_TOOLS) eco/spare_flow.py eco/spare_walled.txt eco/spare_eco.tcl eco/spare_route.tcl eco/def_splice.py \
+$(ECO_PNR)/stamps/layout.sum: $(ECO_TOOLS) eco/spare_flow.py eco/spare_walled.txt eco/spare_feedback.txt eco/spare_eco.tcl eco/spare_route.tcl eco/def_splice.py \
   eco/spare_finish.tcl $(FLOW_SCRIPTS) $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/final.v $(FLOW_OUT)/final.def $(ECO_SYN)/m13_rx.v \
   $(ECO_PNR)/start_max.spef
 $(ECO_PNR)/final.odb: $(ECO_PNR)/stamps/layout.sum
 	@rm -f $@
 	export ECO_START=$(FLOW_OUT)/6_final.odb; \
-	python3 eco/spare_flow.py --out $(ECO_PNR) --layout-command "$(LAYOUT_COMMAND)" --walled eco/spare_walled.txt -- \
+	python3 eco/spare_flow.py --out $(ECO_PNR) --layout-command "$(LAYOUT_COMMAND)" --walled eco/spare_walled.txt \
+	  $(if $(ECO_REPAIR_BUFFER),--feedback-seed eco/spare_feedback.txt) -- \
 	  --start $(FLOW_OUT)/final.v --start-def $(FLOW_OUT)/final.def --new $(ECO_SYN)/m13_rx.v \
 	  --patch $(ECO_PATCH) --liberty $(ECO_LIBERTY_TT) --liberty-slow $(CELLS)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
 	  $(ECO_REPAIR_BUFFER:%=--repair-buffer %) \
@@ -107,16 +108,21 @@ eco-layout: $(ECO_PNR)/final.gds $(ECO_PNR)/timing.rpt
 ECO_CHECKS := $(BUILD)/checks/eco
 ECO_BENCH4_RUNS ?= $(shell python3 -c 'import json; print(" ".join(",".join(w.lstrip("+") for w in p.split()) for p in json.load(open("$(ECO)/design.json"))["bench"]["plusargs"]))' 2>/dev/null)
 
-eco-checks: $(ECO_PNR)/final.odb $(ECO)/design.json
+$(ECO_PNR)/stamps/checks.sum: $(ECO_PNR)/final.odb $(ECO_PNR)/final.v $(ECO)/design.json $(wildcard tb/*.sv tb/*.svh) \
+  scripts/xprop_test.py scripts/bench_4state.py scripts/scan_shift_test.py tests/tests.mk
+$(ECO_CHECKS)/passed: $(ECO_PNR)/stamps/checks.sum
+	@rm -f $@
 	$(MAKE) --no-print-directory check-xprop XPROP_NETLIST=$(ECO_PNR)/final.v XPROP_OUT=$(ECO_CHECKS)/xprop
 	$(MAKE) --no-print-directory check-bench-4state-short BENCH4_DESIGN=$(ECO)/design.json BENCH4_NETLIST=$(ECO_PNR)/final.v \
 	  BENCH4_SHORT_OUT=$(ECO_CHECKS)/bench_4state BENCH4_SHORT_RUNS="$(ECO_BENCH4_RUNS)" BENCH4_LIMIT=1800
 	$(MAKE) --no-print-directory check-scan check-hold-buffers check-clocks CHECK_PNR=$(ECO_PNR) CHECKS=$(ECO_CHECKS)
+	@mkdir -p $(@D) && date > $@
+
+eco-checks: $(ECO_CHECKS)/passed
 
 # Whole sign-off of the ECO level
-signoff-eco: $(ECO_PNR)/final.gds $(ECO_PNR)/timing.rpt
+signoff-eco: $(ECO_PNR)/final.gds $(ECO_PNR)/timing.rpt $(ECO_CHECKS)/passed
 	python3 scripts/check_cells.py $(ECO_PNR)/final.v --approved $(KIT)/approved.txt
-	$(MAKE) --no-print-directory eco-checks
 	signoff run signoff/m13_rx_eco.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/eco
 
 # Hand-off views of the ECO layout, with the used spares marked in the spare map

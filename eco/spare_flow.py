@@ -80,6 +80,7 @@ def main():
     parser.add_argument('--out', required=True)
     parser.add_argument('--layout-command', required=True, help='command that runs a layout script, the script last')
     parser.add_argument('--attempts', type=int, default=10)
+    parser.add_argument('--feedback-seed', help='nets to buffer from the start, as a development run\'s timing found them')
     parser.add_argument('--walled', help='spares known to have pins that the route cannot reach, left out from the start')
     parser.add_argument('--reach', type=float, default=3.0, help='um around a spare within which a violation counts as its own')
     parser.add_argument('map_args', nargs=argparse.REMAINDER, help='-- then the arguments of spare_patch.py')
@@ -91,7 +92,7 @@ def main():
     excluded_file = out / 'excluded_spares.txt'
     excluded_file.write_text(Path(args.walled).read_text() if args.walled else '')
     feedback_file = out / 'feedback.txt'
-    feedback_file.write_text('')
+    feedback_file.write_text(Path(args.feedback_seed).read_text() if args.feedback_seed else '')
     layout = shlex.split(args.layout_command)
     env = dict(os.environ)
     env.update({'ECO_CONNECT': str(out / 'spare_connect.tcl'), 'ECO_PATCHED': str(out / 'patched'),
