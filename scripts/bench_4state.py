@@ -12,6 +12,7 @@ ERROR_LINE = re.compile(r"^(ERROR|FATAL|BENCH FAIL|%Error|%Fatal)")
 EXIT_LINE = re.compile(r"^simulator exit (\d+)$")
 CHECKED_LINE = re.compile(r"^(\d+) DS1 bytes checked, (\d+) ring frames, (\d+) errors$")
 CYCLES_LINE = re.compile(r"^FIGURE cycles (\d+)$")
+TOOL_WARNING = re.compile(r"^[a-z]+: warning: ")
 
 
 def say(message):
@@ -123,6 +124,9 @@ def judge_run(out, run):
     errors = [line for line in lines if ERROR_LINE.match(line)]
     if errors:
         reasons.append(f"error lines {len(errors)}, the first: {errors[0]}")
+    # the simulator may end a netlist run with a summary of its own warnings
+    while lines and TOOL_WARNING.match(lines[-1]):
+        lines.pop()
     if not lines or lines[-1] != "BENCH PASS":
         reasons.append("the last line is not BENCH PASS")
 
