@@ -13,7 +13,7 @@ ECO_RTL := $(RTL:rtl/%=$(ECO)/rtl/%)
 ECO_SYN := $(ECO)/syn
 ECO_PNR := $(ECO)/pnr
 
-.PHONY: eco-rtl eco-synth eco-layout eco-checks signoff-eco handoff-eco check-handoff-case-eco check-cases-eco
+.PHONY: eco-rtl eco-synth eco-layout eco-checks signoff-eco handoff-eco check-handoff-case-eco check-cases-eco eco-picture
 
 # Patch a copy of the RTL
 inputs_eco_rtl = $(RTL) $(ECO_PATCHES) $(wildcard eco/bench.json)
@@ -147,3 +147,10 @@ check-cases-eco: $(ECO_PNR)/start_max.spef $(ECO_SYN)/m13_rx.v
 	  grep -q "mismatch u_ds3_engine.ev3_rdi_value" $(ECO_CHECKS)/cases/patch.log \
 	    || { echo "check-cases-eco: the patch check failed without naming ev3_rdi_value"; exit 1; }
 	@echo "check-cases-eco: the patch check fails on the faulty patch, as it must"
+
+# Picture of the ECO layout with the used spares, the new cells and the changed nets marked
+$(ECO_PNR)/layout.png: $(ECO_PNR)/final.odb scripts/layout_picture.py
+	$(KLAYOUT_PYTHON) scripts/layout_picture.py $(ECO_PNR)/final.def $@ --width 1200 \
+	  --mark-cells $(ECO_PNR)/spare_cells.txt --mark-nets $(ECO_PNR)/patched.nets
+
+eco-picture: $(ECO_PNR)/layout.png
