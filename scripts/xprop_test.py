@@ -35,8 +35,8 @@ def prepare(args):
     if args.netlist:
         models = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "sky130A/libs.ref/sky130_fd_sc_hd/verilog"
         files = [str(models / "primitives.v"), str(models / "sky130_fd_sc_hd.v"), args.netlist]
-        defines = ["+define+FUNCTIONAL", "+define+UNIT_DELAY="]
-        say(f"netlist {args.netlist} in place of the RTL")
+        defines = ["+define+FUNCTIONAL", "+define+UNIT_DELAY=", "+define+NETLIST"]
+        say(f"netlist {args.netlist} in place of the RTL; its chain outputs are not counted")
     sources = [args.bench] + ([] if args.netlist else [args.clock_gate]) + [args.sram_model] + files
     missing = [name for name in sources if not Path(name).is_file()]
     if missing:

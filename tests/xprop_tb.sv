@@ -167,7 +167,11 @@ module xprop_tb;
     send_bytes(48);
     repeat (RUN_CYCLES) @(negedge clk);
 
-    unknown_control = unknown_ds1_valid + unknown_ring_out_valid + unknown_ring_out_sof + unknown_scan_out;
+    unknown_control = unknown_ds1_valid + unknown_ring_out_valid + unknown_ring_out_sof;
+`ifndef NETLIST
+    // A netlist's chain outputs carry the chains' last flops, and some of those have no reset
+    unknown_control += unknown_scan_out;
+`endif
     unknown_data = unknown_ds1_payload + unknown_ring_out_data;
     $display("xprop: ring frame out: %0d bytes, %02h %02h %02h %02h %02h %02h %02h %02h", bytes_out,
              frame_out[0], frame_out[1], frame_out[2], frame_out[3], frame_out[4], frame_out[5], frame_out[6], frame_out[7]);
