@@ -93,10 +93,10 @@ $(ECO_PNR)/final.gds: $(ECO_PNR)/final.odb scripts/gds_merge.py
 	  --gds $(PDK_REF)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds 2>&1 | tee $(ECO_PNR)/gds_merge.log
 
 # Timing of the ECO layout on its own extraction, with the paths through the patch
-$(ECO_PNR)/stamps/timing.sum: eco/spare_timing.tcl $(FLOW_SCRIPTS) $(ECO_PNR)/final.odb
+$(ECO_PNR)/stamps/timing.sum: eco/spare_timing.tcl $(FLOW_SCRIPTS) $(ECO_PNR)/final.odb $(ECO_PNR)/spare_report.txt
 $(ECO_PNR)/timing.rpt: $(ECO_PNR)/stamps/timing.sum
 	@rm -f $@
-	export ECO_DEF=$(ECO_PNR)/final.def ECO_TIMING=$@ ECO_CELLS=$(ECO_PNR)/spare_cells.txt; \
+	export ECO_DEF=$(ECO_PNR)/final.def ECO_TIMING=$@ ECO_CELLS=$(ECO_PNR)/spare_cells.txt ECO_LONGEST=$(ECO_PNR)/spare_report.txt; \
 	  $(call place_and_route,eco/spare_timing.tcl,$(ECO_PNR)/timing.log)
 	@test -f $@ || { echo "eco: timing failed, see $(ECO_PNR)/timing.log"; exit 1; }
 	head -3 $@
