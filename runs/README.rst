@@ -296,3 +296,33 @@ Each row is one run of the flow that decided something. The record named in the 
      - 0 (sign-off)
      - 487,868 um2 placed with taps (45.86% on the L), 515,701 um2 final
      - `Release 2.1, release run <r16_release21.rst>`_
+   * - ECO 1 to 4
+     - patches on ec3dbdb's RTL in eco/, on the layout of ec3dbdb (attempts 1 to 4 of the ECO)
+     - ECO layout with every cell of release 2.1 kept: spares connected, changed nets routed on met1 to met3, the ECO's own timing
+     - -7.862, -4.640, -0.751, -0.463 (ECO timing)
+     - not recorded
+     - not recorded
+     - none (changed nets only)
+     - 0 on the changed nets
+     - release 2.1's, 0 cells added; 332, 267, 273 and 240 pins over the slew limit
+     - `Release 2.2, the RDI ECO <r17_release22_eco.rst>`_
+   * - 29
+     - 1ab758b (release 2.2 candidate)
+     - clean checkout: make signoff (SIGNOFF PASS m13_rx, 31 passed), eco-layout, eco-checks, signoff-eco --record (SIGNOFF PASS m13_rx_eco, 30 passed), handoff-eco, check-handoff-case-eco, check-cases, check-cases-eco, eco-picture
+     - +0.623 (sign-off, ECO level)
+     - 0
+     - +0.046 (sign-off, ECO level)
+     - none in the ECO's route of 330 nets
+     - 0 (sign-off)
+     - 516,286 um2 final, 78 buf_4 added
+     - `Release 2.2, release run <r18_release22.rst>`_
+   * - 30
+     - 01df110 (Release 2.2)
+     - as run 29, with the slack of the longest nets in the ECO's timing report: SIGNOFF PASS m13_rx (31 passed) and m13_rx_eco (30 passed), layouts byte for byte those of run 29
+     - +0.623 (sign-off, ECO level)
+     - 0
+     - +0.046 (sign-off, ECO level)
+     - none in the ECO's route of 330 nets
+     - 0 (sign-off)
+     - 516,286 um2 final, 78 buf_4 added
+     - `Release 2.2, release run <r18_release22.rst>`_

@@ -1,5 +1,5 @@
 Release 2.2, the RDI ECO on release 2.1's layout
-===============================================
+================================================
 
 Release 2.2 adds ``RDI`` in ``LINE_STATUS`` bit 3 (interface specification, DS3 M23 and C-bit parity, G.751 E3, Alarms, Registers) as a functional ECO on release 2.1's routed layout, which ``build/pnr`` rebuilds from the same commit. The aim was a metal-only change on release 2.1's spare cells. Four attempts kept every base layer and routed clean, and none met the 0.75 ns slew limit at ss_100C_1v60, so the release adds new buffers in place of fill cells where no spare can drive a net, as the job allows after three attempts. The patch's logic stays on spare cells.
 
@@ -10,7 +10,7 @@ Patch plan
 
 ``make eco-synth`` synthesizes the patched RTL. ``eco/spare_patch.py`` simulates release 2.1's routed netlist and the new synthesis on random and biased patterns, finds the registers whose next state differs (read data bit 3, check bit 15 and the new RDI registers), and checks the gate-level patch (``eco/rdi_patch.py``, written in the spare types) against the new synthesis register by register before any layout step. The nets of release 2.1 that the patch reads are found there by their function.
 
-.. list-table:: Spare cells of the final patch by type, against the layout's
+.. list-table:: Spare cells of the final patch by type (the mapping of release runs 29 and 30), against the spares open to the mapping (those whose pins held wires wall in are left out)
    :header-rows: 1
 
    * - Type
@@ -23,11 +23,11 @@ Patch plan
      - 33
      - 83
    * - nand2_1, nor2_1, a21oi_1, o21ai_1
-     - 21, 13, 4, 1
-     - 83 each
+     - 21, 6, 3, 1
+     - 81, 81, 82, 83
    * - inv_2, xor2_1, buf_2
-     - 7, 1, 25 or more
-     - 83 each
+     - 6, 1, 42
+     - 81, 83, 83
 
 A line-level ``RDI`` with a stored first X-bit would need about 24 flops, and the DS3 engine region has 18 clusters. The first X-bit is therefore kept in check bit 15 of the line's context, which no other use needs between subframes 1 and 3, and only the 12 ``RDI`` flops and the event's 4 stage flops are new. The 33 multiplexers set the spread, one a cluster: 12 for the ``rdi`` holds, 11 for the 12:1 read select, 7 for the E3 alarm bit select, 1 for the X1 store, 1 for the new value and 1 for where the E3 bit lies.
 
@@ -72,4 +72,4 @@ The new buffers
 
 The release keeps the logic on spares and puts a buf_4 in place of a fill_8 (with a fill_2 beside it) for each net or tap that no spare can drive within the limit, at the free fill_8 nearest its driver whose pin sites no held wire covers. The ECO flow times each attempt and gives the nets still over a limit a buffer, or a second one for their far loads, in the next.
 
-Each placed buf_4 is a base-layer change, so ``base_layers`` is not kept. The sign-off keeps placement, the clock tree, ports, pins, pin order and outline, and every layer from via3 up, and the replaced fill cells are listed as ``except`` from the ECO stage's table.
+Each placed buf_4 is a base-layer change, so ``base_layers`` is not kept. The sign-off's frozen check keeps placement, the clock tree, ports, pins, pin order and outline, and the via4 and met5 layers. The changed nets are routed again on met1 to met3 only, so a tapped net that had wire on met4 loses it there, and via3 and met4 change along those nets. In release runs 29 and 30 the ECO used 129 spares and 78 new buf_4 cells (29 near the alarm stage, 27 in the DS3 engine, 19 in the DS2 engine, 2 near the ring node and 1 near the line input), changed 330 nets, of which 139 lost their wires, and held the other 42,648 (runs/r18_release22.rst). The shortfall stands in the pending list as ``metal_only``.
