@@ -239,17 +239,17 @@ The remote defect indication (release 2.2) was reviewed before its layout, by a 
      - An E3 line at phase 3 to 7 carries its alarm bit in byte 0 of set I, but the alarm bit was judged at byte 1. In frame, ``RDI`` changed one line byte late, and at an entry whose byte 1 follows in the next cycle, the framer drops byte 1 and the entry frame went unjudged.
      - serious
      - The alarm bit is taken from the byte that carries it, bit (phase + 5) mod 8 of the byte, and judged only in frame, because the byte that completes an entry still carries the hunt's phase. The specification says exactly which entry frames count.
-     - the bench's rdi_entry run; the interface specification (G.751 E3)
+     - the bench's rdi_entry test; the interface specification (G.751 E3)
    * - V2
      - A byte that the framer drops after an override still has an out-of-frame context, so it would clear ``RDI`` right after the byte before set it.
      - serious
      - An RDI event needs ``active``, which no dropped byte has, and a byte that judges ``RDI`` carries the judged value even while its line is out of frame.
-     - equivalence of the patched netlist to the patched RTL; the bench's rdi_entry run
+     - equivalence of the ECO netlist to the patched RTL; the bench's rdi_entry test
    * - V3
      - A 12:1 select on four address bits answers for codes 12 to 15 too, so reads of 0x002C to 0x002F would show bit 3.
      - serious
      - Bit 3 is set only for a found LINE_STATUS address with an index below 12, as the other status bits are. The gate-level patch has the same term.
-     - the bench's registers run (reads of every address), equivalence
+     - the bench's rdi_unmapped test (LINE_STATUS 12 to 15 read between lines with RDI set), equivalence
    * - V4
      - Spare flops near the ring node run on ``ring_clk``, so an ``rdi`` flop there would sample a one-cycle event of ``clk``.
      - serious
@@ -264,7 +264,7 @@ The remote defect indication (release 2.2) was reviewed before its layout, by a 
      - X1 in check bit 15 might leak into the P-bit check or E3's bad-frame count.
      - moderate
      - X1 is written only by a DS3 byte checked in frame, at subframe 1, and P1 overwrites it at subframe 3 before any use. An entry clears the check field, and every ``LINE_CFG`` write restarts the context, so an E3 line never sees it.
-     - the bench's errors run (P and CP errors in frame); rdi_restart (mode change between the X-bits)
+     - the bench's errors run (P and CP errors in frame); its rdi_restart test (a mode change between the X-bits)
    * - V7
      - The nearest reset leaf of a used flop might belong to the ring reset tree.
      - moderate
@@ -299,7 +299,7 @@ The remote defect indication (release 2.2) was reviewed before its layout, by a 
      - The specification's cycle relation between OOF and ``RDI`` referred to a decision that cannot be seen at the ports.
      - moderate
      - The specification gives the edge from the pin register.
-     - the bench's rdi_timing run
+     - the bench's rdi_timing test
    * - V14
      - Wording: "shows RDI at 0 from its entry on" read against the E3 entry rule, and the entry exception applies only where the signal ends a byte.
      - minor
@@ -309,4 +309,4 @@ The remote defect indication (release 2.2) was reviewed before its layout, by a 
      - A ``LINE_CFG`` write does not clear the ``rdi`` flop at once.
      - minor
      - The status word shows ``rdi`` only while the line is in frame, and a line re-enters frame only after thousands of bytes out of frame, each of which clears the flop, so the register reads 0 from the write on.
-     - the bench's rdi_restart run
+     - the bench's rdi_restart test

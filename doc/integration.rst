@@ -12,6 +12,39 @@ Every figure below that comes from a run names it. Run 28 is the release run of 
 
 which prints each table below from that run's ``report.json`` and timing folders, the hand-off views and the layout's scan chain list. The SPEF comparison comes from ``spef_comparison.txt`` and the timing model figures from ``readback.txt`` in the hand-off folder.
 
+What changed for you in release 2.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.2 is a functional ECO on release 2.1's routed layout that adds the far end's remote defect indication. For the chip:
+
+* The register map gains one bit: ``LINE_STATUS`` n bit 3 is ``RDI`` (interface specification, Registers). It reads 0 while the line is out of frame or disabled, and the register's reset value stays 0x7F1. No port, register or counter is added, and every other bit keeps its meaning.
+* The footprint and the LEF are unchanged: the outline, the pins with their layers and shapes, and the pin order are release 2.1's, which the sign-off's frozen check holds against release 2.1's routed DEF.
+* Masks that change: li1, met1, via, met2, via2 and met3 along the changed nets, via3 and met4 where 19 tapped nets had wire and were routed again below it, and the base layers (diffusion to li1) where 78 new buf_4 cells take the places of fill cells. via4 and met5 are release 2.1's. Every cell of release 2.1 keeps its place and master, and the clock tree is unchanged.
+* The netlist, GDS, SPEF and timing models are new. Take the views of run 30 (``make handoff-eco``), whose read-back matched the routed design within 7.9 ps at every port. The port budgets are met, and the clock's mean arrival, from which they count, moved by 29 ps at ss (figures below).
+* The spare map marks the spares that the ECO used, with the net each drives (see Spare cells).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.1 (run 28)
+     - Release 2.2 (run 30)
+   * - Setup slack at ss_100C_1v60, functional mode
+     - +0.642 ns
+     - +0.623 ns
+   * - Hold slack at ff_n40C_1v95
+     - +0.047 ns
+     - +0.046 ns
+   * - Mean arrival of clk at ss_100C_1v60, port skew
+     - 4.334 ns, 0.384 ns
+     - 4.363 ns, 0.392 ns
+   * - Cells, standard-cell area
+     - 43,026, 515,701 um2
+     - 43,104, 516,286 um2
+   * - Power at the workload (estimate)
+     - 75.7 mW
+     - 75.95 mW
+
 What changed for you in release 2.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -557,7 +590,9 @@ The block carries spare cells for metal-only fixes, in 83 clusters spread over t
 * every synthesized cell within 128 um of a cluster's centre (the layout's own buffers and repeaters up to 533 um, which the check does not judge)
 * clusters by region: buffer stage 27, DS2 engine 20, DS3 engine 18, alarm stage 11, ring node 2, line input 1, and 4 among cells of no one unit
 
-A metal-only fix takes the spare's inputs off their tie net, wires them and its output into the logic on metal and vias only, and leaves every base layer as it is. The functional ECO flow of the block (``eco/``) derives a gate-level patch from changed RTL and applies it to the routed database.
+A metal-only fix takes the spare's inputs off their tie net, wires them and its output into the logic on metal and vias only, and leaves every base layer as it is. The functional ECO flow of the block (``eco/``) maps a gate-level patch in the spare types onto the placed spares, checks it against the synthesis of the changed RTL and routes only the changed nets.
+
+Release 2.2 used 129 spares (buf_2 42, mux2_1 33, nand2_1 21, sdfrtp_1 16, inv_2 6, nor2_1 6, a21oi_1 3, o21ai_1 1, xor2_1 1), and their map (``m13_rx_spares.csv``, column ``drives``) names the net each now drives. The spares left, by type and region, are in the ECO's spare report (``build/eco/pnr/spare_report.txt``). Spares of drive 1 and 2 about 225 um apart reach too little at 80 MHz for a patch of this size: release 2.2 needed 78 new buf_4 cells beside them. A later metal-only fix of a few gates near one cluster remains practical.
 
 Cell list
 ---------
