@@ -143,4 +143,5 @@ What was not run or is open
 * via3 and met4 change along 19 tapped nets that the ECO routed again on met1 to met3 (README, open items).
 * The bench time of both levels is over the plan's 40 s.
 * The spare report's table of spares left counts only the flops on ``clk``, which the mapping may use, and leaves out the 2 spare flops on ``ring_clk`` near the ring node.
+* The reset tree report (``make check-reset-tree``) ran on release 2.1's layout only. The ECO layout's recovery and removal come from its sign-off slack (+7.13 ns and +0.217 ns at worst).
 * ``make equivalence`` (the placed netlist against the RTL) was not run for release 2.1 in this run. The sign-off's equiv and rtl checks of both levels passed.
