@@ -58,18 +58,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=saturation",
-      "+test=e3_mixed",
-      "+test=errors",
-      "+test=alarms",
-      "+test=backpressure",
-      "+test=registers",
-      "+test=stopped_clock,ds2_alone,line_restart,ais_periods",
-      "+test=core_reset,ring_reset",
-      "+test=defaults",
-      "+test=restarts",
-      "+test=restart_traffic,line_entry"
+      "+test=workload +rdi",
+      "+test=saturation +rdi",
+      "+test=e3_mixed,rdi_lines +rdi",
+      "+test=errors +rdi",
+      "+test=alarms +rdi",
+      "+test=backpressure +rdi",
+      "+test=registers +rdi",
+      "+test=stopped_clock,ds2_alone,line_restart,ais_periods +rdi",
+      "+test=core_reset,ring_reset +rdi",
+      "+test=defaults,rdi_entry,rdi_unmapped +rdi",
+      "+test=restarts +rdi",
+      "+test=restart_traffic,line_entry,rdi_restart,rdi_timing +rdi"
     ]
   },
   "spec": "doc/interface.rst",

@@ -24,6 +24,8 @@ module m13_alarm (
   input  logic        ev3_p_error,
   input  logic        ev3_cp_error,
   input  logic        ev3_febe,
+  input  logic        ev3_rdi,
+  input  logic        ev3_rdi_value,
 
   // DS2 engine
   input  logic [83:0] ds2_oof,
@@ -58,11 +60,14 @@ module m13_alarm (
   // The clock also runs during reset, so that a simulation that starts with the reset already
   // low, and so sees no reset edge, still clears the gated flops.
   logic gclk;
+  logic ds3_event;
   logic events_in;
   logic events_held;
   logic clock_enable;
 
-  assign events_in    = lb_valid | ev3_valid | ev2_valid | ev_dropped | ev_overflow;
+  // An RDI event of the DS3 engine counts as an event of its line
+  assign ds3_event    = ev3_valid | ev3_rdi;
+  assign events_in    = lb_valid | ds3_event | ev2_valid | ev_dropped | ev_overflow;
   assign clock_enable = events_in | events_held | alarm_rd_en | (|cfg_restart) | ~rst_n;
 
   m13_clock_gate u_clock_gate (
@@ -98,7 +103,7 @@ module m13_alarm (
       events_held <= events_in;
       byte_valid  <= lb_valid;
       for (int line = 0; line < LINES; line++) begin
-        ds3_hit[line] <= ev3_valid && ev3_line == 4'(line);
+        ds3_hit[line] <= ds3_event && ev3_line == 4'(line);
         ds2_hit[line] <= ev2_valid && ev2_line == 4'(line);
       end
       dropped  <= ev_dropped;
@@ -339,6 +344,28 @@ module m13_alarm (
     end
   end
 
+  // Keep each line's RDI, which the DS3 engine's events set and clear
+  // It reads 0 while the line is out of frame, whose bytes clear it two cycles later.
+  logic             rdi_hit;
+  logic             rdi_new;
+  logic [LINES-1:0] rdi;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rdi_hit <= 1'b0;
+      rdi_new <= 1'b0;
+      rdi     <= '0;
+    end else begin
+      rdi_hit <= ev3_rdi;
+      rdi_new <= ev3_rdi_value;
+      for (int line = 0; line < LINES; line++) begin
+        if (rdi_hit && ds3_hit[line]) begin
+          rdi[line] <= rdi_new;
+        end
+      end
+    end
+  end
+
   // Build each line's status word, with DS2 4 to 6 of an E3 line reading 0
   // The DS2 engine restarts a line's DS2 flags one cycle after the line enters frame, and until
   // then they hold what they had before the line lost frame. The status word shows the DS2s out
@@ -353,7 +380,7 @@ module m13_alarm (
     assign ds2_mask          = line_e3[line] ? 7'h0F : 7'h7F;
     assign ds2_oof_bits      = (ds2_oof[7*line +: 7] | {7{line_oof[line] | line_frame_start[line]}}) & ds2_mask;
     assign ds2_ais_bits      = ds2_ais[7*line +: 7] & ~{7{line_frame_start[line]}} & ds2_mask;
-    assign line_status[line] = {14'h0, ds2_ais_bits, ds2_oof_bits, 1'b0, ais[line], lof[line], line_oof[line]};
+    assign line_status[line] = {14'h0, ds2_ais_bits, ds2_oof_bits, rdi[line] & ~line_oof[line], ais[line], lof[line], line_oof[line]};
   end
 
   // Read port

@@ -25,7 +25,9 @@ module m13_ds3_engine (
   output logic [3:0]  ev3_f_errors,
   output logic        ev3_p_error,
   output logic        ev3_cp_error,
-  output logic        ev3_febe
+  output logic        ev3_febe,
+  output logic        ev3_rdi,
+  output logic        ev3_rdi_value
 );
 
   localparam int LINES = 12;
@@ -354,6 +356,13 @@ module m13_ds3_engine (
   logic        ev_cp;
   logic        ev_febe;
 
+  logic        rdi_x;
+  logic        rdi_e3;
+  logic        rdi_alarm;
+  logic        rdi_judge;
+  logic        rdi_value;
+  logic        rdi_event;
+
   logic        ov_state_en;
   logic [2:0]  ov_state;
   logic        ov_pass_en;
@@ -623,6 +632,27 @@ module m13_ds3_engine (
       enter   = 1'b0;
     end
 
+    // Judge the remote defect indication
+    // X1 waits in check bit 15 for X2. That bit holds P1 only from subframe 3 to the end of the
+    // M-frame, and X1 and X2 lie in subframes 1 and 2.
+    rdi_x = is_xpm && !e3 && s2_state == ST_INFRAME && s2_ovh_sub[2:1] == 2'd0;
+    if (rdi_x && !s2_ovh_sub[0]) begin
+      check_out[15] = ovh_value;
+    end
+
+    // The E3 alarm bit is bit 11 of set I, in byte 0 of the set from phase 3 on and in byte 1
+    // before. For an E3 line the overhead decode of byte 0 of set I is is_xpm. The byte that
+    // completes an entry still has the hunt's phase, so only bytes checked in frame are judged.
+    rdi_alarm = s2_data[3'(s2_phase + 3'd5)];
+    rdi_e3    = e3 && s2_state == ST_INFRAME
+             && ((s2_phase >= 3'd3) ? is_xpm : (s2_blk[1:0] == 2'd0 && s2_pos[5:0] == 6'd1));
+    rdi_judge = (rdi_x && s2_ovh_sub[0] && ovh_value == check_in[15]) || rdi_e3;
+    rdi_value = e3 ? rdi_alarm : !ovh_value;
+
+    // Every byte of a line out of frame clears it, the one that brings the line into frame
+    // included unless it judges it, so that the line enters frame with RDI at 0
+    rdi_event = active && (rdi_judge || s2_state != ST_INFRAME);
+
     // Set up the hunt RAM operation
     op_excl = '0;
     if (s2_cand_excl && s2_slot == s2_cand_slot) begin
@@ -874,6 +904,18 @@ module m13_ds3_engine (
     end
   end
 
+  // The RDI event travels beside the line's other events to the alarm stage, which takes either
+  // as an event of the line
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ev3_rdi       <= 1'b0;
+      ev3_rdi_value <= 1'b0;
+    end else begin
+      ev3_rdi       <= rdi_event;
+      ev3_rdi_value <= rdi_judge && rdi_value;
+    end
+  end
+
   always_ff @(posedge eclk) begin
     ev3_line     <= s2_line;
     ev3_f_errors <= ev_f;
@@ -883,6 +925,6 @@ module m13_ds3_engine (
   end
 
   // Run the gated clocks during reset, so that the flops behind them are reset even without a falling edge of rst_n
-  assign engine_en = lin_valid || s2_valid || hunt_busy || accum_busy || ev3_valid || |line_frame_start || !rst_n;
+  assign engine_en = lin_valid || s2_valid || hunt_busy || accum_busy || ev3_valid || ev3_rdi || |line_frame_start || !rst_n;
 
 endmodule

@@ -107,6 +107,8 @@ module m13_rx #(
   logic        ev3_p_error;
   logic        ev3_cp_error;
   logic        ev3_febe;
+  logic        ev3_rdi;
+  logic        ev3_rdi_value;
 
   // DS2 engine outputs
   logic [83:0] ds2_oof;
@@ -173,7 +175,9 @@ module m13_rx #(
     .ev3_f_errors     (ev3_f_errors),
     .ev3_p_error      (ev3_p_error),
     .ev3_cp_error     (ev3_cp_error),
-    .ev3_febe         (ev3_febe)
+    .ev3_febe         (ev3_febe),
+    .ev3_rdi          (ev3_rdi),
+    .ev3_rdi_value    (ev3_rdi_value)
   );
 
   m13_ds2_engine u_ds2_engine (
@@ -250,6 +254,8 @@ module m13_rx #(
     .ev3_p_error  (ev3_p_error),
     .ev3_cp_error (ev3_cp_error),
     .ev3_febe     (ev3_febe),
+    .ev3_rdi      (ev3_rdi),
+    .ev3_rdi_value (ev3_rdi_value),
     .ds2_oof      (ds2_oof),
     .ds2_ais      (ds2_ais),
     .ev2_valid    (ev2_valid),
