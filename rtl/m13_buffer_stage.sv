@@ -757,6 +757,8 @@ module m13_buffer_stage (
   // RAMs
   m13_sram_32x512 u_ds1_ctx_ram (
     .clk     (gclk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
     .wr_en   (ctx_wr_en),
     .wr_addr (ctx_wr_addr),
     .wr_mask (4'hf),
@@ -768,6 +770,8 @@ module m13_buffer_stage (
 
   m13_sram_8x1024 u_bitbuf_ram0 (
     .clk     (gclk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
     .wr_en   (buf_wr_en0),
     .wr_addr (buf_wr_addr),
     .wr_data (buf_wr_data),
@@ -778,6 +782,8 @@ module m13_buffer_stage (
 
   m13_sram_8x1024 u_bitbuf_ram1 (
     .clk     (gclk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
     .wr_en   (buf_wr_en1),
     .wr_addr (buf_wr_addr),
     .wr_data (buf_wr_data),

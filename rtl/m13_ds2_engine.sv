@@ -1088,6 +1088,8 @@ module m13_ds2_engine (
   // RAMs
   m13_sram_32x256 u_ds2_ctx_ram (
     .clk     (gclk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
     .wr_en   (ctx_wr_en),
     .wr_addr (ctx_wr_addr),
     .wr_mask (4'hf),
@@ -1099,6 +1101,8 @@ module m13_ds2_engine (
 
   m13_sram_32x512 u_ds2_hunt_ram (
     .clk     (gclk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
     .wr_en   (hunt_wr_en),
     .wr_addr (hunt_wr_addr),
     .wr_mask (hunt_wr_mask),
