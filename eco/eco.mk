@@ -1,9 +1,10 @@
 # Functional ECO on the routed layout
 #
-# The RTL and scripts build release 2.1's layout in build/pnr. The ECO applies the RTL patches of
-# eco/ to a copy of the RTL and synthesizes that copy. The gate-level patch, written in the types
-# of the spare cells, is mapped onto the spares that build/pnr placed, checked against that
-# synthesis and connected on the routed database, and only the changed nets are routed again.
+# The RTL and scripts build the release layout in build/pnr. An ECO applies the RTL patches of
+# eco/ to a copy of the RTL and synthesizes that copy. Its gate-level patch (ECO_PATCH), written in
+# the types of the spare cells, is mapped onto the spares that build/pnr placed, checked against
+# that synthesis and connected on the routed database, and only the changed nets are routed again.
+# eco/ holds no patch between ECOs, so the layout targets stop until one is named.
 
 ECO := $(BUILD)/eco
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
@@ -43,9 +44,16 @@ $(ECO_SYN)/m13_rx.v: $(ECO)/design.json $(KIT_FILES) $(SDC) tools/synth.tcl tool
 
 eco-synth: $(ECO_SYN)/m13_rx.v
 
-# Metal-only ECO on release 2.1's routed layout: the patch on its spare cells
+# Metal-only ECO on the routed layout: the patch on its spare cells
 # Each stage reruns when the content of its inputs changes, as the layout stages do.
-ECO_PATCH := eco/rdi_patch.py
+ECO_PATCH ?=
+# The patch's own faulty copy for check-cases-eco, and the net that the check must name
+ECO_PATCH_FAULT ?=
+ECO_PATCH_FAULT_NET ?=
+# Spares that a development run found walled in by the route, and nets that its timing asked to buffer
+ECO_WALLED := $(wildcard eco/spare_walled.txt)
+ECO_FEEDBACK := $(wildcard eco/spare_feedback.txt)
+ECO_CONFIG ?= signoff/m13_rx_eco.toml
 ECO_TOOLS := eco/netsim.py eco/spare_patch.py $(ECO_PATCH)
 ECO_LIBERTY_TT := $(CELLS)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 export ECO_TOP_LAYER ?= met3
@@ -68,14 +76,15 @@ $(ECO_PNR)/start_max.spef: $(ECO_PNR)/stamps/start.sum
 # Map the patch onto the spares, connect them on the routed database, route the changed nets
 # with every other wire held, and splice and check the result, leaving out spares whose pins the
 # route could not reach
-$(ECO_PNR)/stamps/layout.sum: $(ECO_TOOLS) eco/spare_flow.py eco/spare_walled.txt eco/spare_feedback.txt eco/spare_eco.tcl eco/spare_route.tcl eco/def_splice.py \
+$(ECO_PNR)/stamps/layout.sum: $(ECO_TOOLS) eco/spare_flow.py $(ECO_WALLED) $(ECO_FEEDBACK) eco/spare_eco.tcl eco/spare_route.tcl eco/def_splice.py \
   eco/spare_finish.tcl $(FLOW_SCRIPTS) $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/final.v $(FLOW_OUT)/final.def $(ECO_SYN)/m13_rx.v \
   $(ECO_PNR)/start_max.spef
 $(ECO_PNR)/final.odb: $(ECO_PNR)/stamps/layout.sum
 	@rm -f $@
+	@test -n "$(ECO_PATCH)" || { echo "eco: no gate-level patch is named (ECO_PATCH), so there is no ECO to lay out"; exit 1; }
 	export ECO_START=$(FLOW_OUT)/6_final.odb; \
-	python3 eco/spare_flow.py --out $(ECO_PNR) --layout-command "$(LAYOUT_COMMAND)" --walled eco/spare_walled.txt \
-	  $(if $(ECO_REPAIR_BUFFER),--feedback-seed eco/spare_feedback.txt) -- \
+	python3 eco/spare_flow.py --out $(ECO_PNR) --layout-command "$(LAYOUT_COMMAND)" $(ECO_WALLED:%=--walled %) \
+	  $(if $(ECO_REPAIR_BUFFER),$(ECO_FEEDBACK:%=--feedback-seed %)) -- \
 	  --start $(FLOW_OUT)/final.v --start-def $(FLOW_OUT)/final.def --new $(ECO_SYN)/m13_rx.v \
 	  --patch $(ECO_PATCH) --liberty $(ECO_LIBERTY_TT) --liberty-slow $(CELLS)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
 	  $(ECO_REPAIR_BUFFER:%=--repair-buffer %) \
@@ -123,11 +132,12 @@ eco-checks: $(ECO_CHECKS)/passed
 # Whole sign-off of the ECO level
 signoff-eco: $(ECO_PNR)/final.gds $(ECO_PNR)/timing.rpt $(ECO_CHECKS)/passed
 	python3 scripts/check_cells.py $(ECO_PNR)/final.v --approved $(KIT)/approved.txt
-	signoff run signoff/m13_rx_eco.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/eco
+	@test -f $(ECO_CONFIG) || { echo "eco: no sign-off configuration $(ECO_CONFIG) for an ECO level"; exit 1; }
+	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/eco
 
 # Hand-off views of the ECO layout, with the used spares marked in the spare map
 ECO_HANDOFF := HANDOFF_LAYOUT=$(ECO_PNR) HANDOFF_DB=$(ECO_PNR)/final.odb HANDOFF_SIGNOFF=$(BUILD)/signoff/eco \
-	HANDOFF_CONFIG=signoff/m13_rx_eco.toml HANDOFF_SYNTH=$(ECO_SYN)/m13_rx.v HANDOFF_USED=$(ECO_PNR)/spare_report.txt
+	HANDOFF_CONFIG=$(ECO_CONFIG) HANDOFF_SYNTH=$(ECO_SYN)/m13_rx.v HANDOFF_USED=$(ECO_PNR)/spare_report.txt
 
 handoff-eco:
 	$(MAKE) --no-print-directory handoff $(ECO_HANDOFF)
@@ -137,15 +147,17 @@ check-handoff-case-eco:
 
 # The patch check must fail on a patch with one wrong input
 check-cases-eco: $(ECO_PNR)/start_max.spef $(ECO_SYN)/m13_rx.v
+	@test -n "$(ECO_PATCH_FAULT)" -a -n "$(ECO_PATCH_FAULT_NET)" \
+	  || { echo "check-cases-eco: no faulty patch is named (ECO_PATCH_FAULT, ECO_PATCH_FAULT_NET)"; exit 1; }
 	@mkdir -p $(ECO_CHECKS)/cases
 	status=0; python3 eco/spare_patch.py --start $(FLOW_OUT)/final.v --start-def $(FLOW_OUT)/final.def --new $(ECO_SYN)/m13_rx.v \
-	  --patch tests/cases/rdi_patch_fault.py --liberty $(ECO_LIBERTY_TT) --liberty-slow $(CELLS)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	  --patch $(ECO_PATCH_FAULT) --liberty $(ECO_LIBERTY_TT) --liberty-slow $(CELLS)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
 	  --start-spef $(ECO_PNR)/start_max.spef --hold scan_en=0 --hold test_mode=0 --anneal-steps 2000 --assign-rounds 2 \
 	  --tcl $(ECO_CHECKS)/cases/connect.tcl --report $(ECO_CHECKS)/cases/report.txt --netlist-out $(ECO_CHECKS)/cases/patch.v \
 	  > $(ECO_CHECKS)/cases/patch.log 2>&1 || status=$$?; tail -3 $(ECO_CHECKS)/cases/patch.log; \
 	  if [ $$status -ne 1 ]; then echo "check-cases-eco: the patch check passed a patch with a wrong input"; exit 1; fi; \
-	  grep -q "mismatch u_ds3_engine.ev3_rdi_value" $(ECO_CHECKS)/cases/patch.log \
-	    || { echo "check-cases-eco: the patch check failed without naming ev3_rdi_value"; exit 1; }
+	  grep -q "mismatch $(ECO_PATCH_FAULT_NET)" $(ECO_CHECKS)/cases/patch.log \
+	    || { echo "check-cases-eco: the patch check failed without naming $(ECO_PATCH_FAULT_NET)"; exit 1; }
 	@echo "check-cases-eco: the patch check fails on the faulty patch, as it must"
 
 # Picture of the ECO layout with the used spares, the new cells and the changed nets marked

@@ -30,8 +30,6 @@ step model python3 model/test_model.py
 step kit make kit
 step cell_list_fails_on_bad_input make check-cell-list
 step signoff_function signoff run signoff/m13_rx.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
-step eco_rtl make eco-rtl
-step eco_bench signoff run signoff/m13_rx_eco.toml --only lock,design,bench --out build/signoff/ci_eco_bench
 step place make place
 step floorplan make check-floorplan
 step spare_map python3 scripts/spare_map.py build/pnr/3_place.def --plan build/pnr/spare_plan.txt --synth build/syn/m13_rx.v --out build/ci/spares.csv

@@ -1,19 +1,0 @@
-# Release 2.2: the remote defect indication as a functional ECO on release 2.1's routed layout
-include = ["signoff/m13_rx.limits.toml", "signoff/m13_rx_block.toml"]
-design = "build/eco/design.json"
-
-# The ECO layout and the netlist synthesized from the patched RTL
-[files]
-synth = "build/eco/syn/m13_rx.v"
-def = "build/eco/pnr/final.def"
-gds = "build/eco/pnr/final.gds"
-
-# The patch's logic is on spare cells of release 2.1, and new buffers stand in place of fill
-# cells where no spare can drive a net within the slew limit, so the base layers change there.
-# Only the changed nets are routed again, on met1 to met3, which removes the via3 and met4 wires
-# of the tapped nets that had them.
-[frozen]
-start = "build/pnr/final.def"
-keep = ["placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["via4", "met5"]
-reason = "every cell of release 2.1 keeps its place and master, and new buffers take the places of fill cells (build/eco/pnr/spare_report.txt, New cells); the via4 and met5 masks are those of release 2.1"
