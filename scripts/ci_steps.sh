@@ -29,6 +29,8 @@ step() {
 step model python3 model/test_model.py
 step kit make kit
 step cell_list_fails_on_bad_input make check-cell-list
+step sram_gate make check-sram-gate
+step sram_gate_fails_on_bad_input bash -c '! make check-sram-gate SRAM_GATE_OUT=build/checks/cases/sram_gate SRAM_GATE_WRAPPER=tests/cases/sram_gate_write_only.sv'
 step signoff_function signoff run signoff/m13_rx.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 step place make place
 step floorplan make check-floorplan

@@ -7,9 +7,26 @@ CHECK_PNR ?= $(or $(FLOW_OUT),build/pnr)
 CHECK_ODB ?= $(lastword $(wildcard $(addprefix $(CHECK_PNR)/,3_place.odb 4_cts.odb 5_route.odb final.odb)))
 CHECK_DEF ?= $(lastword $(wildcard $(addprefix $(CHECK_PNR)/,3_place.def 4_cts.def 5_route.def final.def)))
 
-.PHONY: check-reset-tree checks check-scan check-xprop check-bench-4state check-bench-4state-short check-hold-buffers check-clocks check-cases
+.PHONY: check-reset-tree checks check-sram-gate check-scan check-xprop check-bench-4state check-bench-4state-short check-hold-buffers check-clocks check-cases
 
-checks: check-xprop check-bench-4state check-scan check-hold-buffers check-clocks
+checks: check-sram-gate check-xprop check-bench-4state check-scan check-hold-buffers check-clocks
+
+# SRAM port clocks: edges only in cycles that use a port, and the read data held while stopped
+SRAM_GATE_OUT ?= $(CHECKS)/sram_gate
+SRAM_GATE_WRAPPER ?= rtl/m13_sram_32x512.sv
+
+check-sram-gate:
+	@mkdir -p $(SRAM_GATE_OUT)
+	printf '%s\n' tests/sram_gate_tb.sv tests/models/sdlclkp_model.v tb/models/m13_sram_model.v rtl/m13_clock_gate.sv \
+	  $(SRAM_GATE_WRAPPER) > $(SRAM_GATE_OUT)/files.f
+	rm -f $(SRAM_GATE_OUT)/sim.log
+	$(call simulate_pinned,$(SRAM_GATE_OUT)/files.f,sram_gate_tb,1,$(SRAM_GATE_OUT)/sim.log) \
+	  || echo "simulator exit $$?" >> $(SRAM_GATE_OUT)/sim.log
+	@if grep -q "^sram_gate: PASS" $(SRAM_GATE_OUT)/sim.log && ! grep -qi "error\|FAIL\|simulator exit" $(SRAM_GATE_OUT)/sim.log; then \
+	  echo "check-sram-gate: PASS"; \
+	else \
+	  echo "check-sram-gate: FAIL, see $(SRAM_GATE_OUT)/sim.log"; exit 1; \
+	fi
 
 # Unknown outputs after reset, on the RTL
 XPROP_SEED ?= 1
@@ -105,6 +122,12 @@ check-clocks:
 # Each check must fail on its faulty input
 check-cases:
 	@echo "check-cases: each check below must fail"
+	status=0; $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-sram-gate SRAM_GATE_OUT=$(CHECKS)/cases/sram_gate \
+	  SRAM_GATE_WRAPPER=tests/cases/sram_gate_write_only.sv > $(CHECKS)/cases/sram_gate.log 2>&1 || status=$$?; \
+	  grep "^sram_gate: FAIL\|check-sram-gate" $(CHECKS)/cases/sram_gate.log; \
+	  if [ $$status -eq 0 ]; then echo "check-cases: the SRAM gate test passed a write gate that stops in read cycles"; exit 1; fi; \
+	  grep -q "read and write of address 9" $(CHECKS)/cases/sram_gate/sim.log \
+	    || { echo "check-cases: the SRAM gate test failed without the model's collision at address 9"; exit 1; }
 	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-xprop XPROP_OUT=$(CHECKS)/cases/xprop \
 	  XPROP_SWAP=rtl/m13_reset_sync.sv=tests/cases/xprop_reset_sync_stuck.sv
 	mkdir -p $(CHECKS)/cases/bench_4state
