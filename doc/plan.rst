@@ -341,6 +341,99 @@ Every clock gate is a sky130_fd_sc_hd__sdlclkp_2 behind the ``m13_clock_gate`` w
 
 The gate of a group sits behind its unit's gate, except the DS3 byte fields' gate, which takes ``clk`` beside the line context's gate, and every condition that opens a group's gate also opens its unit's gate. A group gets a gate only where each of its flops is written whole under every condition of the enable, so that dropping the hold multiplexer changes no value. For that reason the buffer stage's ring read index, fresh flag, pending count and tag lanes keep their multiplexers, because they change under other conditions than the tag. Every gate in front of flops with a reset is also enabled while ``rst_n`` is low, so those flops are cleared even in a simulation that starts with the reset already low, where they see no reset edge. No group gate is open through the buffer stage's sweep. The DS2 period counts share their key's gate and load unknown values while the reset holds it open, which is harmless because the ``LINE_CFG`` write that enables a line restarts it and clears them. The gates of the buffer stage's queue and FIFO entries have no reset term, because those flops have no reset. The test enable of every gate is ``scan_en``, so every flop shifts. In capture cycles ``scan_en`` is 0 and ``test_mode`` 1, so every gate follows its functional enable, which the ``func`` constraints time. The DS2 engine's RAMs and the buffer stage's RAMs are clocked from their unit's gated clock, and the DS3 hunt RAM from ``clk``. Synthesis keeps all 302 gates.
 
+Power
+-----
+
+The block's power budget is 68.0 mW at the workload, the specification's limit. It is the sign-off's power figure: the bench's workload run on the final netlist with its extracted parasitics, at tt_025C_1v80, with the specification's fixed estimate of 5 mW added for each SRAM macro. Release 2.2 drew 75.95 mW by that measure (run 30), and 46.26 mW of it was in the macros: the 30 mW estimate and 16.26 mW of Liberty power.
+
+The macros' typical views charge a fixed energy on every edge of a port's clock pin, whatever its chip select does: 13.8 pJ an edge for the 512 x 32 macro, 9.6 pJ for 256 x 32 and 9.4 pJ for 1024 x 8. At 80 MHz a port whose clock runs in every cycle draws 2.21, 1.53 and 1.50 mW. Release 2.2 ran all 12 clock pins in every cycle that their unit's gate was open, while the ports read or wrote in few of them.
+
+.. list-table:: SRAM ports at the workload (run 30)
+   :header-rows: 1
+
+   * - Macro
+     - Port
+     - Clock edges, share of cycles
+     - Accesses, share of cycles
+     - mW in run 30
+     - mW with the port gated
+   * - DS3 hunt RAM (512 x 32)
+     - write / read
+     - 100% / 100%
+     - 4.3% / 3.7%
+     - 2.21 / 2.21
+     - 0.18 / 0.08
+   * - DS2 hunt RAM (512 x 32)
+     - write / read
+     - 86% / 86%
+     - 49.7% / 21.9%
+     - 1.89 / 1.89
+     - 1.6 / 0.48
+   * - DS2 context RAM (256 x 32)
+     - write / read
+     - 86% / 86%
+     - 67.5% / 67.5%
+     - 1.32 / 1.32
+     - 1.04 / 1.04
+   * - DS1 context RAM (512 x 32)
+     - write / read
+     - 51% / 51%
+     - 35.9% / 35.7%
+     - 1.13 / 1.13
+     - 0.79 / 0.79
+   * - Bit buffers 0 and 1 (1024 x 8)
+     - write / read
+     - 51% / 51%
+     - 0 / 0
+     - 0.77 / 0.77 each
+     - 0 / 0
+
+The access shares are the chip selects' time at 0 in the workload's activity. The gated write port of a hunt RAM also runs in read cycles (below), so its figure counts the cycles with a read or a write. The bit buffers carry no data in the workload, which has no line without its DS1s in the ring.
+
+Budget
+~~~~~~
+
+.. list-table:: Power by class, mW at the workload
+   :header-rows: 1
+
+   * - Class
+     - Release 2.2 (run 30)
+     - Release 3.0 budget
+   * - SRAM macros, fixed estimate
+     - 30.00
+     - 30.00
+   * - SRAM macros, Liberty power
+     - 16.26
+     - 6.5
+   * - Clock network
+     - 11.30
+     - 11.5
+   * - Sequential
+     - 9.91
+     - 10.0
+   * - Combinational
+     - 8.48
+     - 8.6
+   * - Total
+     - 75.95
+     - 66.6
+
+The SRAM line is the table above with 10% added. The clock line gains the 12 new gates, and the sequential and combinational lines gain the RDI logic, which release 2.2 carried on spare cells. That leaves 1.4 mW of the 68.0 mW unspent. The runs record Power breakdown splits run 30's figures by unit, by gate and by SRAM port.
+
+SRAM port clocks
+~~~~~~~~~~~~~~~~
+
+Each SRAM wrapper has two clock gates of its own, one for each port, fed by the clock of its unit (the unit's gated clock where it has one). The read port's gate is enabled by the read enable. The write port's gate is enabled by the write enable, the read enable and reset:
+
+* The macro's model latches each port's controls at that port's clock edge and judges a read against the write port's controls as last latched. With the write port stopped, a read of the last written word would be taken as a read during a write, so the write port also runs in every read cycle.
+* Both ports must be seen idle once before the first access, so the write port runs during reset with both chip selects high.
+
+A port's chip select and address reach the macro in the cycle of the access, so the gate's enable has the same cycle less the gate's own clock-to-output time. The gates take ``scan_en`` as their test enable, as every other gate does, so the macros see their clock through scan shift as before.
+
+The read data is taken by the capture flop at the next rising edge of the wrapper's clock, which is not gated by the port's gate. In a cycle without a read the port's clock stays low, so the macro keeps its output and ``rd_data`` keeps the last word read, unknown before the port's first read. That is what release 2.2 held too, because the macro also keeps its output at a clock edge with its chip select high. The wrapper test (``make check-sram-gate``) checks it through stopped cycles, a restart of the clock and a reset.
+
+The gate puts its own delay (about 0.3 ns at ss) between the unit's clock and the macro's clock pin. The clock tree is balanced to the macro pins through the new gates, the clock-arrival check holds each macro pin within 0.5 ns of the mean register arrival as before, and the half-cycle read budget (SRAM read budget) is re-timed on the final layout. The port budgets are counted from the mean register arrival, which the 12 new gates do not move.
+
 Cell list
 ---------
 
