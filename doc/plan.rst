@@ -533,46 +533,16 @@ Release 2.1 recovers standard-cell area with no change of function, and its RTL 
 
 The release 2.1 RTL is frozen at commit bdd299a, the last commit that changed rtl/. The bench passed there in two states (every run, sign-off bench) and in four states (24 of 24, and the four-state check of the outputs after reset). Its synthesis gives 32,457 cells, of which 9,362 are registers, and 361,753 um2 of standard cells.
 
-Remote defect indication (release 2.2)
---------------------------------------
+Remote defect indication
+------------------------
 
-Release 2.2 adds ``RDI`` in ``LINE_STATUS`` bit 3 (interface specification, DS3 M23 and C-bit parity, G.751 E3, Alarms and Registers) as a metal-only ECO on release 2.1's routed layout. Every gate of the change is a spare cell that release 2.1 placed, so the RTL change is shaped by what the spares can carry: few flops near any one unit, one cell of each type per cluster, and drive strengths of 1 and 2.
-
-The RTL change is the patch ``eco/rdi_status.patch`` on release 2.1's rtl/, in three places:
+``RDI`` in ``LINE_STATUS`` bit 3 (interface specification, DS3 M23 and C-bit parity, G.751 E3, Alarms and Registers) came in release 2.2 as an ECO on release 2.1's spare cells, and is part of the RTL from release 3.0 on, with the same structure in three places:
 
 * The DS3 engine's check stage judges each byte. A DS3 line stores its first X-bit in bit 15 of the line's check field, which holds P1 only from subframe 3 to the end of the M-frame, so no new flop holds X1. At the second X-bit of an M-frame received in frame, two equal X-bits give the new value (their inverse). An E3 line takes its alarm bit, set bit 11, from the byte that carries it: byte 0 of set I from phase 3 on and byte 1 before, always as bit (phase + 5) mod 8 of ``s2_data``. For an E3 line the overhead decode ``is_xpm`` marks byte 0 of set I. The bit is judged only in frame, because the byte that completes an entry still carries the hunt's phase and position.
 * Every active byte that judges RDI, and every active byte of a line out of frame, makes an RDI event with its value, which the engine registers beside its other line events (``ev3_rdi``, ``ev3_rdi_value``) and which raises ``ev3_valid``. The alarm stage registers it once more (``rdi_hit``, ``rdi_new``) beside the line's event flag ``ds3_hit`` and updates the line's ``rdi`` flop. ``ev3_valid`` reaches only the alarm stage (its event flags ``ds3_hit`` and its clock enable) and the DS3 engine's own clock enable. An RDI event adds no error of its own, so a counter that the raised ``ds3_hit`` reaches adds the byte's own errors, often none, and a counter read in the same cycle still clears to the byte's errors.
 * The status word shows ``rdi & ~OOF``. Because every byte of a line out of frame clears ``rdi`` two cycles later and a line enters frame only after thousands of bytes out of frame, a line always enters frame with ``rdi`` at 0.
 
-The event takes two register stages from the check stage to the alarm stage, so the long way between the units (about 600 um) has a cycle of its own, and the twelve ``rdi`` flops stand next to the read multiplexer in the alarm stage.
-
-Patch plan
-~~~~~~~~~~
-
-The gate-level patch (``eco/rdi_patch.py``) is written in the spare types from the synthesized cones of the changed and new registers. Nets of release 2.1 that it reads are named by their function of the registers and found by simulation of the routed netlist (``eco/netsim.py``). Before any layout step, ``eco/spare_patch.py`` simulates the patched netlist against the netlist synthesized from the patched RTL, register by register, on random and biased patterns.
-
-.. list-table:: Cells of the patch by type and unit
-   :header-rows: 1
-
-   * - Type
-     - DS3 engine side
-     - Alarm and configuration side
-   * - sdfrtp_1
-     - 2 (stage 3 of the event)
-     - 14 (stage 4 and the twelve ``rdi`` flops)
-   * - mux2_1
-     - 10 (X1 store, the 8:1 alarm bit select, the byte that carries it, the new value)
-     - 23 (twelve ``rdi`` holds, the 12:1 read select)
-   * - nand2_1, nor2_1, a21oi_1, o21ai_1, inv_2, xor2_1
-     - about 20
-     - about 17
-   * - buf_2
-     - 2 (towards the alarm stage)
-     - about 10 (trees to the twelve lines, select buffers)
-
-A cluster holds one cell of each type, so the 32 mux2_1 cells set the spread: the DS3 engine region has 18 clusters and the alarm stage 11, and the alarm side's 23 take clusters of the DS2 engine, ring node and DS3 engine regions near the alarm stage. Each patch cell is placed on a free spare of its type by annealing on wire length, with a penalty for any net whose estimated load exceeds what its driver can take within 0.7 ns of slew at ss_100C_1v60, and for any tap that loads a net of release 2.1 beyond its driver's room. A two-pin net beyond its driver gets a spare buf_2 near the driver.
-
-The spare flops are on the scan chains already, so the used ones keep their chain order and clock, and take the nearest leaf of the core reset tree in place of their tie. Only flops on the ungated ``clk`` tree are used, which leaves out the two ``ring_clk`` clusters of the ring node. The changed nets are routed on met1 to met3 while every other net is held, so that via3, met4, via4 and met5 do not change.
+The event takes two register stages from the check stage to the alarm stage, so the long way between the units (about 600 um) has a cycle of its own. The release notes (Release 2.2) give the ECO's patch plan.
 
 Unit details
 ------------
