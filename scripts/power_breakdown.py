@@ -563,7 +563,7 @@ def analyse(folder, netlist, limits_path):
 
     # Find rarely loaded ungated registers
     progress("finding rarely loaded registers on ungated clocks")
-    rare = defaultdict(lambda: {"flops": 0, "q_max": 0.0, "clock_w": 0.0, "total_w": 0.0, "root": None})
+    rare = defaultdict(lambda: {"flops": 0, "q_max": 0.0, "clock_w": 0.0, "total_w": 0.0})
     ungated = defaultdict(lambda: [0, 0.0])
     for name in flops:
         root, gate = design.sinks.get((name, "CLK"), (None, None))
@@ -573,12 +573,11 @@ def analyse(folder, netlist, limits_path):
         ungated[root][1] += clock_pin[name]
         q = max(act(name, "Q")[0], act(name, "Q_N")[0])
         if q < RARE_LOAD * activity[root][0]:
-            entry = rare[base_name(name)]
+            entry = rare[(base_name(name), root)]
             entry["flops"] += 1
             entry["q_max"] = max(entry["q_max"], q)
             entry["clock_w"] += clock_pin[name]
             entry["total_w"] += power[name][4]
-            entry["root"] = root
     results["rare"] = rare
     results["ungated"] = ungated
 
@@ -800,8 +799,8 @@ def report(results, name):
                      [gate_row(row) for row in always_on]))
 
     rare = sorted(results["rare"].items(), key=lambda item: -item[1]["clock_w"])
-    rows = [[group, entry["flops"], entry["root"], f"{entry['q_max']:.4g}", mw(entry["clock_w"]), mw(entry["total_w"])]
-            for group, entry in rare]
+    rows = [[group, entry["flops"], root, f"{entry['q_max']:.4g}", mw(entry["clock_w"]), mw(entry["total_w"])]
+            for (group, root), entry in rare]
     rows.append(["all groups", sum(entry["flops"] for _, entry in rare), "", "",
                  mw(sum(entry["clock_w"] for _, entry in rare)), mw(sum(entry["total_w"] for _, entry in rare))])
     out.append(table(f"Registers on an ungated clock with Q below {RARE_LOAD:.0%} of the clock's transitions",
