@@ -729,6 +729,7 @@ def report(results, name):
     out = []
     classes = results["classes"]
 
+    # List the classes against the report
     rows = []
     for key, ours, expected in results["match"]:
         rows.append([key, f"{ours:.3f}", f"{expected:.3f}", f"{ours - expected:+.4f}"])
@@ -740,6 +741,7 @@ def report(results, name):
                   ["Total", mw(sum(classes[key] for key in ("clock", "sequential", "combinational", "macro")) + results["fixed"])]]
     out.append(table("Power by class, SRAM split (mW)", ["Class", "Power"], macro_rows))
 
+    # List the SRAM ports
     rows = []
     for port in results["ports"]:
         launch = ", ".join(f"{root} ({count} reg.)" for root, count in port["launch"].most_common())
@@ -754,6 +756,7 @@ def report(results, name):
                                     "Used of clocked", "Select toggles (1/s)", "Select launched on",
                                     "Clock pin (mW)", "Unselected (mW)", "Outputs (mW)"], rows))
 
+    # Split the clock network
     tree = results["tree"]
     gates = results["gates"]
     clock_pins = sum(results["clock_pin"].values())
@@ -767,10 +770,12 @@ def report(results, name):
     rows.append(["register clock pins, all (sequential class)", mw(clock_pins)])
     out.append(table("Clock network (mW)", ["Part", "Power"], rows))
 
+    # Show the flop fits
     fits = [[cell.replace("sky130_fd_sc_hd__", ""), f"{fit[0] * 1e15:.2f}", f"{fit[1] * 1e15:.2f}", f"{fit[2] * 1e15:.2f}"]
             for cell, fit in sorted(results["coefficients"].items())]
     out.append(table("Flop internal energy fit (fJ per transition)", ["Cell", "Clock", "Q", "D"], fits))
 
+    # Sum the gates by group
     grouped = defaultdict(list)
     for row in gates:
         grouped[row["group"]].append(row)
@@ -785,6 +790,7 @@ def report(results, name):
                                               "Gates and macro pins", "Gates (mW)", "Tree behind (mW)",
                                               "Register clock pins (mW)", "Stops (mW)"], rows))
 
+    # List single gates
     def gate_row(row):
         return [row["gate"], row["cell"].replace("sky130_fd_sc_hd__", ""), f"{row['enable']:.4f}", f"{row['ratio']:.4f}",
                 row["registers"], row["gates"] + row["macro_pins"], mw(row["power_w"]), mw(row["tree_w"]),
@@ -798,6 +804,7 @@ def report(results, name):
     out.append(table(f"Clock gates that pass at least {ALWAYS_ON:.0%} of their clock ({len(always_on)})", header,
                      [gate_row(row) for row in always_on]))
 
+    # List the rarely loaded registers
     rare = sorted(results["rare"].items(), key=lambda item: -item[1]["clock_w"])
     rows = [[group, entry["flops"], root, f"{entry['q_max']:.4g}", mw(entry["clock_w"]), mw(entry["total_w"])]
             for (group, root), entry in rare]
@@ -806,6 +813,7 @@ def report(results, name):
     out.append(table(f"Registers on an ungated clock with Q below {RARE_LOAD:.0%} of the clock's transitions",
                      ["Register", "Flops", "Clock", "Most Q (1/s)", "Clock pins (mW)", "Total (mW)"], rows))
 
+    # Sum registers and logic by unit
     units = results["units"]
     rows = []
     for unit in UNITS + ("other", "physical cells"):
@@ -822,6 +830,7 @@ def report(results, name):
     out.append(table("Registers with their logic, the fifteen largest", ["Register", "Power (mW)"],
                      [[group, mw(watts)] for group, watts in top_groups]))
 
+    # List the levers
     levers = results["levers"]
     hunt_logic, hunt_ports = levers["hunt"]
     gate_w, saved_now, count = levers["always_on"]
