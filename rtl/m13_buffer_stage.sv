@@ -757,6 +757,7 @@ module m13_buffer_stage (
   // RAMs
   m13_sram_32x512 u_ds1_ctx_ram (
     .clk     (gclk),
+    .core_clk (clk),
     .rst_n   (rst_n),
     .scan_en (scan_en),
     .wr_en   (ctx_wr_en),
@@ -770,6 +771,7 @@ module m13_buffer_stage (
 
   m13_sram_8x1024 u_bitbuf_ram0 (
     .clk     (gclk),
+    .core_clk (clk),
     .rst_n   (rst_n),
     .scan_en (scan_en),
     .wr_en   (buf_wr_en0),
@@ -782,6 +784,7 @@ module m13_buffer_stage (
 
   m13_sram_8x1024 u_bitbuf_ram1 (
     .clk     (gclk),
+    .core_clk (clk),
     .rst_n   (rst_n),
     .scan_en (scan_en),
     .wr_en   (buf_wr_en1),

@@ -1088,6 +1088,7 @@ module m13_ds2_engine (
   // RAMs
   m13_sram_32x256 u_ds2_ctx_ram (
     .clk     (gclk),
+    .core_clk (clk),
     .rst_n   (rst_n),
     .scan_en (scan_en),
     .wr_en   (ctx_wr_en),
@@ -1101,6 +1102,7 @@ module m13_ds2_engine (
 
   m13_sram_32x512 u_ds2_hunt_ram (
     .clk     (gclk),
+    .core_clk (clk),
     .rst_n   (rst_n),
     .scan_en (scan_en),
     .wr_en   (hunt_wr_en),

@@ -863,6 +863,7 @@ module m13_ds3_engine (
 
   m13_sram_32x512 u_ds3_hunt_ram (
     .clk     (clk),
+    .core_clk (clk),
     .rst_n   (rst_n),
     .scan_en (scan_en),
     .wr_en   (ram_wr_en),
