@@ -18,13 +18,38 @@ module sram_gate_tb;
   int rd_edges = 0;
   logic [31:0] last_read;
 
-  m13_sram_32x512 dut (.*);
+  m13_sram_32x512 dut (.core_clk (clk), .*);
 
   always #6.25 clk = ~clk;
 
-  // Count the edges that reach each port's clock pin
-  always @(posedge dut.u_macro.clk0) wr_edges++;
-  always @(posedge dut.u_macro.clk1) rd_edges++;
+  // Count the edges that reach each port's clock pin, with the chip select each one latched
+  logic wr_last_csb = 1'b1;
+  logic rd_last_csb = 1'b1;
+  int   wr_seen = 0;
+  int   rd_seen = 0;
+
+  always @(posedge dut.u_macro.clk0) begin
+    wr_edges++;
+    wr_last_csb = dut.u_macro.csb0;
+  end
+
+  always @(posedge dut.u_macro.clk1) begin
+    rd_edges++;
+    rd_last_csb = dut.u_macro.csb1;
+  end
+
+  // A port may stop only after an idle edge, so that no access stays open while it is stopped
+  always @(posedge clk) begin
+    #0.5;
+    if (rst_n && wr_edges == wr_seen && wr_last_csb !== 1'b1) begin
+      fail("write port stopped after an access");
+    end
+    if (rst_n && rd_edges == rd_seen && rd_last_csb !== 1'b1) begin
+      fail("read port stopped after an access");
+    end
+    wr_seen = wr_edges;
+    rd_seen = rd_edges;
+  end
 
   function automatic logic [31:0] word_of(int address);
     return 32'h5a00_0000 ^ (address * 32'h0001_0203);
@@ -81,23 +106,23 @@ module sram_gate_tb;
         fail($sformatf("rd_data changed to %h with the read clock stopped, held %h", rd_data, last_read));
       end
     end
-    expect_edges($sformatf("%0d idle cycles after a read", hold), wr_start, rd_start, 0, 0);
+    expect_edges($sformatf("%0d idle cycles after a read", hold), wr_start, rd_start, 0, 1);
   endtask
 
   initial begin
     int wr_start;
     int rd_start;
 
-    // Reset: the write port runs with both chip selects high, the read port stays stopped
+    // Reset: both ports run with their chip selects high
     $display("sram_gate: reset");
     wr_start = wr_edges;
     rd_start = rd_edges;
     repeat (4) @(posedge clk);
     #1;
     rst_n = 1'b1;
-    expect_edges("reset", wr_start, rd_start, 4, 0);
+    expect_edges("reset", wr_start, rd_start, 4, 4);
 
-    // Writes clock the write port only
+    // Writes clock the write port only, with one idle edge after the last
     $display("sram_gate: writes");
     idle(3);
     wr_start = wr_edges;
@@ -108,9 +133,9 @@ module sram_gate_tb;
     idle(1);
     @(posedge clk);
     #1;
-    expect_edges("8 writes", wr_start, rd_start, 8, 0);
+    expect_edges("8 writes", wr_start, rd_start, 9, 0);
 
-    // A read clocks both ports, and the word is held while the read clock is stopped
+    // A read clocks the read port, once more idle, and the word is held while it is stopped
     $display("sram_gate: reads with stopped cycles between them");
     read_and_hold(3, 6);
     read_and_hold(0, 2);
@@ -134,7 +159,7 @@ module sram_gate_tb;
     if (rd_data !== word_of(7)) begin
       fail($sformatf("back-to-back read of 7 gave %h", rd_data));
     end
-    expect_edges("4 back-to-back reads", wr_start, rd_start, 4, 4);
+    expect_edges("4 back-to-back reads", wr_start, rd_start, 0, 5);
 
     // A read of the word last written, after idle cycles, is no collision
     $display("sram_gate: read of the last written word after stopped cycles");

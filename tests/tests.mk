@@ -7,9 +7,9 @@ CHECK_PNR ?= $(or $(FLOW_OUT),build/pnr)
 CHECK_ODB ?= $(lastword $(wildcard $(addprefix $(CHECK_PNR)/,3_place.odb 4_cts.odb 5_route.odb final.odb)))
 CHECK_DEF ?= $(lastword $(wildcard $(addprefix $(CHECK_PNR)/,3_place.def 4_cts.def 5_route.def final.def)))
 
-.PHONY: check-reset-tree checks check-sram-gate check-scan check-xprop check-bench-4state check-bench-4state-short check-hold-buffers check-clocks check-cases
+.PHONY: check-reset-tree checks check-sram-gate check-sram-capture check-scan check-xprop check-bench-4state check-bench-4state-short check-hold-buffers check-clocks check-cases
 
-checks: check-sram-gate check-xprop check-bench-4state check-scan check-hold-buffers check-clocks
+checks: check-sram-gate check-sram-capture check-xprop check-bench-4state check-scan check-hold-buffers check-clocks
 
 # SRAM port clocks: edges only in cycles that use a port, and the read data held while stopped
 SRAM_GATE_OUT ?= $(CHECKS)/sram_gate
@@ -28,6 +28,21 @@ check-sram-gate:
 	  echo "check-sram-gate: FAIL, see $(SRAM_GATE_OUT)/sim.log"; exit 1; \
 	fi
 
+# The design uses SRAM read data only in its capture cycles: the bench in four states with
+# wrappers whose read data is unknown in every other cycle, every run of the bench unless named
+SRAM_CAPTURE_OUT ?= $(CHECKS)/sram_capture
+SRAM_CAPTURE_RUNS ?=
+SRAM_CAPTURE_FAULT ?=
+SRAM_WRAPPERS := rtl/m13_sram_32x512.sv rtl/m13_sram_32x256.sv rtl/m13_sram_8x1024.sv
+
+check-sram-capture:
+	for wrapper in $(SRAM_WRAPPERS); do \
+	  python3 scripts/sram_capture_variant.py $$wrapper $(SRAM_CAPTURE_OUT)/wrappers/$$(basename $$wrapper) $(SRAM_CAPTURE_FAULT:%=--late); \
+	done
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-bench-4state-short BENCH4_SHORT_OUT=$(SRAM_CAPTURE_OUT)/runs \
+	  BENCH4_SHORT_RUNS="$(SRAM_CAPTURE_RUNS)" BENCH4_LIMIT=1200 \
+	  BENCH4_SWAP="$(foreach wrapper,$(SRAM_WRAPPERS),$(wrapper)=$(SRAM_CAPTURE_OUT)/wrappers/$(notdir $(wrapper)))"
+
 # Unknown outputs after reset, on the RTL
 XPROP_SEED ?= 1
 XPROP_SWAP ?=
@@ -45,7 +60,7 @@ check-xprop:
 BENCH4_OUT ?= $(CHECKS)/bench_4state
 BENCH4_SEEDS ?= 1 2
 BENCH4_SHORT_OUT ?= $(CHECKS)/bench_4state_short
-BENCH4_SHORT_RUNS ?= test=core_reset,ring_reset test=backpressure
+BENCH4_SHORT_RUNS ?= test=core_reset,ring_reset,rdi test=backpressure,rdi
 
 # Faulty copies of a source and a folder of include files ahead of tb/, for check-cases
 BENCH4_SWAP ?=
@@ -122,10 +137,14 @@ check-clocks:
 # Each check must fail on its faulty input
 check-cases:
 	@echo "check-cases: each check below must fail"
+	status=0; $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-sram-capture SRAM_CAPTURE_OUT=$(CHECKS)/cases/sram_capture \
+	  SRAM_CAPTURE_FAULT=1 SRAM_CAPTURE_RUNS=test=workload,rdi > $(CHECKS)/cases/sram_capture.log 2>&1 || status=$$?; \
+	  grep "^bench_4state: .*\(FAIL\|failed\)" $(CHECKS)/cases/sram_capture.log; \
+	  if [ $$status -eq 0 ]; then echo "check-cases: the capture check passed read data kept a cycle late"; exit 1; fi
 	status=0; $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-sram-gate SRAM_GATE_OUT=$(CHECKS)/cases/sram_gate \
-	  SRAM_GATE_WRAPPER=tests/cases/sram_gate_write_only.sv > $(CHECKS)/cases/sram_gate.log 2>&1 || status=$$?; \
+	  SRAM_GATE_WRAPPER=tests/cases/sram_gate_no_idle_edge.sv > $(CHECKS)/cases/sram_gate.log 2>&1 || status=$$?; \
 	  grep "^sram_gate: FAIL\|check-sram-gate" $(CHECKS)/cases/sram_gate.log; \
-	  if [ $$status -eq 0 ]; then echo "check-cases: the SRAM gate test passed a write gate that stops in read cycles"; exit 1; fi; \
+	  if [ $$status -eq 0 ]; then echo "check-cases: the SRAM gate test passed a write port that stops without an idle edge"; exit 1; fi; \
 	  grep -q "read and write of address 9" $(CHECKS)/cases/sram_gate/sim.log \
 	    || { echo "check-cases: the SRAM gate test failed without the model's collision at address 9"; exit 1; }
 	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-xprop XPROP_OUT=$(CHECKS)/cases/xprop \

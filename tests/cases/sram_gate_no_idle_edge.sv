@@ -1,6 +1,7 @@
-// SRAM wrapper with a write port gate that stops in read cycles
+// SRAM wrapper whose write port stops without an idle edge
 module m13_sram_32x512 (
   input  logic        clk,
+  input  logic        core_clk,
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        wr_en,
@@ -17,17 +18,34 @@ module m13_sram_32x512 (
   logic        wr_clk;
   logic        rd_clk;
 
-  // Fault: the write port runs only in write cycles and reset
+  // Clock each port only in cycles that use it, because the macro draws its clock-pin power on
+  // every edge whatever the chip select. A port whose clock stopped low after an access would
+  // keep that access's word line and drivers on until its next edge, so each port also gets one
+  // idle edge after its last access, and both ports run during reset. The port gates take the
+  // core clock ahead of the unit's own gate, which may close right after an access.
+  logic wr_en_q;
+  logic rd_en_q;
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wr_en_q <= 1'b0;
+      rd_en_q <= 1'b0;
+    end else begin
+      wr_en_q <= wr_en;
+      rd_en_q <= rd_en;
+    end
+  end
+
   m13_clock_gate u_wr_gate (
-    .clk         (clk),
+    .clk         (core_clk),
     .enable      (wr_en | ~rst_n),
     .test_enable (scan_en),
     .gclk        (wr_clk)
   );
 
   m13_clock_gate u_rd_gate (
-    .clk         (clk),
-    .enable      (rd_en),
+    .clk         (core_clk),
+    .enable      (rd_en | rd_en_q | ~rst_n),
     .test_enable (scan_en),
     .gclk        (rd_clk)
   );
@@ -47,8 +65,7 @@ module m13_sram_32x512 (
     .dout1  (dout1)
   );
 
-  // Capture read data at the next rising edge, with no logic ahead of the flop. With the read
-  // clock stopped the macro holds its last word, so rd_data keeps the last word read.
+  // Capture read data at the next rising edge, with no logic ahead of the flop
   always_ff @(posedge clk) begin
     rd_data <= dout1;
   end
