@@ -107,19 +107,27 @@ set scan_enable_buffer sky130_fd_sc_hd__buf_4
 
 # Spare cells
 # A cluster holds the kinds of gate that the functional fixes so far needed (inversions,
-# AND and OR terms, equality compares, selects, a state bit) and a buffer for a long new net.
+# AND and OR terms, equality compares, selects, a state bit), a second select, and three buf_4
+# for the long nets that release 2.2's patch could not drive from cells of drive 1 and 2.
+# The buf_4 cells stand in the middle of the row, nearest the cluster's centre.
 set spare_tie sky130_fd_sc_hd__conb_1
 set spare_mix {
-  inv  sky130_fd_sc_hd__inv_2
-  nand sky130_fd_sc_hd__nand2_1
-  nor  sky130_fd_sc_hd__nor2_1
-  aoi  sky130_fd_sc_hd__a21oi_1
-  oai  sky130_fd_sc_hd__o21ai_1
-  mux  sky130_fd_sc_hd__mux2_1
-  xor  sky130_fd_sc_hd__xor2_1
-  buf  sky130_fd_sc_hd__buf_2
-  flop sky130_fd_sc_hd__sdfrtp_1
+  inv      sky130_fd_sc_hd__inv_2
+  nand     sky130_fd_sc_hd__nand2_1
+  nor      sky130_fd_sc_hd__nor2_1
+  aoi      sky130_fd_sc_hd__a21oi_1
+  oai      sky130_fd_sc_hd__o21ai_1
+  mux      sky130_fd_sc_hd__mux2_1
+  strong_a sky130_fd_sc_hd__buf_4
+  strong_b sky130_fd_sc_hd__buf_4
+  strong_c sky130_fd_sc_hd__buf_4
+  mux_b    sky130_fd_sc_hd__mux2_1
+  xor      sky130_fd_sc_hd__xor2_1
+  buf      sky130_fd_sc_hd__buf_2
+  flop     sky130_fd_sc_hd__sdfrtp_1
 }
+set spare_strong sky130_fd_sc_hd__buf_4
+
 # The scan stage plans clusters within 122 um of its first placement, and the placement stage
 # moves them onto the final placement within 140 um, 10 um short of the 150 um reach, for the
 # legalizer and the cells that repair adds.

@@ -47,6 +47,8 @@ proc spare_targets {} {
 }
 
 # Centre of the targets that lie in a list of indices
+# A centre that falls on a macro moves to the nearest of those targets, because the
+# legalizer otherwise pushed such a cluster up to 157 um to the macro's edge.
 proc centre_of {targets indices} {
   set sx 0.0
   set sy 0.0
@@ -54,7 +56,43 @@ proc centre_of {targets indices} {
     set sx [expr {$sx + [lindex $targets $index 0]}]
     set sy [expr {$sy + [lindex $targets $index 1]}]
   }
-  list [expr {$sx / [llength $indices]}] [expr {$sy / [llength $indices]}]
+  set cx [expr {$sx / [llength $indices]}]
+  set cy [expr {$sy / [llength $indices]}]
+  if {![on_macro $cx $cy]} {
+    return [list $cx $cy]
+  }
+  set best 1e9
+  foreach index $indices {
+    lassign [lindex $targets $index] x y
+    set distance [expr {hypot($x - $cx, $y - $cy)}]
+    if {$distance < $best && ![on_macro $x $y]} {
+      set best $distance
+      set found [list $x $y]
+    }
+  }
+  expr {[info exists found] ? $found : [list $cx $cy]}
+}
+
+# Whether a point lies on a macro or its halo
+proc on_macro {x y} {
+  if {![info exists ::macro_boxes]} {
+    set dbu [$::block getDbUnitsPerMicron]
+    set ::macro_boxes {}
+    foreach inst [$::block getInsts] {
+      if {[is_macro $inst]} {
+        set box [$inst getBBox]
+        lappend ::macro_boxes [list [expr {[$box xMin] / double($dbu) - $::macro_halo}] [expr {[$box yMin] / double($dbu) - $::macro_halo}] \
+          [expr {[$box xMax] / double($dbu) + $::macro_halo}] [expr {[$box yMax] / double($dbu) + $::macro_halo}]]
+      }
+    }
+  }
+  foreach box $::macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # Plan cluster centres over the placed logic and ports
@@ -244,13 +282,18 @@ proc relocate_spare_clusters {bin reach} {
   return $regions
 }
 
-# Put a cluster's cells side by side in the row at a point
+# Put a cluster's cells side by side in the row through a point, centred on it
 proc set_cluster_row {cells x y} {
   set dbu [$::block getDbUnitsPerMicron]
   set site [expr {round($::site_width * $dbu)}]
   set row [expr {round($::row_height * $dbu)}]
   set core [$::block getCoreArea]
-  set px [expr {[$core xMin] + (int($x * $dbu - [$core xMin]) / $site) * $site}]
+  set width 0
+  foreach inst $cells {
+    incr width [[$inst getMaster] getWidth]
+  }
+  set left [expr {min(max($x * $dbu - $width / 2.0, [$core xMin]), [$core xMax] - $width)}]
+  set px [expr {[$core xMin] + (int($left - [$core xMin]) / $site) * $site}]
   set py [expr {[$core yMin] + (int($y * $dbu - [$core yMin]) / $row) * $row}]
   foreach inst $cells {
     $inst setPlacementStatus PLACED
