@@ -10,6 +10,17 @@ from pathlib import Path
 
 # Cells that carry no logic of the design
 PHYSICAL = re.compile(r"__(tapvpwrvgnd|fill|decap|diode)_")
+ROOT = Path(__file__).resolve().parent.parent
+
+
+def read_mix(path):
+    """Cells of one cluster by master, the tie included, and the strong buffer."""
+    text = Path(path).read_text()
+    words = re.search(r"^set spare_mix \{(.*?)^\}", text, re.S | re.M).group(1).split()
+    mix = Counter(words[1::2])
+    mix[re.search(r"^set spare_tie (\S+)", text, re.M).group(1)] += 1
+    strong = re.search(r"^set spare_strong (\S+)", text, re.M)
+    return mix, strong.group(1) if strong else None
 
 
 def read_components(path):
@@ -37,8 +48,17 @@ def main():
     parser.add_argument("--used", help="spare report of an ECO, whose used spares the map marks with the net each drives")
     parser.add_argument("--regions", default="line_input,ds3_engine,ds2_engine,buffer_stage,alarm,ring_node",
                         help="regions that must each hold a cluster")
+    parser.add_argument("--settings", default=ROOT / "flow" / "settings.tcl", help="layout settings that give the mix")
+    parser.add_argument("--strong-reach", type=float, default=150.0,
+                        help="largest distance from a logic cell to a strong buffer, um")
     args = parser.parse_args()
     misses = []
+    if not Path(args.settings).exists():
+        print(f"spare_map: FAIL: {args.settings} is missing")
+        return 1
+    mix, strong = read_mix(args.settings)
+    print("spare_map: mix " + ", ".join(f"{cell.replace('sky130_fd_sc_hd__', '')} {count}" for cell, count in sorted(mix.items()))
+          + f"; strong buffer {strong.replace('sky130_fd_sc_hd__', '') if strong else 'none'}", flush=True)
 
     # Read the plan and the layout
     print(f"spare_map: reading {args.plan} and {args.def_file}", flush=True)
@@ -69,7 +89,7 @@ def main():
             continue
         x, y = int(place.group(2)) / 1000.0, int(place.group(3)) / 1000.0
         rows.append((name, found, x, y, place.group(4), region))
-        clusters[name.split("_")[1]].append((x, y, region))
+        clusters[name.split("_")[1]].append((x, y, region, found))
     extra = sorted(name for name in components if name.startswith("spare_") and name not in {row[0] for row in plan})
     if extra:
         misses.append(f"{len(extra)} spare cells are not in the plan, first {extra[0]}")
@@ -99,6 +119,38 @@ def main():
               f"at {farthest[False][0]:.0f} um, not judged")
     if distance > args.reach:
         misses.append(f"{worst} lies {distance:.0f} um from the nearest cluster, over {args.reach:.0f} um")
+
+    # Reach of the strong buffers, from each synthesized cell to the nearest one
+    if strong:
+        buffers = [(x, y) for _name, found, x, y, _orient, _region in rows if found == strong]
+        far, worst = 0.0, ""
+        for name, (master, place) in components.items():
+            if (not place or name.startswith("spare_") or not master.startswith("sky130_fd_sc_hd__") or PHYSICAL.search(master)
+                    or (synthesized is not None and name not in synthesized)):
+                continue
+            x, y = int(place.group(2)) / 1000.0, int(place.group(3)) / 1000.0
+            distance = min(math.hypot(x - bx, y - by) for bx, by in buffers) if buffers else math.inf
+            if distance > far:
+                far, worst = distance, name
+        print(f"spare_map: {len(buffers)} strong buffers; farthest logic cell {worst} at {far:.0f} um from one")
+        if far > args.strong_reach:
+            misses.append(f"{worst} lies {far:.0f} um from the nearest strong buffer, over {args.strong_reach:.0f} um")
+
+    # Every cluster holds the whole mix
+    shapes = Counter()
+    for index, cells in sorted(clusters.items(), key=lambda item: int(item[0])):
+        held = Counter(cell[3] for cell in cells)
+        shapes[tuple(sorted(held.items()))] += 1
+        short = {cell: count - held[cell] for cell, count in mix.items() if held[cell] < count}
+        if strong and strong in short:
+            misses.append(f"cluster {index} ({cells[0][2]}) holds {held[strong]} of its {mix[strong]} strong buffers "
+                          f"{strong.replace('sky130_fd_sc_hd__', '')}")
+            del short[strong]
+        if short:
+            misses.append(f"cluster {index} ({cells[0][2]}) lacks " +
+                          ", ".join(f"{count} {cell.replace('sky130_fd_sc_hd__', '')}" for cell, count in sorted(short.items())))
+    for shape, count in shapes.most_common():
+        print(f"spare_map: {count} clusters of " + ", ".join(f"{cell.replace('sky130_fd_sc_hd__', '')} {held}" for cell, held in shape))
 
     # Every region holds a cluster
     regions = Counter(cells[0][2] for cells in clusters.values())

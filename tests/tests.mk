@@ -131,9 +131,11 @@ check-cases:
 	  | tee $(CHECKS)/cases/spares.txt
 	status=0; python3 scripts/spare_map.py $(CHECKS)/cases/spares/final.def --plan $(CHECK_PNR)/spare_plan.txt --synth $(SYN)/m13_rx.v \
 	  --out $(CHECKS)/cases/spares/map.csv > $(CHECKS)/cases/spares/map.txt || status=$$?; cat $(CHECKS)/cases/spares/map.txt; \
-	  if [ $$status -ne 1 ]; then echo "check-cases: the spare map passed a layout that lost a spare flop"; exit 1; fi; \
-	  grep -qF -- "$$(sed -n 's/^fault: expected //p' $(CHECKS)/cases/spares.txt)" $(CHECKS)/cases/spares/map.txt \
-	    || { echo "check-cases: the spare map failed without naming the lost flop"; exit 1; }
+	  if [ $$status -ne 1 ]; then echo "check-cases: the spare map passed a layout that lost a spare flop and a strong buffer"; exit 1; fi; \
+	  sed -n 's/^fault: expected //p' $(CHECKS)/cases/spares.txt | while read -r expected; do \
+	    grep -qF -- "$$expected" $(CHECKS)/cases/spares/map.txt \
+	      || { echo "check-cases: the spare map failed without '$$expected'"; exit 1; }; \
+	  done
 	@mkdir -p $(CHECKS)/cases/reset
 	status=0; export RESET_DB=$(CHECK_PNR)/6_final.odb RESET_CORNER=slow RESET_MODE=func \
 	  RESET_SPEF=$(RESET_PARASITICS)/ss_100C_1v60.spef RESET_SDC=tests/cases/reset_ds1_late.sdc \
