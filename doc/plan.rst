@@ -307,11 +307,241 @@ The clock trees are built of clkbuf_4 to clkbuf_16 and clkinv_4 to clkinv_16, be
 Spare cells
 -----------
 
-Release 2.0 carries spare cells for metal-only fixes. The fixes made so far needed inversions, AND and OR terms (the DS2 hunt's held phases and the buffer stage's flush terms), equality compares of a group key, selects, and in the AIS period a counter bit, so each cluster holds one each of inv_2, nand2_1, nor2_1, a21oi_1, o21ai_1, mux2_1, xor2_1, buf_2 and sdfrtp_1, with one conb_1 whose low output ties every input and whose high output ties the flop's reset. A cluster takes 81 um2 of cells.
+Release 3.0 carries spare cells for metal-only fixes. Each cluster holds one each of inv_2, nand2_1, nor2_1, a21oi_1, o21ai_1, xor2_1, buf_2 and sdfrtp_1, two mux2_1 and three buf_4, with one conb_1 whose low output ties every input and whose high output ties the flop's reset. A cluster takes 115.11 um2 of cells in a row of 42.32 um, with the buf_4 cells in the middle. The fixes up to release 2.1 needed inversions, AND and OR terms, equality compares, selects and a counter bit. Release 2.2's patch showed that the spares also need a strong buffer, and the mix and reach below are derived from that patch.
 
-The number of clusters is set by the reach. The scan stage plans them on its first global placement. The first cluster goes to the densest 200 um bin, and while a logic cell or a port stands more than 122 um from every cluster, the next goes to the middle of the uncovered targets within 122 um of the farthest one. A unit with no cluster of its own gets one at the middle of its cells. The spare flops take the clock of their region (``ring_clk`` for clusters whose nearby cells are mostly the ring node's, ``clk`` elsewhere) and ``scan_en``. The placement from scratch that follows moves whole units, so the placement stage plans as many centres again on its own global placement, within 140 um, moves each cluster to the nearest free centre (the ``ring_clk`` clusters to ring node centres), and stitches the chains again in the order of that placement, so that every spare flop is on a chain beside its neighbours and the chains stay balanced. The legalizer then sets the clusters on rows, where they stay fixed, and repairs, hold fixing and fill keep off the gates and their ties. The 10 um between 140 um and the 150 um reach allows for the legalizer and for a cluster's own length of about 30 um along its row.
+Reach of a spare
+~~~~~~~~~~~~~~~~
 
-For release 2.0 this gives 87 clusters of 10 cells, 870 cells and 7,076 um2, 1.3% of the standard-cell area after placement, with every synthesized cell within 143 um of a cluster's centre (run 22). For release 2.1 it gives 83 clusters, 830 cells and 6,750 um2, 1.4% of the standard-cell area after placement, with every synthesized cell within 128 um of a cluster's centre (run 28). The spare map (``make handoff``) lists each spare with its place and region, and its script checks the plan and the reach on the final layout, and in CI on the placed design.
+A spare must drive its new net within the specification's slew limit of 0.75 ns at ss_100C_1v60, and repair keeps a tenth of it in hand. The table gives the longest wire that each type drives within the limit. The model is a ramp from the cell's ss Liberty transition table, at the wire's whole capacitance plus the far load, through the wire's Elmore delay at the far end. The wire is on met2 with the flow's ss estimate (1.161 ohm/um and 0.164 fF/um, the signal layer that placement and repair use). The far load is one input of nand2_1 (2.32 fF), the driver's input slew is at the limit itself, and the worst of rise, fall and every arc of the output is taken. A net with several loads or a detour reaches less. You write the table again with ``python3 scripts/spare_reach.py --out FILE``.
+
+.. list-table:: Wire on met2 that each spare type drives within 0.75 ns of slew at ss_100C_1v60 (written by scripts/spare_reach.py)
+   :header-rows: 1
+
+   * - Cell
+     - Per cluster
+     - Reach at 0.750 ns (um)
+     - Reach at 0.675 ns (um)
+     - Bound by
+   * - inv_2
+     - 1
+     - 597
+     - 529
+     - slew
+   * - nand2_1
+     - 1
+     - 262
+     - 232
+     - slew
+   * - nor2_1
+     - 1
+     - 134
+     - 115
+     - slew
+   * - a21oi_1
+     - 1
+     - 112
+     - 96
+     - slew
+   * - o21ai_1
+     - 1
+     - 119
+     - 103
+     - slew
+   * - mux2_1
+     - 2
+     - 312
+     - 279
+     - slew
+   * - buf_4
+     - 3
+     - 1038
+     - 931
+     - slew
+   * - xor2_1
+     - 1
+     - 115
+     - 99
+     - slew
+   * - buf_2
+     - 1
+     - 583
+     - 521
+     - slew
+   * - sdfrtp_1
+     - 1
+     - 333
+     - 297
+     - slew
+   * - buf_8
+     - 0
+     - 1706
+     - 1553
+     - slew
+
+Demand of release 2.2's patch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.2's patch used 129 spares of release 2.1 and added 78 buf_4 cells in place of fill (runs record Release 2.2, the RDI ECO). ``scripts/spare_demand.py`` reads the ECO's spare report and layout. The table counts the patch by type and by the region of the cluster it used, with each new buf_4 counted in the region of its nearest cluster.
+
+.. list-table:: Cells of release 2.2's patch by type and region
+   :header-rows: 1
+
+   * - Type
+     - Alarm
+     - DS2 engine
+     - DS3 engine
+     - Line input
+     - Ring node
+     - Total
+   * - buf_4 (new)
+     - 30
+     - 18
+     - 27
+     - 1
+     - 2
+     - 78
+   * - buf_2
+     - 11
+     - 13
+     - 15
+     - 1
+     - 2
+     - 42
+   * - mux2_1
+     - 8
+     - 8
+     - 15
+     - 1
+     - 1
+     - 33
+   * - nand2_1
+     - 7
+     - 5
+     - 8
+     - 1
+     - 0
+     - 21
+   * - sdfrtp_1
+     - 4
+     - 4
+     - 7
+     - 1
+     - 0
+     - 16
+   * - inv_2, nor2_1, a21oi_1, o21ai_1, xor2_1
+     - 3
+     - 4
+     - 9
+     - 1
+     - 0
+     - 17
+   * - Clusters of release 2.1
+     - 11
+     - 20
+     - 18
+     - 1
+     - 2
+     - 52 of 83
+
+The output nets of the used spares, with the new buffers on them, show which types ran out of reach. The buf_2 nets have a median half-perimeter of 461 um and a longest of 946 um, against 521 um for buf_2 and 931 um for buf_4 in the table above. The mux2_1 nets reach 538 um (279 um for the cell), the sdfrtp_1 nets 369 um (297 um) and the nor2_1 nets 238 um (115 um). A strong buffer beside every gate therefore fixes the miss at its cause, because a gate drives the few micrometres to a buffer of its own cluster and the buffer drives the rest. The buf_4 drives every net of the patch within the limit in one stage (the longest, 946 um, against 1,038 um), though that net is 15 um over the 931 um that repair's margin leaves. A buf_8 would take twice the area of a buf_4 for reach that only that one net needed.
+
+The new buf_4 cells stood at a median of 27 um from a cluster of release 2.1, nine tenths within 89 um and all within 134 um, but they crowd. One cluster had 9 of them nearest, two had 6 and five had 4. The script therefore matches every cell of the patch to a distinct spare of its type within the 150 um reach of the map (a buf_2 of the patch may take a buf_4), on release 2.1's clusters and on clusters planned again at other reaches on the same layout.
+
+.. list-table:: Cells of release 2.2's patch left without a spare within 150 um
+   :header-rows: 1
+
+   * - Mix beyond one of each type
+     - Release 2.1's 83 clusters
+     - Reach 110 um (86)
+     - Reach 122 um (77)
+     - Reach 135 um (66)
+     - Reach 150 um (58)
+   * - none (release 2.1)
+     - 78
+     - 79
+     - 82
+     - 90
+     - 102
+   * - one buf_4
+     - 38
+     - 36
+     - 45
+     - 58
+     - 74
+   * - two buf_4
+     - 10
+     - 6
+     - 17
+     - 34
+     - 50
+   * - three buf_4
+     - 1
+     - 0
+     - 1
+     - 12
+     - 27
+   * - three buf_4, two mux2_1
+     - 1
+     - 0
+     - 0
+     - 9
+     - 19
+   * - four buf_4, two mux2_1
+     - 0
+     - 0
+     - 0
+     - 3
+     - 7
+
+Three buf_4 and a second mux2_1 at the reach of 122 um leave no cell of the patch without a spare. The 110 um reach does the same without the second mux2_1, but its 86 clusters take more area (86 x 103.85 um2 against 77 x 115.11 um2 on release 2.1's layout). At 135 um and more the gates themselves run short (nand2_1, nor2_1, sdfrtp_1), so the reach stays at 122 um and only the mix changes.
+
+Placement of the clusters
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The number of clusters is set by the reach. The scan stage plans them on its first global placement. The first cluster goes to the densest 200 um bin, and while a logic cell or a port stands more than 122 um from every cluster, the next goes to the middle of the uncovered targets within 122 um of the farthest one. A centre that falls on a macro moves to the nearest cell of its group, because the legalizer otherwise pushes the row to the macro's edge (up to 157 um in a trial of release 3.0). A unit with no cluster of its own gets one at the middle of its cells. The spare flops take the clock of their region (``ring_clk`` for clusters whose nearby cells are mostly the ring node's, ``clk`` elsewhere) and ``scan_en``. The placement from scratch that follows moves whole units, so the placement stage plans as many centres again on its own global placement, within 140 um, moves each cluster to the nearest free centre (the ``ring_clk`` clusters to ring node centres), and stitches the chains again in the order of that placement, so that every spare flop is on a chain beside its neighbours and the chains stay balanced. Each row is centred on its point. The legalizer then sets the clusters on rows, where they stay fixed, and repairs, hold fixing and fill keep off the gates and their ties. The 10 um between 140 um and the 150 um reach allows for the legalizer and for half of a row.
+
+Results
+~~~~~~~
+
+.. list-table:: Spare cells after placement
+   :header-rows: 1
+
+   * - Release
+     - Clusters
+     - Cells
+     - Spare area (um2)
+     - Share of standard-cell area
+     - Farthest synthesized cell from a cluster
+     - Utilization at the start of placement with spares
+     - Utilization after placement
+   * - 2.0 (run 22)
+     - 87
+     - 870
+     - 7,076
+     - 1.3%
+     - 143 um
+     - 46.15%
+     - 46.83%
+   * - 2.1 (run 28)
+     - 83
+     - 830
+     - 6,750
+     - 1.4%
+     - 128 um
+     - 45.52%
+     - 45.86%
+   * - 3.0, placement only
+     - 74
+     - 1,036
+     - 8,518
+     - 1.74%
+     - 129 um (127 um from a buf_4)
+     - 45.58%
+     - 45.94%
+
+For release 3.0 the floorplan stage gives 45.38% at the start of placement without the spares, and the spares add 0.20 points. After placement the floorplan check reads 45.94%, within its point of 45%, and 45.74% without the spares. Only the placement stage was run for these figures. The clock tree, routing and sign-off have not been run with the new mix.
+
+The spare map (``make handoff``) lists each spare with its place and region. Its script checks the plan, the mix of every cluster (``spare_mix`` and ``spare_strong`` in the layout settings) and two reaches on the final layout, and in CI on the placed design. A cluster that lacks a buf_4 or any type of the mix fails, and so does a synthesized cell more than 150 um from a cluster's centre or from a buf_4.
 
 Scan and clock gating
 ---------------------
