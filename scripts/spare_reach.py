@@ -181,8 +181,10 @@ def main():
     layer, resistance, capacitance, kinds = read_settings(args.settings)
     print(f"spare_reach: {layer} at ss, {resistance * 1e3:.3f} ohm/um and {capacitance * 1e3:.3f} fF/um from {args.settings}",
           flush=True)
-    names = [cell for _kind, cell in kinds] + [cell for cell in EXTRA if cell not in {c for _k, c in kinds}]
-    labels = dict((cell, kind) for kind, cell in kinds)
+    counts = {}
+    for _kind, cell in kinds:
+        counts[cell] = counts.get(cell, 0) + 1
+    names = list(counts) + [cell for cell in EXTRA if cell not in counts]
 
     # Read the cells
     print(f"spare_reach: reading {args.lib}", flush=True)
@@ -201,7 +203,7 @@ def main():
         grids, max_load, _inputs = read_cell(text, cell)
         full, bound = reach(grids, max_load, args.input_slew, load, resistance, capacitance, args.limit)
         kept, _bound = reach(grids, max_load, args.input_slew, load, resistance, capacitance, margin_limit)
-        rows.append((labels.get(cell, "strong buffer"), cell, full, kept, bound, max_load))
+        rows.append((counts.get(cell, 0), cell, full, kept, bound, max_load))
         print(f"spare_reach: {cell:10s} {full:6.0f} um at {args.limit:.3f} ns ({bound}), {kept:6.0f} um at {margin_limit:.3f} ns",
               flush=True)
 
@@ -211,15 +213,15 @@ def main():
         "(written by scripts/spare_reach.py)",
         "   :header-rows: 1",
         "",
-        "   * - Type",
-        "     - Cell",
+        "   * - Cell",
+        "     - Per cluster",
         f"     - Reach at {args.limit:.3f} ns (um)",
         f"     - Reach at {margin_limit:.3f} ns (um)",
         "     - Bound by",
     ]
-    for kind, cell, full, kept, bound, max_load in rows:
+    for count, cell, full, kept, bound, max_load in rows:
         limit_text = "slew" if bound == "slew" else f"max_capacitance ({max_load * 1e3:.0f} fF)"
-        lines += [f"   * - {kind}", f"     - {cell}", f"     - {full:.0f}", f"     - {kept:.0f}", f"     - {limit_text}"]
+        lines += [f"   * - {cell}", f"     - {count}", f"     - {full:.0f}", f"     - {kept:.0f}", f"     - {limit_text}"]
     result = "\n".join(lines) + "\n"
     if args.out:
         Path(args.out).write_text(result)
