@@ -310,3 +310,65 @@ The remote defect indication (release 2.2) was reviewed before its layout, by a 
      - minor
      - The status word shows ``rdi`` only while the line is in frame, and a line re-enters frame only after thousands of bytes out of frame, each of which clears the flop, so the register reads 0 from the write on.
      - the bench's rdi_restart test
+
+Release 3.0 review
+------------------
+
+The power plan of release 3.0 (plan, Power) was reviewed by a reviewer who had only the interface specification and the plan with its power section. The first form of the SRAM port gates was already in the RTL (commit a493eaa) when the review was made, and the fixes below went into the RTL, the plan and the checks after it. The review worked through the gated SRAM clocks and the read capture, the read data when a port stops and restarts, the enables' timing, scan shift, the first access after each reset, hold on the gated paths, registers without reset and the port budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - The macro latches its chip select at the rising edge and keeps an access's word line and drivers on while the clock is low. A port gated only in access cycles stops low right after every access, so a read stays open until that port's next edge, and a later write of the same row through the other port fights bitlines that the read has pulled to the old value. A reset right after a read left the read port stopped the same way.
+     - serious
+     - Each port gets one idle edge after its last access, from a flop of its enable, and both ports run during reset. The port gates take ``clk`` ahead of the unit gates, which can close right after a write.
+     - ``make check-sram-gate``, which fails at any stop after an access (and on a wrapper without the idle edge); the bench. No circuit simulation of the macro was run.
+   * - P2
+     - The model's collision check might depend on which port's edge a simulator takes first in one time step, and the write port ran in read cycles only for the model's sake.
+     - moderate
+     - No fault in the order: the model latches port 0's controls at its rising edge and judges the read at port 1's falling edge, half a cycle later, so the two rising edges would have to be skewed by half a period. The idle edge after every write now leaves port 0's latched controls idle, so the write port no longer runs in read cycles.
+     - ``make check-sram-gate`` (a read of the last written word after stopped cycles, a write and a read in one cycle); the bench
+   * - P3
+     - The budget's SRAM line (6.5 mW) did not follow from its own table (6.00 mW plus 10% is 6.6 mW), and the write ports' shares assumed no overlap for the hunt RAMs and full overlap for the context RAMs. The idle edges of P1 add an edge for every run of accesses.
+     - moderate
+     - The budget takes the measured figures of the layout with the port gates (runs record Power levers), and the plan says that the saving is in the sign-off's figure and shrinks with heavier traffic.
+     - sign-off ``power`` of the release run
+   * - P4
+     - The gate enables had no setup budget at ss, and the source of the reset term was not named. From the pin, it would change a latch enable asynchronously.
+     - moderate
+     - The enables are timed as the gates' clock-gating checks in both modes, and the reset term is the unit's branch of the core reset tree, timed as data. The enables were not moved a cycle earlier, because the measured slack needs no such stage.
+     - sign-off ``slack`` (worst gate enable in runs record Power levers)
+   * - P5
+     - The macros' clock now comes later than the registers that launch their inputs by the gate's delay, and hold at ff rests on typical-only macro views.
+     - moderate
+     - No extra margin: the constraints already give the macros twice the cells' derate, the sign-off times hold at ff_n40C_1v95 into every macro pin, and the clock-arrival check holds each macro pin within 0.5 ns of the register mean.
+     - sign-off ``slack`` at ff; ``make check-clocks``. No gate-level run with delays was made.
+   * - P6
+     - The SRAM read budget had no row for the gate's delay, and budgets counted from the mean register arrival do not see a macro pin that moves.
+     - minor
+     - The plan's read budget is reduced by the 0.5 ns that the clock-arrival check allows, and the check reports every macro pin's offset from the register mean at both corners.
+     - ``make check-clocks``; sign-off ``slack``
+   * - P7
+     - A reset's assertion reaches the macros' chip select and address pins through the clear arcs of their flops, which timing leaves out, so an access torn by a reset is untimed.
+     - minor
+     - No change: no SRAM word is read after a reset before it is written again (plan, Clocking and reset), so a torn access changes nothing that is used. This stays open.
+     - open item
+   * - P8
+     - In shift the port gates open, so the macros see random selects, addresses and writes from the shifting flops, and the enables' stuck-at faults end at clock pins of black boxes.
+     - minor
+     - No change: every gate of the block opens in shift, as it did in release 2.2, the macros are outside the chains and their contents after a scan test are not kept, and the gate-level shift test stands the macros in with stubs. Test coverage of the enables is not measured.
+     - ``make check-scan``; open item
+   * - P9
+     - The plan said that ``rd_data`` holds the last word read, which rests on the project's macro model. A model that drives the output unknown after every edge would break any use of ``rd_data`` outside its capture cycle.
+     - minor
+     - The plan defines ``rd_data`` only in its capture cycle, and a check runs every bench run with read data unknown outside it.
+     - ``make check-sram-capture`` (12 of 12 runs), which fails when the data comes a cycle late
+
+The review found no fault in the latch-based gates' glitch freedom, the enable hold at the gates, the per-edge power figures, the ring reset (no SRAM or port gate is on ``ring_clk``), the first access after ``rst_n`` and the four-state start, where unknown enables give unknown edges with unknown selects and no word is read before it is written.

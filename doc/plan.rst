@@ -548,7 +548,7 @@ Scan and clock gating
 
 Every flop is a scan flop, in eight chains. Chains 0 to 6 hold the ``clk`` flops and are balanced within one flop. Chain 7 holds the ``ring_clk`` flops, because the cell list has no lockup latch to join the domains. No chain ends on the first stage of a synchronizer. The scan ports stand in the RTL with their outputs tied low. The layout flow swaps every flop for its scan twin after the floorplan and stitches the chains in the order of a first placement.
 
-Every clock gate is a sky130_fd_sc_hd__sdlclkp_2 behind the ``m13_clock_gate`` wrapper, 302 in all. Each unit has its own gate, and the large register groups that share one write enable have a gate of their own, so their flops load on every edge they see and need neither a hold multiplexer nor an enable flop. Release 2.1 added the group gates to bring the standard-cell area back within a point of the specification's starting utilization (runs record Area recovery):
+Every clock gate is a sky130_fd_sc_hd__sdlclkp_2 behind the ``m13_clock_gate`` wrapper, 314 in all, of which 12 are the SRAM port gates (SRAM port clocks). Each unit has its own gate, and the large register groups that share one write enable have a gate of their own, so their flops load on every edge they see and need neither a hold multiplexer nor an enable flop. Release 2.1 added the group gates to bring the standard-cell area back within a point of the specification's starting utilization (runs record Area recovery):
 
 .. list-table::
    :header-rows: 1
@@ -568,8 +568,11 @@ Every clock gate is a sky130_fd_sc_hd__sdlclkp_2 behind the ``m13_clock_gate`` w
    * - Alarm stage
      - 1 for the stage, 1 for each error counter, 1 for each line's period state (75)
      - for the stage, an event, counter read or restart is due. For a counter, its clear or its event is due. For a line's period state, the line's byte or restart is due.
+   * - SRAM wrappers
+     - 1 for each macro port (12)
+     - for a port, its access, the cycle after it or reset is due.
 
-The gate of a group sits behind its unit's gate, except the DS3 byte fields' gate, which takes ``clk`` beside the line context's gate, and every condition that opens a group's gate also opens its unit's gate. A group gets a gate only where each of its flops is written whole under every condition of the enable, so that dropping the hold multiplexer changes no value. For that reason the buffer stage's ring read index, fresh flag, pending count and tag lanes keep their multiplexers, because they change under other conditions than the tag. Every gate in front of flops with a reset is also enabled while ``rst_n`` is low, so those flops are cleared even in a simulation that starts with the reset already low, where they see no reset edge. No group gate is open through the buffer stage's sweep. The DS2 period counts share their key's gate and load unknown values while the reset holds it open, which is harmless because the ``LINE_CFG`` write that enables a line restarts it and clears them. The gates of the buffer stage's queue and FIFO entries have no reset term, because those flops have no reset. The test enable of every gate is ``scan_en``, so every flop shifts. In capture cycles ``scan_en`` is 0 and ``test_mode`` 1, so every gate follows its functional enable, which the ``func`` constraints time. The DS2 engine's RAMs and the buffer stage's RAMs are clocked from their unit's gated clock, and the DS3 hunt RAM from ``clk``. Synthesis keeps all 302 gates.
+The gate of a group sits behind its unit's gate, except the DS3 byte fields' gate, which takes ``clk`` beside the line context's gate, and every condition that opens a group's gate also opens its unit's gate. A group gets a gate only where each of its flops is written whole under every condition of the enable, so that dropping the hold multiplexer changes no value. For that reason the buffer stage's ring read index, fresh flag, pending count and tag lanes keep their multiplexers, because they change under other conditions than the tag. Every gate in front of flops with a reset is also enabled while ``rst_n`` is low, so those flops are cleared even in a simulation that starts with the reset already low, where they see no reset edge. No group gate is open through the buffer stage's sweep. The DS2 period counts share their key's gate and load unknown values while the reset holds it open, which is harmless because the ``LINE_CFG`` write that enables a line restarts it and clears them. The gates of the buffer stage's queue and FIFO entries have no reset term, because those flops have no reset. The test enable of every gate is ``scan_en``, so every flop shifts. In capture cycles ``scan_en`` is 0 and ``test_mode`` 1, so every gate follows its functional enable, which the ``func`` constraints time. Every macro port takes its clock from its own gate on ``clk``, and each wrapper's capture flops take the clock of its unit (the unit's gated clock in the DS2 engine and the buffer stage). Synthesis keeps all 314 gates.
 
 Power
 -----
@@ -653,16 +656,19 @@ The SRAM line is the table above with 10% added. The clock line gains the 12 new
 SRAM port clocks
 ~~~~~~~~~~~~~~~~
 
-Each SRAM wrapper has two clock gates of its own, one for each port, fed by the clock of its unit (the unit's gated clock where it has one). The read port's gate is enabled by the read enable. The write port's gate is enabled by the write enable, the read enable and reset:
+Each SRAM wrapper has two clock gates of its own, one for each port, and both take the core clock ``clk`` ahead of any unit gate. A port's gate is enabled in the cycle of an access, in the cycle after it and during reset, from the port's enable, a flop of that enable and the unit's synchronized reset:
 
-* The macro's model latches each port's controls at that port's clock edge and judges a read against the write port's controls as last latched. With the write port stopped, a read of the last written word would be taken as a read during a write, so the write port also runs in every read cycle.
-* Both ports must be seen idle once before the first access, so the write port runs during reset with both chip selects high.
+* The macro latches its chip select at the rising edge and keeps the word line and the write or sense drivers of an access on while the clock is low. A port whose clock stopped low after an access would hold that access open until its next edge, so every access is followed by an idle edge with the chip select high. The unit gates of the DS2 engine and the buffer stage can close right after a write, which is why the port gates take ``clk`` and not the unit's clock.
+* The macro's model judges a read against the write port's controls as last latched. The idle edge after every write leaves them idle, so a later read of the same word is no collision.
+* Both ports must be seen idle once before the first access, so both run during reset with their chip selects high.
 
-A port's chip select and address reach the macro in the cycle of the access, so the gate's enable has the same cycle less the gate's own clock-to-output time. The gates take ``scan_en`` as their test enable, as every other gate does, so the macros see their clock through scan shift as before.
+A port's chip select and address reach the macro in the cycle of the access, so its gate's enable has the same cycle, less the gate's clock-to-output time, and the sign-off times it as the gate's clock-gating check in both modes. The reset term comes from the unit's branch of the core reset tree, so it is timed as data like every other load of that tree. The gates take ``scan_en`` as their test enable, as every other gate does, so the macros see their clock through scan shift as before. The macros are outside the scan chains, and their contents after a scan test are not kept.
 
-The read data is taken by the capture flop at the next rising edge of the wrapper's clock, which is not gated by the port's gate. In a cycle without a read the port's clock stays low, so the macro keeps its output and ``rd_data`` keeps the last word read, unknown before the port's first read. That is what release 2.2 held too, because the macro also keeps its output at a clock edge with its chip select high. The wrapper test (``make check-sram-gate``) checks it through stopped cycles, a restart of the clock and a reset.
+The read data is taken by the capture flop at the next rising edge of the unit's clock, which no port gate stops. ``rd_data`` is defined only in that capture cycle, the second cycle after the one in which the read is requested, and the design uses it in no other cycle. Between reads, with the port stopped, it holds the last word in the project's macro model, but that is not relied on. Two checks cover this. The wrapper test (``make check-sram-gate``) drives one wrapper through writes, reads with stopped cycles between them, a read of the last written word, a reset and scan shift, counts the edges at both clock pins and fails at any stop that follows an access. The capture check (``make check-sram-capture``) runs every bench run in four states with wrappers whose read data is unknown outside the capture cycle.
 
-The gate puts its own delay (about 0.3 ns at ss) between the unit's clock and the macro's clock pin. The clock tree is balanced to the macro pins through the new gates, the clock-arrival check holds each macro pin within 0.5 ns of the mean register arrival as before, and the half-cycle read budget (SRAM read budget) is re-timed on the final layout. The port budgets are counted from the mean register arrival, which the 12 new gates do not move.
+The gate adds its own delay (about 0.3 ns at ss) between ``clk`` and the macro's clock pin. The clock tree is balanced to the macro pins through the gates, and the clock-arrival check holds each macro pin within 0.5 ns of the mean register arrival as before, so the read budget below keeps the 4.58 ns of SRAM read budget less at most that 0.5 ns. The port budgets of the block's pins are counted from the mean register arrival, which the clock-arrival check reports for each release.
+
+The saving is a saving in the sign-off's figure, which charges every clock edge at a fixed energy from the typical view. It also depends on the traffic: the workload's line traffic selects the DS2 context RAM in 68% of cycles, and a load near the throughput limit would select the context RAMs in nearly every cycle.
 
 Cell list
 ---------
