@@ -122,8 +122,8 @@ foreach net [reset_nets $reset_tree_minimum] {
 
 # Delay each reset port into its synchronizer's first stage
 # The shift mode times a reset's hold from an input delay of 0 into the first stage, where the
-# functional mode, and so the layout's own constraints, drop it. A held delay cell in front of
-# the D pin meets it, with half a shift period of setup to spare.
+# functional mode, and so the layout's own constraints, drop it. A chain of held delay cells in
+# front of the D pin meets it, with half a shift period of setup to spare.
 foreach port $reset_ports {
   set port_net [[$block findBTerm $port] getNet]
   foreach iterm [$port_net getITerms] {
@@ -132,13 +132,15 @@ foreach port $reset_ports {
     }
     set flop [$iterm getInst]
     lassign [$flop getLocation] x y
-    set delay [insert_buffer -buffer_cell $reset_sync_delay_cell -load_pins [list [$flop getName]/D] \
-      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name ${port}_sync_delay -net_name ${port}_sync_delayed]
-    if {[catch {$delay getName}]} {
-      set delay [$block findInst $delay]
+    for {set index 0} {$index < $reset_sync_delay_count} {incr index} {
+      set delay [insert_buffer -buffer_cell $reset_sync_delay_cell -load_pins [list [$flop getName]/D] \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name ${port}_sync_delay$index -net_name ${port}_sync_delayed$index]
+      if {[catch {$delay getName}]} {
+        set delay [$block findInst $delay]
+      }
+      $delay setDoNotTouch 1
+      say "$port: [$delay getName] ($reset_sync_delay_cell) in front of [$flop getName]/D"
     }
-    $delay setDoNotTouch 1
-    say "$port: [$delay getName] ($reset_sync_delay_cell) in front of [$flop getName]/D"
   }
 }
 

@@ -149,9 +149,13 @@ set reset_tree_levels {
 set reset_tree_minimum 32
 set reset_tree_held_levels 4
 
-# Reset ports and the delay cell in front of their synchronizers' first stages
+# Reset ports and the delay cells in front of their synchronizers' first stages
+# One cell (69 ps at ff) left the core synchronizer's first stage 37 ps short of shift-mode hold
+# at ff_n40C_1v95, where its clock leaf arrived 148 ps after the register mean that the input
+# delay counts from. Three cells leave about 100 ps to spare at ff.
 set reset_ports {rst_n ring_rst_n}
 set reset_sync_delay_cell sky130_fd_sc_hd__dlymetal6s2s_1
+set reset_sync_delay_count 3
 
 # Placement
 set wire_rc_signal_layer met2
