@@ -6,111 +6,46 @@ Nankeen-M13 integration
 Figures and their source
 ------------------------
 
-Every figure below that comes from a run names it. Run 28 is the release run of release 2.1 (commit ec3dbdb) in the run table (Runs), which built the block from a clean checkout, and "layout of run 28" means the routed layout that run judged, whose hand-off views ``make handoff`` wrote in the same run. Run 22 is the release run of release 2.0. The figures are kept in one table per topic. You refresh all of them from a later run with::
+The figures of release 3.0 come from its release run, run @@TBD@@ in the run table (Runs), which builds the block from a clean checkout. "The layout of the release run" means the routed layout that run judged, whose hand-off views ``make handoff`` writes in the same run. Until that run is recorded, every figure that depends on the layout reads @@TBD@@. The outline and the pins are frozen, so their figures hold for every release since 1.0. The release notes give the figures of release 2.2 and of every earlier release, and what changed for the chip in each.
+
+The figures are kept in one table per topic. You refresh all of them from the release run with::
 
     python3 scripts/integration_figures.py --run build/signoff/full --views build/handoff --layout build/pnr
 
 which prints each table below from that run's ``report.json`` and timing folders, the hand-off views and the layout's scan chain list. The SPEF comparison comes from ``spef_comparison.txt`` and the timing model figures from ``readback.txt`` in the hand-off folder.
 
-What changed for you in release 2.2
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+What changed for you in release 3.0
+-----------------------------------
 
-Release 2.2 is a functional ECO on release 2.1's routed layout that adds the far end's remote defect indication. For the chip:
+Release 3.0 is laid out again from new RTL on every layer, and replaces the ECO layout of release 2.2. For the chip:
 
-* The register map gains one bit: ``LINE_STATUS`` n bit 3 is ``RDI`` (interface specification, Registers). It reads 0 while the line is out of frame or disabled, and the register's reset value stays 0x7F1. No port, register or counter is added, and every other bit keeps its meaning.
-* The footprint and the LEF are unchanged: the outline, the pins with their layers and shapes, and the pin order are release 2.1's, which the sign-off's frozen check holds against release 2.1's routed DEF.
-* Masks that change: li1, met1, via, met2, via2 and met3 along the changed nets, via3 and met4 where 19 tapped nets had wire and were routed again below it, and the base layers (diffusion to li1) where 78 new buf_4 cells take the places of fill cells. via4 and met5 are release 2.1's. Every cell of release 2.1 keeps its place and master, and the clock tree is unchanged.
-* The netlist, GDS, SPEF and timing models are new. Take the views of run 30 (``make handoff-eco``), whose read-back matched the routed design within 7.9 ps at every port. The port budgets are met, and the clock's mean arrival, from which they count, moved by 29 ps at ss (figures below).
-* The spare map marks the spares that the ECO used, with the net each drives (see Spare cells).
+* The footprint does not change. The sign-off's frozen check holds the ports, the pins, the pin order and the outline against the footprint of release 1.x (``flow/m13_rx_footprint.def``), so the LEF's size, pins and obstructions are as before. The check's result in the release run is @@TBD@@.
+* The register map is that of release 2.2. ``RDI`` in ``LINE_STATUS`` n bit 3 now comes from the RTL, and no port, register or counter is added.
+* The netlist, GDS, SPEF, timing models and spare map are new, and the views are the same set as before. The clock insertion, the port timing and the mean ``clk`` arrival that your neighbors are balanced to will move by the figures below.
+* Each SRAM port's clock is gated inside the block in the cycles that do not use the port, which lowers the power at the workload. The chip sees no change at the ports.
+* Every spare cluster gains a strong buffer (see Spare cells).
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Release 2.1 (run 28)
      - Release 2.2 (run 30)
+     - Release 3.0 (run @@TBD@@)
    * - Setup slack at ss_100C_1v60, functional mode
-     - +0.642 ns
      - +0.623 ns
+     - @@TBD@@
    * - Hold slack at ff_n40C_1v95
-     - +0.047 ns
      - +0.046 ns
+     - @@TBD@@
    * - Mean arrival of clk at ss_100C_1v60, port skew
-     - 4.334 ns, 0.384 ns
      - 4.363 ns, 0.392 ns
+     - @@TBD@@
    * - Cells, standard-cell area
-     - 43,026, 515,701 um2
      - 43,104, 516,286 um2
+     - @@TBD@@
    * - Power at the workload (estimate)
-     - 75.7 mW
      - 75.95 mW
-
-What changed for you in release 2.1
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Release 2.1 is laid out again from RTL whose function is that of release 2.0, with 274 more clock gates in place of hold multiplexers and enable flops, to bring the block's starting utilization within the specification's target. For the chip:
-
-* The footprint does not change. The outline, the pins with their layers and shapes, and the pin order are those of release 1.1, which the sign-off's frozen check holds, so the LEF's size, pins and obstructions are as before.
-* The netlist, timing models, SPEF, GDS and spare map are new, and the views are the same set as in release 2.0.
-* The ``clk`` tree now passes 302 clock gates (a second gate behind the unit's gate for most groups), and its insertion, skew and port timing have moved by the figures below. The mean ``clk`` arrival, which your neighbors must be balanced to, is in Clocks.
-* The ``ring_clk`` tree is shallower: its mean arrival at ss_100C_1v60 is 0.930 ns, against 2.458 ns in release 2.0, so rebalance the ring's neighbors to it (see Clocks). The shift models' ``scan_in[7]`` arcs move with it.
-* Each reset synchronizer has a delay cell in front of its first stage, which only the shift mode's hold timing sees.
-* The spare cells keep their mix and their 150 um reach, and their number follows the new placement: 83 clusters in place of 87 (see Spare cells).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Release 2.0 (run 22)
-     - Release 2.1 (run 28)
-   * - Setup slack at ss_100C_1v60, functional mode
-     - +1.298 ns
-     - +0.642 ns
-   * - Hold slack at ff_n40C_1v95
-     - +0.059 ns
-     - +0.047 ns
-   * - clk insertion at ss_100C_1v60, skew
-     - 4.388 ns, 0.518 ns
-     - 4.334 ns, 0.568 ns
-   * - Placed cells, standard-cell area
-     - 44,247, 540,841 um2
-     - 43,026, 515,701 um2
-   * - Power at the workload (estimate)
-     - 91.87 mW
-     - 75.70 mW
-
-What changed for you in release 2.0
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Release 2.0 is laid out again, with the fixes of release 1.1 and the DS2 AIS frame period fix in the RTL, and replaces the ECO layout of release 1.1. For the chip:
-
-* The footprint is that of release 1.x. The outline, the pins with their layers and shapes, and the pin order are those of release 1.1, which the sign-off's frozen check holds against a committed extract of release 1.1's layout, so the LEF's size, pins and obstructions are as before, and so are the met5 supply straps.
-* The views are the same set, taken from the design's own whole sign-off run, with one more: the spare map ``m13_rx_spares.csv`` (see Spare cells).
-* The netlist, timing models, SPEF and GDS are new. The block now has 44,247 placed cells, and its clock insertion and port timing have moved by the figures below.
-* Each reset reaches its flops through a planned buffer tree from its synchronizer (see Resets).
-* The shift models now carry arcs on ``rst_n`` and ``ring_rst_n``, because the shift constraints time the reset bypass (see Timing models).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Release 1.1 (run 18)
-     - Release 2.0 (run 22)
-   * - Setup slack at ss_100C_1v60, functional mode
-     - +0.536 ns
-     - +1.298 ns
-   * - Hold slack at ff_n40C_1v95
-     - +0.061 ns
-     - +0.059 ns
-   * - clk insertion at ss_100C_1v60, skew
-     - 3.457 ns, 0.230 ns
-     - 4.388 ns, 0.518 ns
-   * - Placed cells, standard-cell area
-     - 41,656, 504,325 um2
-     - 44,247, 540,841 um2
-   * - Power at the workload (estimate)
-     - 84.99 mW
-     - 91.87 mW
+     - @@TBD@@
 
 Hand-off views
 --------------
@@ -154,7 +89,7 @@ The boundary constraints for the chip are not generated. They are in ``constrain
 Outline and notch
 -----------------
 
-The die is the L below, in um from the block's origin (layout of run 28, the same as release 1.x's). The notch is 1,489.480 x 992.800 um, from x = 1,489.020 to 2,978.500 and y = 992.800 to 1,985.600. The LEF gives the bounding box as ``SIZE 2978.5 BY 1985.6`` and obstructs every layer from nwell to met5 over the two rectangles of the L only, so the notch carries no obstruction, pin or wire of the block and the line-interface block can fill it.
+The die is the L below, in um from the block's origin (the footprint of release 1.x, which the frozen check holds). The notch is 1,489.480 x 992.800 um, from x = 1,489.020 to 2,978.500 and y = 992.800 to 1,985.600. The LEF gives the bounding box as ``SIZE 2978.5 BY 1985.6`` and obstructs every layer from nwell to met5 over the two rectangles of the L only, so the notch carries no obstruction, pin or wire of the block and the line-interface block can fill it.
 
 ======  =========  =========
 Corner  x (um)     y (um)
@@ -170,7 +105,7 @@ Corner  x (um)     y (um)
 Signal pins
 -----------
 
-The block has 74 signal pins. Pins on the bottom edge and the notch floor are on met2, and pins on the left edge and the notch wall are on met3. Each position below is the center of the pin shape, from the pin order file of the layout of run 28, the same as release 1.x's. The pin order file names the notch floor ``top`` and the notch wall ``right``, because each pin takes the nearest side of the outline. Pin shapes are 0.14 x 0.485 um on the bottom edge, 0.14 x 1.0 um on the notch floor, 0.8 x 0.3 um on the left edge and 1.0 x 0.3 um on the notch wall, and each touches the outline.
+The block has 74 signal pins. Pins on the bottom edge and the notch floor are on met2, and pins on the left edge and the notch wall are on met3. Each position below is the center of the pin shape, from the pin order of the footprint of release 1.x, which the frozen check holds and the hand-off's read-back compares with every LEF pin. The pin order file names the notch floor ``top`` and the notch wall ``right``, because each pin takes the nearest side of the outline. Pin shapes are 0.14 x 0.485 um on the bottom edge, 0.14 x 1.0 um on the notch floor, 0.8 x 0.3 um on the left edge and 1.0 x 0.3 um on the notch wall, and each touches the outline.
 
 Left edge (met3, x = 0.400 um, DS1 mapper):
 
@@ -280,13 +215,15 @@ Supply pins and metal
 The block routes its signals on met1 to met4. Its grid uses met1 rails, met4 straps at a 54.4 um pitch and met5 straps over the whole L, and its supply pins are those met5 straps. Met5 carries nothing else of the block, and the rest of met5 over the block belongs to the chip. Connect the chip's grid to every strap, because the IR-drop figures below assume a source on each one.
 
 ====  ================================================================================
-Pin   met5 straps (LEF of the layout of run 28)
+Pin   met5 straps (LEF of run 28)
 ====  ================================================================================
 VPWR  71 horizontal straps, 1.6 um wide, 27.2 um pitch, the first centered at y = 48.96 um
 VGND  71 horizontal straps, 1.6 um wide, 27.2 um pitch, the first centered at y = 35.36 um
 ====  ================================================================================
 
 The straps run from x = 20.24 um to 2,958.26 um below the notch and to 1,487.42 um beside it, so VPWR and VGND alternate every 13.6 um.
+
+The straps are those of release 2.1's LEF (run 28). Release 3.0 keeps the floorplan and the grid settings, and the straps of its LEF are @@TBD@@.
 
 Clocks
 ------
@@ -295,20 +232,20 @@ Clocks
 
 Inside the block each clock pin drives one sky130_fd_sc_hd__clkbuf_16 at the root of its tree. The table gives the arrival of the rising edge at the register clock pins, counted from the block's clock pin, with the SRAM clock pins and clock gates left out. Port skew is the largest distance of a register on a port path from the mean, which sign-off holds to 3% of the period or 500 ps, whichever is larger.
 
-============  ========  =========  =====  ========  ======  =====  =========
-Corner        Clock     Registers  Mean   Earliest  Latest  Skew   Port skew
-============  ========  =========  =====  ========  ======  =====  =========
-ss_100C_1v60  clk       9138       4.334  3.941     4.509   0.568  0.384
-ss_100C_1v60  ring_clk  307        0.930  0.907     0.937   0.030  0.023
-tt_025C_1v80  clk       9138       2.421  2.192     2.515   0.323  0.225
-tt_025C_1v80  ring_clk  307        0.526  0.510     0.530   0.020  0.016
-ff_n40C_1v95  clk       9138       1.626  1.465     1.689   0.224  0.158
-ff_n40C_1v95  ring_clk  307        0.359  0.344     0.362   0.018  0.015
-============  ========  =========  =====  ========  ======  =====  =========
+============  ========  =========  =======  ========  =======  =======  =========
+Corner        Clock     Registers  Mean     Earliest  Latest   Skew     Port skew
+============  ========  =========  =======  ========  =======  =======  =========
+ss_100C_1v60  clk       @@TBD@@    @@TBD@@  @@TBD@@   @@TBD@@  @@TBD@@  @@TBD@@
+ss_100C_1v60  ring_clk  @@TBD@@    @@TBD@@  @@TBD@@   @@TBD@@  @@TBD@@  @@TBD@@
+tt_025C_1v80  clk       @@TBD@@    @@TBD@@  @@TBD@@   @@TBD@@  @@TBD@@  @@TBD@@
+tt_025C_1v80  ring_clk  @@TBD@@    @@TBD@@  @@TBD@@   @@TBD@@  @@TBD@@  @@TBD@@
+ff_n40C_1v95  clk       @@TBD@@    @@TBD@@  @@TBD@@   @@TBD@@  @@TBD@@  @@TBD@@
+ff_n40C_1v95  ring_clk  @@TBD@@    @@TBD@@  @@TBD@@   @@TBD@@  @@TBD@@  @@TBD@@
+============  ========  =========  =======  ========  =======  =======  =========
 
-All figures in ns, from run 28. The trees are built of clock buffers and clock inverters of drive 4 to 16, and 302 clock gates inside the ``clk`` tree, most of them a second gate behind their unit's gate. Clock slew at the registers is 106 ps at tt_025C_1v80. The timing models carry the insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each clock pin, so your clock tree tool can read it from there.
+All figures in ns, from the release run. The trees are built of clock buffers and clock inverters of drive 4 to 16, with @@TBD@@ clock gates inside the ``clk`` tree, most of them a second gate behind their unit's gate. The gate in front of each SRAM port's clock pin is new in release 3.0. Clock slew at the registers is @@TBD@@ at tt_025C_1v80. The timing models carry the insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each clock pin, so your clock tree tool can read it from there.
 
-The port budgets below count from the mean arrival, so you must balance the chip's clock tree to it at the two neighbors. The registers of the line-interface block that launch ``li_*`` and the registers of the DS1 mapper that launch ``ds1_ready`` and capture ``ds1_valid``, ``ds1_trib`` and ``ds1_data`` must be clocked at the block's mean ``clk`` arrival (4.334 ns after the ``clk`` pin at ss_100C_1v60, 2.421 ns at tt_025C_1v80 and 1.626 ns at ff_n40C_1v95). Any offset comes out of the neighbor's budget. A neighbor clocked late takes it from the ``li_*`` budget of 5.0 ns and from the hold margin at ``ds1_*``, and a neighbor clocked early takes it from the hold margin at ``li_*`` and from the ``ds1_*`` budget of 6.25 ns. The register ring is balanced the same way to the mean ``ring_clk`` arrival, against budgets of 18 ns.
+The port budgets below count from the mean arrival, so you must balance the chip's clock tree to it at the two neighbors. The registers of the line-interface block that launch ``li_*`` and the registers of the DS1 mapper that launch ``ds1_ready`` and capture ``ds1_valid``, ``ds1_trib`` and ``ds1_data`` must be clocked at the block's mean ``clk`` arrival (the Mean column of the table above). Any offset comes out of the neighbor's budget. A neighbor clocked late takes it from the ``li_*`` budget of 5.0 ns and from the hold margin at ``ds1_*``, and a neighbor clocked early takes it from the hold margin at ``li_*`` and from the ``ds1_*`` budget of 6.25 ns. The register ring is balanced the same way to the mean ``ring_clk`` arrival, against budgets of 18 ns.
 
 Port budgets
 ------------
@@ -386,59 +323,59 @@ The shift models carry a setup and a hold arc on every ``scan_in`` bit and a clo
 
 With ``test_mode`` at 1 each reset synchronizer passes its pin straight through its tree to the registers that it resets. The shift constraints give ``rst_n`` and ``ring_rst_n`` half a shift period of input delay from their own clock, like scan data, and time that path for recovery and removal at every reset pin, so the shift models carry a setup and a hold arc on each reset (recovery and removal at the block's flops). Drive the resets from your test controller on the shift clock, change them only in shift cycles, and hold them released through every capture cycle, which the functional models time with ``test_mode`` at 0.
 
-The scan port figures of the shift models are given below, in ns from the clock edge at the block's clock pin (hand-off of run 28). Setup is the time that data must arrive before that edge, hold the time that it must stay after it, and clock to output the time from the edge to a change at the pin with a 10 fF load. Each figure is taken with the 5% derates applied as described above.
+The scan port figures of the shift models are given below, in ns from the clock edge at the block's clock pin (hand-off of the release run). Setup is the time that data must arrive before that edge, hold the time that it must stay after it, and clock to output the time from the edge to a change at the pin with a 10 fF load. Each figure is taken with the 5% derates applied as described above.
 
-============  =================  ================  ==============  ====================  ====================
-Corner        Ports              Setup             Hold            Clock to output, max  Clock to output, min
-============  =================  ================  ==============  ====================  ====================
-ss_100C_1v60  ``scan_in[0:6]``   -2.796 to -1.720  2.644 to 3.548
-ss_100C_1v60  ``scan_in[7]``     0.842             -0.330
-ss_100C_1v60  ``scan_out[0:6]``                                    6.487 to 7.385        5.643 to 6.670
-ss_100C_1v60  ``scan_out[7]``                                      2.739                 2.422
-tt_025C_1v80  ``scan_in[0:6]``   -1.598 to -1.031  1.526 to 2.002
-tt_025C_1v80  ``scan_in[7]``     0.412             -0.144
-tt_025C_1v80  ``scan_out[0:6]``                                    3.579 to 4.017        3.129 to 3.622
-tt_025C_1v80  ``scan_out[7]``                                      1.480                 1.300
-ff_n40C_1v95  ``scan_in[0:6]``   -1.091 to -0.732  1.042 to 1.353
-ff_n40C_1v95  ``scan_in[7]``     0.230             -0.076
-ff_n40C_1v95  ``scan_out[0:6]``                                    2.380 to 2.652        2.092 to 2.388
-ff_n40C_1v95  ``scan_out[7]``                                      0.969                 0.858
-============  =================  ================  ==============  ====================  ====================
+============  =================  =================  ==============  ====================  ====================
+Corner        Ports              Setup              Hold            Clock to output, max  Clock to output, min
+============  =================  =================  ==============  ====================  ====================
+ss_100C_1v60  ``scan_in[0:6]``   @@TBD@@            @@TBD@@
+ss_100C_1v60  ``scan_in[7]``     @@TBD@@            @@TBD@@
+ss_100C_1v60  ``scan_out[0:6]``                                     @@TBD@@               @@TBD@@
+ss_100C_1v60  ``scan_out[7]``                                       @@TBD@@               @@TBD@@
+tt_025C_1v80  ``scan_in[0:6]``   @@TBD@@            @@TBD@@
+tt_025C_1v80  ``scan_in[7]``     @@TBD@@            @@TBD@@
+tt_025C_1v80  ``scan_out[0:6]``                                     @@TBD@@               @@TBD@@
+tt_025C_1v80  ``scan_out[7]``                                       @@TBD@@               @@TBD@@
+ff_n40C_1v95  ``scan_in[0:6]``   @@TBD@@            @@TBD@@
+ff_n40C_1v95  ``scan_in[7]``     @@TBD@@            @@TBD@@
+ff_n40C_1v95  ``scan_out[0:6]``                                     @@TBD@@               @@TBD@@
+ff_n40C_1v95  ``scan_out[7]``                                       @@TBD@@               @@TBD@@
+============  =================  =================  ==============  ====================  ====================
 
-Every figure moves the same way from ss_100C_1v60 through tt_025C_1v80 to ff_n40C_1v95. The clock-to-output figures of chains 0 to 6 fall by a factor of 2.8 from ss to ff, close to that of the ``clk`` insertion delay (2.7). Chains 0 to 6 need more hold than chain 7, whose hold is negative, because the ``clk`` tree is over four times as deep in delay as the ``ring_clk`` tree (see Clocks). The read-back compares the scan ports, and not the setup and hold arcs of ``rst_n`` and ``ring_rst_n``, which the shift models carry as well.
+In release 2.1's shift models (run 28), chains 0 to 6 needed more hold than chain 7, whose hold was negative, because the ``clk`` tree was over four times as deep in delay as the ``ring_clk`` tree. The read-back compares the scan ports, and not the setup and hold arcs of ``rst_n`` and ``ring_rst_n``, which the shift models carry as well.
 
 ``make handoff`` checks the models in a chip-side session (``scripts/check_handoff.py``, in OpenROAD). For each corner and mode, the session reads the LEF and that Liberty, instantiates the block under a chip top built from the RTL port list, times the mode's ports from propagated clocks with the derates above, and compares setup, hold and clock-to-output with the routed design's own port paths in the same mode and corner. The functional models are compared at every ``li_*``, ``ds1_*``, ``ring_in_*`` and ``ring_out_*`` port, and the shift models at every ``scan_in`` and ``scan_out`` bit. Each of those ports must also have its setup and hold arcs, or its clock-to-output arc, on its own clock in the Liberty, and each library must carry the name in the table above. The tolerance is 10 ps. The same check compares the ports of the LEF and of every Liberty with the RTL by name, direction and bus order, the LEF's size and outline with the die, and every LEF pin with the pin order file.
 
-The hand-off read-back of run 28 passed all 53 items. The largest differences between model and routed design, in ps, were:
+The hand-off read-back of the release run passed @@TBD@@ items. The largest differences between model and routed design, in ps, are:
 
 ============  ==============  ===============  ============  =============
 Corner        Func inputs     Func outputs     ``scan_in``   ``scan_out``
 ============  ==============  ===============  ============  =============
-ss_100C_1v60  0.0             6.1              0.0           7.9
-tt_025C_1v80  0.0             3.1              0.0           3.7
-ff_n40C_1v95  0.0             1.8              0.0           2.0
+ss_100C_1v60  @@TBD@@         @@TBD@@          @@TBD@@       @@TBD@@
+tt_025C_1v80  @@TBD@@         @@TBD@@          @@TBD@@       @@TBD@@
+ff_n40C_1v95  @@TBD@@         @@TBD@@          @@TBD@@       @@TBD@@
 ============  ==============  ===============  ============  =============
 
-Input differences are under 0.05 ps. Each output arc is a table over load whose first two points lie at about 2 to 3 fF and 96 fF, and the 10 fF load is interpolated between them, so the clock-to-output arcs read a few ps off, most at ss_100C_1v60 (up to 7.9 ps).
+Each output arc is a table over load whose first two points lie at about 2 to 3 fF and 96 fF, and the 10 fF load is interpolated between them, so the clock-to-output arcs read a few ps off, most at ss_100C_1v60 (up to 7.9 ps in the hand-off of release 2.2).
 
 Extraction
 ----------
 
-The SPEF of the hand-off is the extraction that sign-off timed. The flow's own extraction uses the same rules files but the layout tool's via resistances, and it reads setup 220 ps worse at ss_100C_1v60 and up to 48 ps worse at the other corners. The table compares the two on the worst setup and hold path of each corner in the functional mode (layout and sign-off extraction of run 28). Differences are the flow's extraction minus sign-off's.
+The SPEF of the hand-off is the extraction that sign-off timed. The flow's own extraction uses the same rules files but the layout tool's via resistances, and it read setup 220 ps worse at ss_100C_1v60 and up to 48 ps worse at the other corners in run 28 (@@TBD@@ in release 3.0). The table compares the two on the worst setup and hold path of each corner in the functional mode (layout and sign-off extraction of the release run). Differences are the flow's extraction minus sign-off's.
 
-============  =====  ========  ========  ==========  ==========  =====================================================
+============  =====  ========  ========  ==========  ==========  ========
 Corner        Check  Sign-off  Flow      Slack (ps)  Arrival     Path
                      slack     slack                 (ps)
-============  =====  ========  ========  ==========  ==========  =====================================================
-ss_100C_1v60  setup  +0.640    +0.421    -219.8      +138.6      ``u_ds3_engine.u_accum.a_sel[3]`` to ``u_ds3_engine.u_accum.item_data[7]``
-ss_100C_1v60  hold   +0.287    +0.294    +7.3        +6.9        ``ring_in_data[2]`` to ``u_ring_node.line_data[2]``
-tt_025C_1v80  setup  +4.010    +3.962    -48.0       -41.3       ``ds1_ready`` to ``u_buffer_stage.ds1_trib[3]``
-tt_025C_1v80  hold   +0.115    +0.115    +0.5        -2.6        ``ring_in_data[2]`` to ``u_ring_node.line_data[2]``
-ff_n40C_1v95  setup  +4.734    +4.706    -28.4       -35.2       ``ds1_ready`` to ``u_buffer_stage.ds1_trib[3]``
-ff_n40C_1v95  hold   +0.047    +0.047    +0.2        -2.7        ``ring_in_data[2]`` to ``u_ring_node.line_data[2]``
-============  =====  ========  ========  ==========  ==========  =====================================================
+============  =====  ========  ========  ==========  ==========  ========
+ss_100C_1v60  setup  @@TBD@@   @@TBD@@   @@TBD@@     @@TBD@@     @@TBD@@
+ss_100C_1v60  hold   @@TBD@@   @@TBD@@   @@TBD@@     @@TBD@@     @@TBD@@
+tt_025C_1v80  setup  @@TBD@@   @@TBD@@   @@TBD@@     @@TBD@@     @@TBD@@
+tt_025C_1v80  hold   @@TBD@@   @@TBD@@   @@TBD@@     @@TBD@@     @@TBD@@
+ff_n40C_1v95  setup  @@TBD@@   @@TBD@@   @@TBD@@     @@TBD@@     @@TBD@@
+ff_n40C_1v95  hold   @@TBD@@   @@TBD@@   @@TBD@@     @@TBD@@     @@TBD@@
+============  =====  ========  ========  ==========  ==========  ========
 
-Slack is in ns. On the flow's extraction alone the worst path of each corner is the same, with +0.421 ns at ss_100C_1v60. The hand-off session's slack on the sign-off extraction matches run 28's report within 1.3 ps at every corner.
+Slack is in ns. The hand-off session's slack on the sign-off extraction matches the release run's report within @@TBD@@ at every corner.
 
 Boundary constraints
 --------------------
@@ -473,7 +410,7 @@ What you must apply at the boundary:
     set m13_rx_mode func
     source constraints/m13_rx_boundary.sdc
 
-It finds the handshake registers only when the block is read from its netlist, and then adds the crossing bounds. With the timing models the reset bound counts the model's setup arc, which holds the block's clock tree, so it reads looser than one period by about the insertion delay. Keep your reset path well inside one period in that case. The fragment was read in OpenROAD against the ss_100C_1v60 model and in OpenSTA against the routed netlist with the sign-off extraction, where it bounded 35 registers toward the ring node and 50 toward the core, and no path between the clocks was left timed as synchronous.
+It finds the handshake registers only when the block is read from its netlist, and then adds the crossing bounds. With the timing models the reset bound counts the model's setup arc, which holds the block's clock tree, so it reads looser than one period by about the insertion delay. Keep your reset path well inside one period in that case. The fragment was read in OpenROAD against the ss_100C_1v60 model and in OpenSTA against release 2.1's routed netlist with the sign-off extraction, where it bounded 35 registers toward the ring node and 50 toward the core, and no path between the clocks was left timed as synchronous. The same read on release 3.0's netlist is @@TBD@@.
 
 Power grid and IR drop
 ----------------------
@@ -483,48 +420,48 @@ The specification's limit on static IR drop is 3% of the supply on each rail, 54
 ====  ===================  ===================  =================  =================
 Rail  Block's drop (%)     Block's drop (mV)    Left for chip (%)  Left for chip (mV)
 ====  ===================  ===================  =================  =================
-VPWR  0.046                0.83                 2.954              53.2
-VGND  0.036                0.64                 2.964              53.4
+VPWR  @@TBD@@              @@TBD@@              @@TBD@@            @@TBD@@
+VGND  @@TBD@@              @@TBD@@              @@TBD@@            @@TBD@@
 ====  ===================  ===================  =================  =================
 
-Figures from run 28. The worst drop is at the DS3 hunt RAM for VPWR and the DS1 context RAM for VGND. The SRAM power that drives it is an estimate (see SRAM estimates).
+Figures from the release run. The SRAM power that drives the drop is an estimate (see SRAM estimates).
 
 Power
 -----
 
-Power at the workload (the bench's workload test, functional mode, tt_025C_1v80, 12.5 ns and 40 ns clocks), from run 28:
+The power figures are the sign-off's power at tt_025C_1v80 on the bench's workload run (functional mode, 12.5 ns and 40 ns clocks). The activity comes from a simulation without cell delays, so glitch power is left out. The SRAM figure is the typical-only Liberty power of the six macros with 5 mW added to each, so the total is an estimate. The specification's goal is a total (``power_mw``) of at most 68.0 mW.
 
-======================  =====
-Figure                  mW
-======================  =====
-power_mw                75.70
-internal_power_mw       32.22
-switching_power_mw      13.39
-leakage_power_mw        0.08
-clock_power_mw          11.24
-sequential_power_mw     9.87
-combinational_power_mw  8.33
-macro_power_mw          46.26
-======================  =====
+======================  ====================  ====================
+Figure                  Release 2.1 (run 28)  Release 3.0 (mW)
+======================  ====================  ====================
+power_mw                75.70                 @@TBD@@
+internal_power_mw       32.22                 @@TBD@@
+switching_power_mw      13.39                 @@TBD@@
+leakage_power_mw        0.08                  @@TBD@@
+clock_power_mw          11.24                 @@TBD@@
+sequential_power_mw     9.87                  @@TBD@@
+combinational_power_mw  8.33                  @@TBD@@
+macro_power_mw          46.26                 @@TBD@@
+======================  ====================  ====================
 
-The activity comes from a simulation without cell delays, so glitch power is left out. The SRAM figure is the typical-only Liberty power of the six macros with 5 mW added to each, so the total is an estimate.
+Release 2.2 (run 30) read 75.95 mW in all, with 11.30 mW of clock, 9.91 mW of sequential and 8.48 mW of combinational power. Release 3.0 gates each SRAM port's clock in the cycles that do not use the port. That removes the clock-pin power that the macros draw on idle cycles, which is part of the macros' Liberty power in ``macro_power_mw``.
 
 Fill and density
 ----------------
 
-The block holds standard-cell fill in every free site of its rows, and tap cells. It holds no decap cells and no metal fill on any layer. The counts below are from the layout of run 28.
+The block holds standard-cell fill in every free site of its rows, and tap cells. It holds no decap cells and no metal fill on any layer. The counts below are from the layout of the release run.
 
 ==============================  =======
 Cell                            Count
 ==============================  =======
-sky130_fd_sc_hd__fill_1         44,312
-sky130_fd_sc_hd__fill_2         39,488
-sky130_fd_sc_hd__fill_4         18,626
-sky130_fd_sc_hd__fill_8         192,810
-sky130_fd_sc_hd__tapvpwrvgnd_1  36,949
+sky130_fd_sc_hd__fill_1         @@TBD@@
+sky130_fd_sc_hd__fill_2         @@TBD@@
+sky130_fd_sc_hd__fill_4         @@TBD@@
+sky130_fd_sc_hd__fill_8         @@TBD@@
+sky130_fd_sc_hd__tapvpwrvgnd_1  @@TBD@@
 ==============================  =======
 
-The block's DRC run (236 KLayout rules in run 28) did not check density. Metal fill and the density checks of every layer are left to you: fill over the block's area on the merged chip layout with your fill tool, keeping to the spacing from the block's own shapes, and run the density rules on the whole chip. Met5 over the block is free outside the supply straps.
+The block's DRC deck (236 KLayout rules in run 28) does not check density. Metal fill and the density checks of every layer are left to you: fill over the block's area on the merged chip layout with your fill tool, keeping to the spacing from the block's own shapes, and run the density rules on the whole chip. Met5 over the block is free outside the supply straps.
 
 Resets
 ------
@@ -539,18 +476,18 @@ Pin             Clock           Synchronizer            Bypass
 ==============  ==============  ======================  ===========================================
 
 * Drive ``rst_n`` and ``ring_rst_n`` low for at least two cycles of their own clock, with that clock running. They are asynchronous at the pins, and each synchronizer takes both assertion and release onto its own clock.
-* Inside the block each synchronizer drives its reset pins through a buffer tree with the synchronizer at its root (four levels for the core reset, two for the ring reset), so every flop of a domain enters and leaves reset on the same clock edge. The tree's figures from the sign-off extraction of run 28 are below (``make check-reset-tree``), in ns from the synchronizer's bypass multiplexer, with the worst recovery and removal slack at its reset pins and the worst slack of a reset's assertion through the flops' clear arcs to the output ports.
+* Inside the block each synchronizer drives its reset pins through a buffer tree with the synchronizer at its root (four levels for the core reset, two for the ring reset), so every flop of a domain enters and leaves reset on the same clock edge. The tree's figures from the sign-off extraction of the release run are below (``make check-reset-tree``), in ns from the synchronizer's bypass multiplexer, with the worst recovery and removal slack at its reset pins and the worst slack of a reset's assertion through the flops' clear arcs to the output ports.
 
-========  ============  =====  =======  ============  ====  ========  =======  =========
-Tree      Mode, corner  Loads  Buffers  Insertion     Skew  Recovery  Removal  Assertion
-========  ============  =====  =======  ============  ====  ========  =======  =========
-``core``  func, ss      5,185  308      2.22 to 3.11  0.89  +7.15     +2.58    +0.93
-``core``  func, ff      5,185  308      0.82 to 1.12  0.30  +10.41    +0.86    +4.06
-``core``  shift, ss     5,185  308      2.22 to 3.11  0.89  +19.63    +2.31    +13.12
-``ring``  func, ss      70     5        0.63 to 0.65  0.02  +38.16    +0.79    +18.53
-``ring``  func, ff      70     5        0.24 to 0.25  0.01  +39.10    +0.26    +20.68
-``ring``  shift, ss     70     5        0.63 to 0.66  0.02  +23.30    +0.59    +3.61
-========  ============  =====  =======  ============  ====  ========  =======  =========
+========  ============  =======  =======  ============  =======  ========  =======  =========
+Tree      Mode, corner  Loads    Buffers  Insertion     Skew     Recovery  Removal  Assertion
+========  ============  =======  =======  ============  =======  ========  =======  =========
+``core``  func, ss      @@TBD@@  @@TBD@@  @@TBD@@       @@TBD@@  @@TBD@@   @@TBD@@  @@TBD@@
+``core``  func, ff      @@TBD@@  @@TBD@@  @@TBD@@       @@TBD@@  @@TBD@@   @@TBD@@  @@TBD@@
+``core``  shift, ss     @@TBD@@  @@TBD@@  @@TBD@@       @@TBD@@  @@TBD@@   @@TBD@@  @@TBD@@
+``ring``  func, ss      @@TBD@@  @@TBD@@  @@TBD@@       @@TBD@@  @@TBD@@   @@TBD@@  @@TBD@@
+``ring``  func, ff      @@TBD@@  @@TBD@@  @@TBD@@       @@TBD@@  @@TBD@@   @@TBD@@  @@TBD@@
+``ring``  shift, ss     @@TBD@@  @@TBD@@  @@TBD@@       @@TBD@@  @@TBD@@   @@TBD@@  @@TBD@@
+========  ============  =======  =======  ============  =======  ========  =======  =========
 
 * A reset clears the flops of ``ds1_valid``, ``ds1_trib``, ``ds1_data`` and ``ring_out_*`` through their clear pins, so those ports change at the tree's delay after a clock edge, inside the output budget (the assertion slack above).
 * Either reset can be asserted alone. A core reset leaves the ring forwarding frames, and an access to this block answers ``NOT_READY`` until the core has left reset. A ring reset leaves the core framing with its configuration.
@@ -564,35 +501,50 @@ Scan
 
 Every flop is a scan flop in one of eight chains, stitched by the layout flow in the order of the final placement, the spare flops included. Chains 0 to 6 hold the ``clk`` flops and chain 7 the ``ring_clk`` flops, so no chain changes clock and none needs a lockup latch. To shift, hold ``test_mode`` and ``scan_en`` at 1 and both resets at 1, and run both clocks at 20 MHz (50 ns). Capture cycles use the functional clocks at no more than their functional rate. Each ``scan_in`` and ``scan_out`` has half a period of its chain's clock outside the block. Connect each pair to your test controller.
 
-=====  ========  ==========  ===========  =====
+=====  ========  ==========  ===========  =======
 Chain  Clock     In          Out          Flops
-=====  ========  ==========  ===========  =====
-0      clk       scan_in[0]  scan_out[0]  1306
-1      clk       scan_in[1]  scan_out[1]  1306
-2      clk       scan_in[2]  scan_out[2]  1306
-3      clk       scan_in[3]  scan_out[3]  1305
-4      clk       scan_in[4]  scan_out[4]  1305
-5      clk       scan_in[5]  scan_out[5]  1305
-6      clk       scan_in[6]  scan_out[6]  1305
-7      ring_clk  scan_in[7]  scan_out[7]  307
-=====  ========  ==========  ===========  =====
+=====  ========  ==========  ===========  =======
+0      clk       scan_in[0]  scan_out[0]  @@TBD@@
+1      clk       scan_in[1]  scan_out[1]  @@TBD@@
+2      clk       scan_in[2]  scan_out[2]  @@TBD@@
+3      clk       scan_in[3]  scan_out[3]  @@TBD@@
+4      clk       scan_in[4]  scan_out[4]  @@TBD@@
+5      clk       scan_in[5]  scan_out[5]  @@TBD@@
+6      clk       scan_in[6]  scan_out[6]  @@TBD@@
+7      ring_clk  scan_in[7]  scan_out[7]  @@TBD@@
+=====  ========  ==========  ===========  =======
 
-Chain lengths are from the scan chain list of the layout of run 28. Each chain shifts in its first bit on ``scan_in`` and shows it on ``scan_out`` one chain length later.
+Chain lengths are from the scan chain list of the layout of the release run. Chains 0 to 6 are balanced within one flop. Each chain shifts in its first bit on ``scan_in`` and shows it on ``scan_out`` one chain length later.
 
 Spare cells
 -----------
 
-The block carries spare cells for metal-only fixes, in 83 clusters spread over the units so that every synthesized cell is within 150 um of a cluster's centre. Each cluster holds one each of inv_2, nand2_1, nor2_1, a21oi_1, o21ai_1, mux2_1, xor2_1, buf_2 and sdfrtp_1, with one conb_1 whose low output ties every input and whose high output ties the flop's reset. The gates' outputs are open. The spare flop runs on the clock of its region and is on a scan chain, with its D tied low, so it shifts and captures like any flop and holds 0 in functional operation. Spare cells are named ``spare_<cluster>_<kind>``, and their tie nets ``spare_<cluster>_lo`` and ``spare_<cluster>_hi``.
+The block carries spare cells for metal-only fixes, in clusters spread over the units so that every synthesized cell is within reach of a cluster's centre. Release 3.0's plan puts a strong buffer in every cluster, because the buffers of drive 2 in release 2.2's clusters, about 225 um apart, could not drive a patch that crosses the die within the 0.75 ns slew limit at ss_100C_1v60. Its mix, reach and cluster count are @@TBD@@.
 
-``m13_rx_spares.csv`` lists every spare with its master, the origin of its placement in um, its orientation and its region (the unit with most cells within 150 um: ``line_input``, ``ds3_engine``, ``ds2_engine``, ``buffer_stage``, ``alarm``, ``ring_node``, ``config``, or ``other`` where none is near). ``scripts/spare_map.py`` wrote it from the final layout and held every planned spare to its master and place. In run 28:
+.. list-table::
+   :header-rows: 1
 
-* 83 clusters of 10 cells, 830 cells and 6,750 um2, 1.4% of the standard-cell area, all in place with their masters
-* every synthesized cell within 128 um of a cluster's centre (the layout's own buffers and repeaters up to 533 um, which the check does not judge)
-* clusters by region: buffer stage 27, DS2 engine 20, DS3 engine 18, alarm stage 11, ring node 2, line input 1, and 4 among cells of no one unit
+   * - Figure
+     - Release 2.1 and 2.2 (run 28)
+     - Release 3.0
+   * - Cells of a cluster
+     - one each of inv_2, nand2_1, nor2_1, a21oi_1, o21ai_1, mux2_1, xor2_1, buf_2 and sdfrtp_1, with one conb_1
+     - @@TBD@@, with a strong buffer
+   * - Reach (planned), reach on the final layout
+     - 150 um, 128 um
+     - @@TBD@@
+   * - Clusters, cells, area
+     - 83, 830, 6,750 um2 (1.4% of the standard-cell area)
+     - @@TBD@@
+   * - Clusters by region
+     - buffer stage 27, DS2 engine 20, DS3 engine 18, alarm stage 11, ring node 2, line input 1, and 4 among cells of no one unit
+     - @@TBD@@
 
-A metal-only fix takes the spare's inputs off their tie net, wires them and its output into the logic on metal and vias only, and leaves every base layer as it is. The functional ECO flow of the block (``eco/``) maps a gate-level patch in the spare types onto the placed spares, checks it against the synthesis of the changed RTL and routes only the changed nets.
+The conb_1 of a cluster ties every input with its low output and the flop's reset with its high output. The gates' outputs are open. The spare flop runs on the clock of its region and is on a scan chain, with its D tied low, so it shifts and captures like any flop and holds 0 in functional operation. Spare cells are named ``spare_<cluster>_<kind>``, and their tie nets ``spare_<cluster>_lo`` and ``spare_<cluster>_hi``.
 
-Release 2.2 used 129 spares (buf_2 42, mux2_1 33, nand2_1 21, sdfrtp_1 16, inv_2 6, nor2_1 6, a21oi_1 3, o21ai_1 1, xor2_1 1), and their map (``m13_rx_spares.csv``, column ``drives``) names the net each now drives. The spares left, by type and region, are in the ECO's spare report (``build/eco/pnr/spare_report.txt``). Spares of drive 1 and 2 about 225 um apart reach too little at 80 MHz for a patch of this size: release 2.2 needed 78 new buf_4 cells beside them. A later metal-only fix of a few gates near one cluster remains practical.
+``m13_rx_spares.csv`` lists every spare with its master, the origin of its placement in um, its orientation and its region (the unit with most cells within 150 um: ``line_input``, ``ds3_engine``, ``ds2_engine``, ``buffer_stage``, ``alarm``, ``ring_node``, ``config``, or ``other`` where none is near). ``scripts/spare_map.py`` writes it from the final layout and holds every planned spare to its master and place. The layout's own buffers and repeaters are not judged for reach.
+
+A metal-only fix takes the spare's inputs off their tie net, wires them and its output into the logic on metal and vias only, and leaves every base layer as it is. The functional ECO flow of the block (``eco/``) maps a gate-level patch in the spare types onto the placed spares, checks it against the synthesis of the changed RTL and routes only the changed nets. It holds no patch in release 3.0.
 
 Cell list
 ---------
