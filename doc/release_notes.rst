@@ -14,7 +14,7 @@ It is an all-layer revision of release 2.2 on the same footprint, with these cha
 
 * The power at the workload must meet the specification's new goal of at most 68.0 mW (``power_mw`` at tt_025C_1v80, with 5 mW added for each SRAM macro), against 75.95 mW in release 2.2. Most of the saving is to come from the SRAM wrappers, which now clock each macro port only in the cycles that use it (the write port also in read cycles and during reset), so the macros no longer draw clock-pin power on idle cycles.
 * ``RDI`` (``LINE_STATUS`` bit 3), which release 2.2 added as an ECO, is part of the RTL. Every bench run expects it, and the RDI tests are among the base bench runs.
-* Release 2.2's ECO level is retired. Its RTL patch, gate-level patch, bench runs, fault case and sign-off configuration have left the repository, and CI no longer runs ECO steps. The spare-cell ECO flow stays and holds no patch.
+* Release 2.2's ECO level is retired. Its RTL patch, gate-level patch, bench runs, fault case and sign-off configuration are removed, CI no longer runs ECO steps, and release 2.2 rebuilds from its own commit. The spare-cell ECO flow stays and holds no patch.
 * The spare plan is new, with a strong buffer in every cluster, because the drive 1 and 2 spares of release 2.2 could not carry a patch across the die (see Release 2.2).
 * The outline, ports, pins and pin order are those of release 1.x, and every other target is unchanged.
 
