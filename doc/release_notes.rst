@@ -61,6 +61,34 @@ The reasons and the four ECO attempts are in the runs record Release 2.2, the RD
 * The gate-level patch's logic is placed on release 2.1's spare cells (129 spare cells, of them 16 flops). Four attempts that kept every cell of release 2.1 routed clean but left nets over the 0.75 ns slew limit at ss_100C_1v60, because spares of drive 1 and 2 stand about 225 um apart. The release therefore adds 78 buf_4 cells, each in place of a fill cell, for the nets and taps that no spare can drive. That is allowed once three attempts have failed to keep the base layers.
 * Only the changed nets are routed again, on met1 to met3, with every other wire held. The sign-off's frozen check holds via4, met5, the placement, the clock tree, ports, pins, pin order and outline to release 2.1's.
 
+Patch plan
+~~~~~~~~~~
+
+The gate-level patch (``eco/rdi_patch.py`` at commit 01df110) is written in the spare types from the synthesized cones of the changed and new registers. Nets of release 2.1 that it reads are named by their function of the registers and found by simulation of the routed netlist (``eco/netsim.py``). Before any layout step, ``eco/spare_patch.py`` simulates the patched netlist against the netlist synthesized from the patched RTL, register by register, on random and biased patterns.
+
+.. list-table:: Cells of the patch by type and unit
+   :header-rows: 1
+
+   * - Type
+     - DS3 engine side
+     - Alarm and configuration side
+   * - sdfrtp_1
+     - 2 (stage 3 of the event)
+     - 14 (stage 4 and the twelve ``rdi`` flops)
+   * - mux2_1
+     - 10 (X1 store, the 8:1 alarm bit select, the byte that carries it, the new value)
+     - 23 (twelve ``rdi`` holds, the 12:1 read select)
+   * - nand2_1, nor2_1, a21oi_1, o21ai_1, inv_2, xor2_1
+     - about 20
+     - about 17
+   * - buf_2
+     - 2 (towards the alarm stage)
+     - about 10 (trees to the twelve lines, select buffers)
+
+A cluster holds one cell of each type, so the 32 mux2_1 cells set the spread: the DS3 engine region has 18 clusters and the alarm stage 11, and the alarm side's 23 take clusters of the DS2 engine, ring node and DS3 engine regions near the alarm stage. Each patch cell is placed on a free spare of its type by annealing on wire length, with a penalty for any net whose estimated load exceeds what its driver can take within 0.7 ns of slew at ss_100C_1v60, and for any tap that loads a net of release 2.1 beyond its driver's room. A two-pin net beyond its driver gets a spare buf_2 near the driver.
+
+The spare flops are on the scan chains already, so the used ones keep their chain order and clock, and take the nearest leaf of the core reset tree in place of their tie. Only flops on the ungated ``clk`` tree are used, which leaves out the two ``ring_clk`` clusters of the ring node. The changed nets are routed on met1 to met3 while every other net is held, so that via3, met4, via4 and met5 do not change.
+
 For the chip
 ~~~~~~~~~~~~
 
