@@ -20,6 +20,29 @@ proc unit_of {name} {
   return other
 }
 
+# The box of the macro clock pin that a cell's output drives alone, else ""
+# The tree builder moves an SRAM port's clock gate from its place among the unit's logic to
+# the macro's clock pin, up to 590 um in release 3.0's first release run, so the gate counts
+# where it will stand. It left one gate 171 um from the nearest cluster otherwise.
+proc macro_clock_pin_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach load [[$iterm getNet] getITerms] {
+      if {$load ne $iterm} {
+        lappend loads $load
+      }
+    }
+    if {[llength $loads] == 1 && [is_macro [[lindex $loads 0] getInst]]
+        && [string match clk* [[[lindex $loads 0] getMTerm] getName]]} {
+      return [[lindex $loads 0] getBBox]
+    }
+  }
+  return ""
+}
+
 # Logic cells and ports of the placement, as {x y unit}
 proc spare_targets {} {
   set dbu [$::block getDbUnitsPerMicron]
@@ -28,7 +51,10 @@ proc spare_targets {} {
     if {[is_macro $inst] || [[$inst getMaster] getName] eq $::tap_master || [string match spare_* [$inst getName]]} {
       continue
     }
-    set box [$inst getBBox]
+    set box [macro_clock_pin_of $inst]
+    if {$box eq ""} {
+      set box [$inst getBBox]
+    }
     lappend targets [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] \
       [unit_of [$inst getName]]]
   }
