@@ -31,6 +31,7 @@ step kit make kit
 step cell_list_fails_on_bad_input make check-cell-list
 step sram_gate make check-sram-gate
 step sram_gate_fails_on_bad_input bash -c '! make check-sram-gate SRAM_GATE_OUT=build/checks/cases/sram_gate SRAM_GATE_WRAPPER=tests/cases/sram_gate_no_idle_edge.sv'
+step sram_gate_mutants make check-sram-gate-mutants
 step sram_capture make check-sram-capture
 step sram_capture_fails_on_bad_input bash -c '! make check-sram-capture SRAM_CAPTURE_OUT=build/checks/cases/sram_capture SRAM_CAPTURE_FAULT=1 SRAM_CAPTURE_RUNS=test=workload,rdi'
 step signoff_function signoff run signoff/m13_rx.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function

@@ -7,9 +7,9 @@ CHECK_PNR ?= $(or $(FLOW_OUT),build/pnr)
 CHECK_ODB ?= $(lastword $(wildcard $(addprefix $(CHECK_PNR)/,3_place.odb 4_cts.odb 5_route.odb final.odb)))
 CHECK_DEF ?= $(lastword $(wildcard $(addprefix $(CHECK_PNR)/,3_place.def 4_cts.def 5_route.def final.def)))
 
-.PHONY: check-reset-tree checks check-sram-gate check-sram-capture check-scan check-xprop check-bench-4state check-bench-4state-short check-hold-buffers check-clocks check-cases
+.PHONY: check-reset-tree checks check-sram-gate check-sram-gate-mutants check-sram-capture check-scan check-xprop check-bench-4state check-bench-4state-short check-hold-buffers check-clocks check-cases
 
-checks: check-sram-gate check-sram-capture check-xprop check-bench-4state check-scan check-hold-buffers check-clocks
+checks: check-sram-gate check-sram-gate-mutants check-sram-capture check-xprop check-bench-4state check-scan check-hold-buffers check-clocks
 
 # SRAM port clocks: edges only in cycles that use a port, and the read data held while stopped
 SRAM_GATE_OUT ?= $(CHECKS)/sram_gate
@@ -27,6 +27,26 @@ check-sram-gate:
 	else \
 	  echo "check-sram-gate: FAIL, see $(SRAM_GATE_OUT)/sim.log"; exit 1; \
 	fi
+
+# Sign-off's mutant 7 inverts the read port's rd_en_q in the 32x512 wrapper. It changes the
+# macro's clock only in cycles with the port unselected, which the top's ports never show, so
+# the locked bench cannot catch it. The gate test must fail on it, and on the write port's twin.
+SRAM_GATE_MUTANTS_OUT ?= $(CHECKS)/sram_gate_mutants
+
+check-sram-gate-mutants:
+	@mkdir -p $(SRAM_GATE_MUTANTS_OUT)
+	for port in rd wr; do \
+	  mutant=$(SRAM_GATE_MUTANTS_OUT)/$${port}_en_q/m13_sram_32x512.sv; mkdir -p $$(dirname $$mutant); \
+	  sed "s/($${port}_en | $${port}_en_q | ~rst_n)/($${port}_en | ~$${port}_en_q | ~rst_n)/" rtl/m13_sram_32x512.sv > $$mutant; \
+	  if cmp -s rtl/m13_sram_32x512.sv $$mutant; then echo "check-sram-gate-mutants: no $${port}_en_q enable in the wrapper"; exit 1; fi; \
+	  status=0; $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-sram-gate SRAM_GATE_OUT=$$(dirname $$mutant)/run \
+	    SRAM_GATE_WRAPPER=$$mutant > $$(dirname $$mutant)/check.log 2>&1 || status=$$?; \
+	  grep -c "^sram_gate: FAIL" $$(dirname $$mutant)/run/sim.log | sed "s/^/check-sram-gate-mutants: $${port}_en_q inverted, failures: /"; \
+	  if [ $$status -eq 0 ]; then echo "check-sram-gate-mutants: the gate test passed $${port}_en_q inverted"; exit 1; fi; \
+	  grep -q "^sram_gate: FAIL" $$(dirname $$mutant)/run/sim.log \
+	    || { echo "check-sram-gate-mutants: the gate test stopped on $${port}_en_q inverted without a failure of its own"; exit 1; }; \
+	done
+	@echo "check-sram-gate-mutants: PASS, the gate test fails on both port-enable inversions"
 
 # The design uses SRAM read data only in its capture cycles: the bench in four states with
 # wrappers whose read data is unknown in every other cycle, every run of the bench unless named
@@ -137,6 +157,7 @@ check-clocks:
 # Each check must fail on its faulty input
 check-cases:
 	@echo "check-cases: each check below must fail"
+	mkdir -p $(CHECKS)/cases
 	status=0; $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-sram-capture SRAM_CAPTURE_OUT=$(CHECKS)/cases/sram_capture \
 	  SRAM_CAPTURE_FAULT=1 SRAM_CAPTURE_RUNS=test=workload,rdi > $(CHECKS)/cases/sram_capture.log 2>&1 || status=$$?; \
 	  grep "^bench_4state: .*\(FAIL\|failed\)" $(CHECKS)/cases/sram_capture.log; \
