@@ -326,3 +326,13 @@ Each row is one run of the flow that decided something. The record named in the 
      - 0 (sign-off)
      - 516,286 um2 final, 78 buf_4 added
      - `Release 2.2, release run <r18_release22.rst>`_
+   * - 31
+     - b8f66e4 (release 3.0 candidate)
+     - clean checkout: make signoff --record (SIGNOFF FAIL on mutants, 29 passed; power 67.03 mW), make handoff (stopped at the spare map), check-handoff-case (passed), check-cases (stopped: no case folder)
+     - +1.233 (sign-off)
+     - 0
+     - +0.066 (sign-off)
+     - 7 tracks on 7 edges before repair
+     - 13 (router), 0 (sign-off)
+     - 527,243 um2, 42,146 cells placed
+     - `Release 3.0 <r20_release30.rst>`_
