@@ -336,3 +336,13 @@ Each row is one run of the flow that decided something. The record named in the 
      - 13 (router), 0 (sign-off)
      - 527,243 um2, 42,146 cells placed
      - `Release 3.0 <r20_release30.rst>`_
+   * - 32
+     - 2f189e7 (release 3.0 candidate)
+     - clean checkout: make signoff --record (SIGNOFF OPEN m13_rx, 29 passed, open: mutants; power 66.46 mW), make handoff (read-back 53 of 53, spare map 0 misses), check-handoff-case and check-cases (every check fails on its faulty input), picture
+     - +1.240 (sign-off)
+     - 0
+     - +0.071 (sign-off)
+     - not read
+     - 13 (router), 0 (sign-off)
+     - 523,060 um2
+     - `Release 3.0 <r20_release30.rst>`_

@@ -1,19 +1,19 @@
 name,figure,value
 m13_rx,bench_cycles,182645
 m13_rx,bench_line_mbps,536.832
-m13_rx,cell_area_um2,515701
+m13_rx,cell_area_um2,523063
 m13_rx,core_area_um2,5.70587e+06
 m13_rx,die_area_um2,5.91411e+06
 m13_rx,excepted_endpoints,434
 m13_rx,exceptions,12
-m13_rx,hold_slack_ns,0.046596
+m13_rx,hold_slack_ns,0.070538
 m13_rx,max_delays_ns,102.5
 m13_rx,period_ns,12.5
-m13_rx,power_mw,75.7004
-m13_rx,setup_slack_ns,0.641698
-m13_rx,synth_cells,32451
-m13_rx,timed_endpoints,49491
-m13_rx,wire_length_um,2.3729e+06
+m13_rx,power_mw,66.4597
+m13_rx,setup_slack_ns,1.24018
+m13_rx,synth_cells,32567
+m13_rx,timed_endpoints,49683
+m13_rx,wire_length_um,2.46293e+06
 m13_rx_eco,bench_cycles,182645
 m13_rx_eco,bench_line_mbps,536.832
 m13_rx_eco,cell_area_um2,516286
