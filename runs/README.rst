@@ -346,3 +346,13 @@ Each row is one run of the flow that decided something. The record named in the 
      - 13 (router), 0 (sign-off)
      - 523,060 um2
      - `Release 3.0 <r20_release30.rst>`_
+   * - 33
+     - 8a98ba6 (release 3.0; design files of 2f189e7)
+     - clean build on a new machine: make signoff --record (SIGNOFF OPEN m13_rx, 29 passed, open: mutants; power 66.46 mW, every figure as in run 32), make handoff (read-back 53 of 53, spare map 0 misses), check-handoff-case and check-cases passed; power breakdown
+     - +1.240 (sign-off)
+     - 0
+     - +0.071 (sign-off)
+     - not read
+     - 13 (router), 0 (sign-off)
+     - 523,060 um2
+     - `Release 3.0: release run 33 and its power breakdown <r21_release30_power.rst>`_

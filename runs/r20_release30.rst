@@ -41,7 +41,7 @@ Three things failed in run 31:
 * **Hand-off spare map.** The tree builder moves each SRAM port's clock gate to its macro's clock pin, and one gate of the bit-buffer RAM then lay 171 um from the nearest cluster (150 um allowed). Commit c2f8ba5 plans the clusters with such a gate at the pin: 83 clusters, the farthest logic cell at 126 um of a cluster and 125 um of a buf_4 in the final layout, utilization after placement still 45.99%.
 * **check-cases** stopped at its first line in a clean build, because its case folder was not made; fixed in commit 224dcdb.
 
-Run 32 builds commit 2f189e7 the same way, with the hand-off, check-cases and the picture; its figures go into runs/README.rst when it ends.
+Run 32 built commit 2f189e7 the same way, with the hand-off, check-cases and the picture: SIGNOFF OPEN with the mutant row alone, power 66.46 mW, setup +1.240 ns, hold +0.071 ns, read-back 53 of 53. Run 33 repeated it on a new machine with the same figures, and gives the power by unit and the clock network split that run 31 lacked (`Release 3.0: release run 33 and its power breakdown <r21_release30_power.rst>`_).
 
 Before and after
 ----------------
@@ -57,7 +57,7 @@ Before and after
      - 67.03, 11.23, 10.03, 8.85, 6.92, 30.00
    * - Power by unit
      - r19's tables
-     - not taken: run 31's activity file was not kept
+     - not taken in run 31, whose activity file was not kept; run 33's is in the record of run 33
    * - Setup WNS, func, at ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95
      - +0.623, +4.004, +4.731 ns
      - +1.233, +3.685, +4.498 ns
@@ -100,4 +100,4 @@ The earlier session's partial sign-off of the layout before the reset delay cell
 What was not done
 -----------------
 
-No second power lever was built or measured. The power by unit and the clock network split were not taken for release 3.0. ``make check-reset-tree`` did not run in run 31, because make stopped at the sign-off's FAIL. The SRAM macros' behaviour on a stopped clock was not simulated at transistor level; it rests on the macro's Liberty and behavioural model (doc/design_review.rst, P1).
+No second power lever was built or measured. The power by unit and the clock network split were not taken in run 31, and come from run 33. ``make check-reset-tree`` did not run in run 31, because make stopped at the sign-off's FAIL. The SRAM macros' behaviour on a stopped clock was not simulated at transistor level; it rests on the macro's Liberty and behavioural model (doc/design_review.rst, P1).
