@@ -632,26 +632,33 @@ Budget
    * - Class
      - Release 2.2 (run 30)
      - Release 3.0 budget
+     - Release 3.0 (run 33)
    * - SRAM macros, fixed estimate
+     - 30.00
      - 30.00
      - 30.00
    * - SRAM macros, Liberty power
      - 16.26
      - 6.5
+     - 6.92
    * - Clock network
      - 11.30
      - 11.5
+     - 11.06
    * - Sequential
      - 9.91
      - 10.0
+     - 10.02
    * - Combinational
      - 8.48
      - 8.6
+     - 8.47
    * - Total
      - 75.95
      - 66.6
+     - 66.46
 
-The SRAM line is the table above with 10% added. The clock line gains the 12 new gates, and the sequential and combinational lines gain the RDI logic, which release 2.2 carried on spare cells. That leaves 1.4 mW of the 68.0 mW unspent. The runs record Power breakdown splits run 30's figures by unit, by gate and by SRAM port.
+The SRAM line is the table above with 10% added. The clock line gains the 12 new gates, and the sequential and combinational lines gain the RDI logic, which release 2.2 carried on spare cells. That leaves 1.4 mW of the 68.0 mW unspent. Release run 33 came to 66.46 mW, 1.54 mW under the limit. Its SRAM line is 0.42 mW over the budget, mostly in the DS2 hunt RAM's read port (0.84 mW against 0.48) and the DS2 context RAM's two ports (1.26 mW each against 1.04), which the idle edge after each access keeps clocked in more cycles than they access. The clock line is 0.44 mW under its budget. The runs records Power breakdown of release 2.2 and Release 3.0: release run 33 and its power breakdown split both runs by unit, by gate and by SRAM port.
 
 SRAM port clocks
 ~~~~~~~~~~~~~~~~

@@ -6,13 +6,23 @@ Every release of ``m13_rx`` rebuilds from its own commit. Check out the commit i
 Release 3.0
 -----------
 
-Release 3.0 is commit @@TBD@@, signed off by release run @@TBD@@::
+Release 3.0 is commit 8a98ba6, whose design, constraints and flow are those of commit 2f189e7. Its release run is run 33, from a clean checkout with an empty ``build/``::
 
-    @@TBD@@
+    make kit synth layout-finish
+    make signoff SIGNOFF_FLAGS=--record
+    make handoff check-handoff-case check-cases
+
+which ended::
+
+    OPEN  mutants      1 of 2 items passed, 654 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent, 1 set aside)
+    SIGNOFF OPEN m13_rx (not signed off): 29 passed; open: mutants; not applicable: rebuilt, levels, faults, record
+
+Release 3.0 is therefore not signed off. Every other check passed, the power goal is met, and the hand-off read-back passed 53 of 53 items. Run 32 had built commit 2f189e7 on an earlier machine with the same figures to the last digit. The commits after 8a98ba6 change only documents and run records.
 
 It is an all-layer revision of release 2.2 on the same footprint, with these changes:
 
-* The power at the workload must meet the specification's new goal of at most 68.0 mW (``power_mw`` at tt_025C_1v80, with 5 mW added for each SRAM macro), against 75.95 mW in release 2.2. Most of the saving is to come from the SRAM wrappers, which now clock each macro port only in the cycles that use it (the write port also in read cycles and during reset), so the macros no longer draw clock-pin power on idle cycles.
+* The power at the workload meets the specification's new goal of at most 68.0 mW (``power_mw`` at tt_025C_1v80, with 5 mW added for each SRAM macro), at 66.46 mW against 75.95 mW in release 2.2. The saving comes from the SRAM wrappers, which now clock each macro port only in the cycles that use it, for one idle edge after an access and during reset (the hunt RAMs' write ports also in read cycles). The macros' Liberty power fell from 16.26 to 6.92 mW.
 * ``RDI`` (``LINE_STATUS`` bit 3), which release 2.2 added as an ECO, is part of the RTL. Every bench run expects it, and the RDI tests are among the base bench runs.
 * Release 2.2's ECO level is retired. Its RTL patch, gate-level patch, bench runs, fault case and sign-off configuration are removed, CI no longer runs ECO steps, and release 2.2 rebuilds from its own commit. The spare-cell ECO flow stays and holds no patch.
 * The spare plan is new, with a strong buffer in every cluster, because the drive 1 and 2 spares of release 2.2 could not carry a patch across the die (see Release 2.2).
@@ -24,19 +34,26 @@ It is an all-layer revision of release 2.2 on the same footprint, with these cha
    * - Figure
      - Release 3.0
    * - Setup slack at ss_100C_1v60 (func, shift)
-     - @@TBD@@
-   * - Hold slack at ff_n40C_1v95
-     - @@TBD@@
+     - +1.240 ns, +15.246 ns
+   * - Hold slack at ff_n40C_1v95 (func, shift)
+     - +0.073 ns, +0.071 ns
    * - Power at the workload (goal at most 68.0 mW)
-     - @@TBD@@
+     - 66.46 mW
    * - Starting utilization on the L, after placement
-     - @@TBD@@
+     - 45.99% (the floorplan check allows 46.00%)
    * - Spare cells (clusters, mix, reach, share of the standard-cell area)
-     - @@TBD@@
+     - 83 clusters of 14 cells, three buf_4 and two mux2_1 in each, every logic cell within 126 um of a cluster and 125 um of a buf_4, 9,554 um2 or 1.94%
    * - Mutants, bench time
-     - @@TBD@@
+     - 25 of 30 (bar 26) and 19 of 20 in control logic, 47 s
 
-Open items of release 3.0 are @@TBD@@. The README lists the items carried from release 2.2.
+Open items of release 3.0:
+
+* The mutant bar, 25 of 30 against 26. Survivor 7 inverts the read port enable flop of the DS2 hunt RAM's clock gate, which changes only the macro's clock pin in cycles whose chip select is high. The sign-off sets such a mutant aside by its rule on a RAM's idle pins, but its analysis of that rule ends undecided at its CPU limit on this design, so the item stands in the pending list with a reason that starts with 'tool:'. ``make check-sram-gate-mutants`` fails on this mutant and on its write-port twin. The locked bench sees only the top's ports, and a test that counts the macro's clock edges is left for after the release.
+* The core reset tree's skew is 0.999 ns at ss (insertion 2.688 to 3.687 ns in the functional mode). The reset report passes, but the reset's assertion reaches the DS1 ports with only +0.382 ns to spare at ss in the functional mode.
+* Utilization after placement is 45.99%, 0.01 points under the floorplan check's limit.
+* The bench takes 47 s in the simulator against the plan's 40 s.
+
+The README lists the items carried from release 2.2.
 
 Release 2.2
 -----------
