@@ -6,7 +6,7 @@ Nankeen-M13 integration
 Figures and their source
 ------------------------
 
-The figures of release 3.0 come from its release run, run @@TBD@@ in the run table (Runs), which builds the block from a clean checkout. "The layout of the release run" means the routed layout that run judged, whose hand-off views ``make handoff`` writes in the same run. Until that run is recorded, every figure that depends on the layout reads @@TBD@@. The outline and the pins are frozen, so their figures hold for every release since 1.0. The release notes give the figures of release 2.2 and of every earlier release, and what changed for the chip in each.
+The figures of release 3.0 come from its release run, run 33 in the run table (Runs), which built commit 8a98ba6 from a clean checkout and an empty build folder. "The layout of the release run" means the routed layout that run judged, whose hand-off views ``make handoff`` writes in the same run. Every figure below that depends on the layout is from run 33. Its design files are those of commit 2f189e7, whose run 32 gave the same figures. The outline and the pins are frozen, so their figures hold for every release since 1.0. The release notes give the figures of release 2.2 and of every earlier release, and what changed for the chip in each.
 
 The figures are kept in one table per topic. You refresh all of them from the release run with::
 
@@ -19,7 +19,7 @@ What changed for you in release 3.0
 
 Release 3.0 is laid out again from new RTL on every layer, and replaces the ECO layout of release 2.2. For the chip:
 
-* The footprint does not change. The sign-off's frozen check holds the ports, the pins, the pin order and the outline against the footprint of release 1.x (``flow/m13_rx_footprint.def``), so the LEF's size, pins and obstructions are as before. The check's result in the release run is @@TBD@@.
+* The footprint does not change. The sign-off's frozen check holds the ports, the pins, the pin order and the outline against the footprint of release 1.x (``flow/m13_rx_footprint.def``), so the LEF's size, pins and obstructions are as before. In run 33 the check passed with 0 changes to the ports, the pins, the pin order and the outline.
 * The register map is that of release 2.2. ``RDI`` in ``LINE_STATUS`` n bit 3 now comes from the RTL, and no port, register or counter is added.
 * The netlist, GDS, SPEF, timing models and spare map are new, and the views are the same set as before. The clock insertion, the port timing and the mean ``clk`` arrival that your neighbors are balanced to will move by the figures below.
 * Each SRAM port's clock is gated inside the block in the cycles that do not use the port, which lowers the power at the workload. The chip sees no change at the ports.
@@ -30,22 +30,22 @@ Release 3.0 is laid out again from new RTL on every layer, and replaces the ECO 
 
    * - Figure
      - Release 2.2 (run 30)
-     - Release 3.0 (run @@TBD@@)
+     - Release 3.0 (run 33)
    * - Setup slack at ss_100C_1v60, functional mode
      - +0.623 ns
-     - @@TBD@@
+     - +1.240 ns
    * - Hold slack at ff_n40C_1v95
      - +0.046 ns
-     - @@TBD@@
+     - +0.071 ns
    * - Mean arrival of clk at ss_100C_1v60, port skew
      - 4.363 ns, 0.392 ns
-     - @@TBD@@
+     - 4.000 ns, 0.315 ns
    * - Cells, standard-cell area
      - 43,104, 516,286 um2
-     - @@TBD@@
+     - 43,866, 523,063 um2
    * - Power at the workload (estimate)
      - 75.95 mW
-     - @@TBD@@
+     - 66.46 mW
 
 Hand-off views
 --------------
@@ -215,7 +215,7 @@ Supply pins and metal
 The block routes its signals on met1 to met4. Its grid uses met1 rails, met4 straps at a 54.4 um pitch and met5 straps over the whole L, and its supply pins are those met5 straps. Met5 carries nothing else of the block, and the rest of met5 over the block belongs to the chip. Connect the chip's grid to every strap, because the IR-drop figures below assume a source on each one.
 
 ====  ================================================================================
-Pin   met5 straps (LEF of run 28)
+Pin   met5 straps (LEF of run 33)
 ====  ================================================================================
 VPWR  71 horizontal straps, 1.6 um wide, 27.2 um pitch, the first centered at y = 48.96 um
 VGND  71 horizontal straps, 1.6 um wide, 27.2 um pitch, the first centered at y = 35.36 um
@@ -223,7 +223,7 @@ VGND  71 horizontal straps, 1.6 um wide, 27.2 um pitch, the first centered at y 
 
 The straps run from x = 20.24 um to 2,958.26 um below the notch and to 1,487.42 um beside it, so VPWR and VGND alternate every 13.6 um.
 
-The straps are those of release 2.1's LEF (run 28). Release 3.0 keeps the floorplan and the grid settings, and the straps of its LEF are @@TBD@@.
+Release 3.0 keeps the floorplan and the grid settings, so its straps are those of release 2.1's LEF (run 28) in count, width, pitch, position and extent.
 
 Clocks
 ------
@@ -235,15 +235,15 @@ Inside the block each clock pin drives one sky130_fd_sc_hd__clkbuf_16 at the roo
 ============  ========  =========  =======  ========  =======  =======  =========
 Corner        Clock     Registers  Mean     Earliest  Latest   Skew     Port skew
 ============  ========  =========  =======  ========  =======  =======  =========
-ss_100C_1v60  clk       @@TBD@@    @@TBD@@  @@TBD@@   @@TBD@@  @@TBD@@  @@TBD@@
-ss_100C_1v60  ring_clk  @@TBD@@    @@TBD@@  @@TBD@@   @@TBD@@  @@TBD@@  @@TBD@@
-tt_025C_1v80  clk       @@TBD@@    @@TBD@@  @@TBD@@   @@TBD@@  @@TBD@@  @@TBD@@
-tt_025C_1v80  ring_clk  @@TBD@@    @@TBD@@  @@TBD@@   @@TBD@@  @@TBD@@  @@TBD@@
-ff_n40C_1v95  clk       @@TBD@@    @@TBD@@  @@TBD@@   @@TBD@@  @@TBD@@  @@TBD@@
-ff_n40C_1v95  ring_clk  @@TBD@@    @@TBD@@  @@TBD@@   @@TBD@@  @@TBD@@  @@TBD@@
+ss_100C_1v60  clk       9167       4.000    3.606     4.216    0.610    0.315
+ss_100C_1v60  ring_clk  306        0.939    0.934     0.946    0.011    0.005
+tt_025C_1v80  clk       9167       2.217    1.997     2.335    0.338    0.176
+tt_025C_1v80  ring_clk  306        0.542    0.535     0.547    0.012    0.005
+ff_n40C_1v95  clk       9167       1.490    1.341     1.560    0.219    0.121
+ff_n40C_1v95  ring_clk  306        0.375    0.368     0.380    0.011    0.005
 ============  ========  =========  =======  ========  =======  =======  =========
 
-All figures in ns, from the release run. The trees are built of clock buffers and clock inverters of drive 4 to 16, with @@TBD@@ clock gates inside the ``clk`` tree, most of them a second gate behind their unit's gate. The gate in front of each SRAM port's clock pin is new in release 3.0. Clock slew at the registers is @@TBD@@ at tt_025C_1v80. The timing models carry the insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each clock pin, so your clock tree tool can read it from there.
+All figures in ns, from the release run. The trees are built of clock buffers and clock inverters of drive 4 to 16, with 314 clock gates inside the ``clk`` tree (power breakdown of run 33), most of them a second gate behind their unit's gate. The 12 gates in front of the SRAM ports' clock pins are new in release 3.0. Clock slew at the registers is at most 108.76 ps at tt_025C_1v80. The timing models carry the insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each clock pin, so your clock tree tool can read it from there.
 
 The port budgets below count from the mean arrival, so you must balance the chip's clock tree to it at the two neighbors. The registers of the line-interface block that launch ``li_*`` and the registers of the DS1 mapper that launch ``ds1_ready`` and capture ``ds1_valid``, ``ds1_trib`` and ``ds1_data`` must be clocked at the block's mean ``clk`` arrival (the Mean column of the table above). Any offset comes out of the neighbor's budget. A neighbor clocked late takes it from the ``li_*`` budget of 5.0 ns and from the hold margin at ``ds1_*``, and a neighbor clocked early takes it from the hold margin at ``li_*`` and from the ``ds1_*`` budget of 6.25 ns. The register ring is balanced the same way to the mean ``ring_clk`` arrival, against budgets of 18 ns.
 
@@ -328,32 +328,32 @@ The scan port figures of the shift models are given below, in ns from the clock 
 ============  =================  =================  ==============  ====================  ====================
 Corner        Ports              Setup              Hold            Clock to output, max  Clock to output, min
 ============  =================  =================  ==============  ====================  ====================
-ss_100C_1v60  ``scan_in[0:6]``   @@TBD@@            @@TBD@@
-ss_100C_1v60  ``scan_in[7]``     @@TBD@@            @@TBD@@
-ss_100C_1v60  ``scan_out[0:6]``                                     @@TBD@@               @@TBD@@
-ss_100C_1v60  ``scan_out[7]``                                       @@TBD@@               @@TBD@@
-tt_025C_1v80  ``scan_in[0:6]``   @@TBD@@            @@TBD@@
-tt_025C_1v80  ``scan_in[7]``     @@TBD@@            @@TBD@@
-tt_025C_1v80  ``scan_out[0:6]``                                     @@TBD@@               @@TBD@@
-tt_025C_1v80  ``scan_out[7]``                                       @@TBD@@               @@TBD@@
-ff_n40C_1v95  ``scan_in[0:6]``   @@TBD@@            @@TBD@@
-ff_n40C_1v95  ``scan_in[7]``     @@TBD@@            @@TBD@@
-ff_n40C_1v95  ``scan_out[0:6]``                                     @@TBD@@               @@TBD@@
-ff_n40C_1v95  ``scan_out[7]``                                       @@TBD@@               @@TBD@@
+ss_100C_1v60  ``scan_in[0:6]``   -2.447 to -1.298   2.207 to 3.170
+ss_100C_1v60  ``scan_in[7]``     0.424              0.0015
+ss_100C_1v60  ``scan_out[0:6]``                                     6.142 to 7.140        5.265 to 6.443
+ss_100C_1v60  ``scan_out[7]``                                       2.382                 2.135
+tt_025C_1v80  ``scan_in[0:6]``   -1.393 to -0.781   1.262 to 1.779
+tt_025C_1v80  ``scan_in[7]``     0.174              0.040
+tt_025C_1v80  ``scan_out[0:6]``                                     3.336 to 3.890        2.876 to 3.492
+tt_025C_1v80  ``scan_out[7]``                                       1.299                 1.155
+ff_n40C_1v95  ``scan_in[0:6]``   -0.958 to -0.582   0.875 to 1.212
+ff_n40C_1v95  ``scan_in[7]``     0.083              0.055
+ff_n40C_1v95  ``scan_out[0:6]``                                     2.206 to 2.568        1.916 to 2.300
+ff_n40C_1v95  ``scan_out[7]``                                       0.865                 0.772
 ============  =================  =================  ==============  ====================  ====================
 
-In release 2.1's shift models (run 28), chains 0 to 6 needed more hold than chain 7, whose hold was negative, because the ``clk`` tree was over four times as deep in delay as the ``ring_clk`` tree. The read-back compares the scan ports, and not the setup and hold arcs of ``rst_n`` and ``ring_rst_n``, which the shift models carry as well.
+In release 2.1's shift models (run 28), chains 0 to 6 needed more hold than chain 7, whose hold was negative, because the ``clk`` tree was over four times as deep in delay as the ``ring_clk`` tree. Release 3.0 keeps that order, but chain 7's hold is now slightly positive at every corner. The read-back compares the scan ports, and not the setup and hold arcs of ``rst_n`` and ``ring_rst_n``, which the shift models carry as well.
 
 ``make handoff`` checks the models in a chip-side session (``scripts/check_handoff.py``, in OpenROAD). For each corner and mode, the session reads the LEF and that Liberty, instantiates the block under a chip top built from the RTL port list, times the mode's ports from propagated clocks with the derates above, and compares setup, hold and clock-to-output with the routed design's own port paths in the same mode and corner. The functional models are compared at every ``li_*``, ``ds1_*``, ``ring_in_*`` and ``ring_out_*`` port, and the shift models at every ``scan_in`` and ``scan_out`` bit. Each of those ports must also have its setup and hold arcs, or its clock-to-output arc, on its own clock in the Liberty, and each library must carry the name in the table above. The tolerance is 10 ps. The same check compares the ports of the LEF and of every Liberty with the RTL by name, direction and bus order, the LEF's size and outline with the die, and every LEF pin with the pin order file.
 
-The hand-off read-back of the release run passed @@TBD@@ items. The largest differences between model and routed design, in ps, are:
+The hand-off read-back of the release run passed 53 items and failed none. The largest differences between model and routed design, in ps, are:
 
 ============  ==============  ===============  ============  =============
 Corner        Func inputs     Func outputs     ``scan_in``   ``scan_out``
 ============  ==============  ===============  ============  =============
-ss_100C_1v60  @@TBD@@         @@TBD@@          @@TBD@@       @@TBD@@
-tt_025C_1v80  @@TBD@@         @@TBD@@          @@TBD@@       @@TBD@@
-ff_n40C_1v95  @@TBD@@         @@TBD@@          @@TBD@@       @@TBD@@
+ss_100C_1v60  0.0             4.9              0.0           7.5
+tt_025C_1v80  0.0             2.8              0.0           3.8
+ff_n40C_1v95  0.0             1.7              0.0           2.2
 ============  ==============  ===============  ============  =============
 
 Each output arc is a table over load whose first two points lie at about 2 to 3 fF and 96 fF, and the 10 fF load is interpolated between them, so the clock-to-output arcs read a few ps off, most at ss_100C_1v60 (up to 7.9 ps in the hand-off of release 2.2).
@@ -361,21 +361,21 @@ Each output arc is a table over load whose first two points lie at about 2 to 3 
 Extraction
 ----------
 
-The SPEF of the hand-off is the extraction that sign-off timed. The flow's own extraction uses the same rules files but the layout tool's via resistances, and it read setup 220 ps worse at ss_100C_1v60 and up to 48 ps worse at the other corners in run 28 (@@TBD@@ in release 3.0). The table compares the two on the worst setup and hold path of each corner in the functional mode (layout and sign-off extraction of the release run). Differences are the flow's extraction minus sign-off's.
+The SPEF of the hand-off is the extraction that sign-off timed. The flow's own extraction uses the same rules files but the layout tool's via resistances, and it read setup 220 ps worse at ss_100C_1v60 and up to 48 ps worse at the other corners in run 28. In run 33 it reads the worst setup path 136.6 ps worse at ss_100C_1v60, 24.0 ps worse at tt_025C_1v80 and 35.8 ps better at ff_n40C_1v95. The table compares the two on the worst setup and hold path of each corner in the functional mode (layout and sign-off extraction of the release run). Differences are the flow's extraction minus sign-off's.
 
-============  =====  ========  ========  ==========  ==========  ========
+============  =====  ========  ========  ==========  ==========  ================================================================================
 Corner        Check  Sign-off  Flow      Slack (ps)  Arrival     Path
                      slack     slack                 (ps)
-============  =====  ========  ========  ==========  ==========  ========
-ss_100C_1v60  setup  @@TBD@@   @@TBD@@   @@TBD@@     @@TBD@@     @@TBD@@
-ss_100C_1v60  hold   @@TBD@@   @@TBD@@   @@TBD@@     @@TBD@@     @@TBD@@
-tt_025C_1v80  setup  @@TBD@@   @@TBD@@   @@TBD@@     @@TBD@@     @@TBD@@
-tt_025C_1v80  hold   @@TBD@@   @@TBD@@   @@TBD@@     @@TBD@@     @@TBD@@
-ff_n40C_1v95  setup  @@TBD@@   @@TBD@@   @@TBD@@     @@TBD@@     @@TBD@@
-ff_n40C_1v95  hold   @@TBD@@   @@TBD@@   @@TBD@@     @@TBD@@     @@TBD@@
-============  =====  ========  ========  ==========  ==========  ========
+============  =====  ========  ========  ==========  ==========  ================================================================================
+ss_100C_1v60  setup  +1.2392   +1.1026   -136.6      +94.6       ``u_ds2_engine.p4_oof`` to ``u_ds2_engine.hunt_wr_data[29]``
+ss_100C_1v60  hold   +0.2255   +0.2337   +8.2        -32.2       ``u_ds2_engine.ctx_rd_addr[7]`` to ``u_ds2_engine.u_ds2_ctx_ram.u_macro``
+tt_025C_1v80  setup  +4.0733   +4.0493   -24.0       -27.9       ``ds1_ready`` to ``u_buffer_stage.ds1_trib[7]``
+tt_025C_1v80  hold   +0.1406   +0.1501   +9.5        -44.6       ``u_ds2_engine.ctx_rd_addr[7]`` to ``u_ds2_engine.u_ds2_ctx_ram.u_macro``
+ff_n40C_1v95  setup  +4.7306   +4.7664   +35.8       -70.2       ``u_ds3_engine.g_line[11].line_ctx[46]`` to ``scan_out[6]``
+ff_n40C_1v95  hold   +0.0734   +0.0779   +4.5        +2.7        ``ring_in_sof`` to ``u_ring_node.line_sof[0]``
+============  =====  ========  ========  ==========  ==========  ================================================================================
 
-Slack is in ns. The hand-off session's slack on the sign-off extraction matches the release run's report within @@TBD@@ at every corner.
+Slack is in ns. The hand-off session's slack on the sign-off extraction matches the release run's report within 1.0 ps at every corner but one. At ff_n40C_1v95 the session's worst setup path ends at ``scan_out[6]`` with +4.7306 ns, and the report's worst is +4.7698 ns from ``ds1_ready``, 39.2 ps apart. The report times the same ``scan_out[6]`` path at +4.8386 ns, and the two count its output delay from different reference registers.
 
 Boundary constraints
 --------------------
@@ -410,7 +410,7 @@ What you must apply at the boundary:
     set m13_rx_mode func
     source constraints/m13_rx_boundary.sdc
 
-It finds the handshake registers only when the block is read from its netlist, and then adds the crossing bounds. With the timing models the reset bound counts the model's setup arc, which holds the block's clock tree, so it reads looser than one period by about the insertion delay. Keep your reset path well inside one period in that case. The fragment was read in OpenROAD against the ss_100C_1v60 model and in OpenSTA against release 2.1's routed netlist with the sign-off extraction, where it bounded 35 registers toward the ring node and 50 toward the core, and no path between the clocks was left timed as synchronous. The same read on release 3.0's netlist is @@TBD@@.
+It finds the handshake registers only when the block is read from its netlist, and then adds the crossing bounds. With the timing models the reset bound counts the model's setup arc, which holds the block's clock tree, so it reads looser than one period by about the insertion delay. Keep your reset path well inside one period in that case. The fragment was read in OpenROAD against the ss_100C_1v60 model and in OpenSTA against release 2.1's routed netlist with the sign-off extraction, where it bounded 35 registers toward the ring node and 50 toward the core, and no path between the clocks was left timed as synchronous. The same read on release 3.0's netlist (run 33's hand-off netlist and ss_100C_1v60 extraction, in OpenSTA) bounded 35 registers toward the ring node and 50 toward the core, left no path between the clocks timed as synchronous and no hold check between them. The worst bounded path had 8.937 ns of slack against the 12.5 ns bound.
 
 Power grid and IR drop
 ----------------------
@@ -420,8 +420,8 @@ The specification's limit on static IR drop is 3% of the supply on each rail, 54
 ====  ===================  ===================  =================  =================
 Rail  Block's drop (%)     Block's drop (mV)    Left for chip (%)  Left for chip (mV)
 ====  ===================  ===================  =================  =================
-VPWR  @@TBD@@              @@TBD@@              @@TBD@@            @@TBD@@
-VGND  @@TBD@@              @@TBD@@              @@TBD@@            @@TBD@@
+VPWR  0.037                0.66                 2.963              53.3
+VGND  0.034                0.61                 2.966              53.4
 ====  ===================  ===================  =================  =================
 
 Figures from the release run. The SRAM power that drives the drop is an estimate (see SRAM estimates).
@@ -432,16 +432,16 @@ Power
 The power figures are the sign-off's power at tt_025C_1v80 on the bench's workload run (functional mode, 12.5 ns and 40 ns clocks). The activity comes from a simulation without cell delays, so glitch power is left out. The SRAM figure is the typical-only Liberty power of the six macros with 5 mW added to each, so the total is an estimate. The specification's goal is a total (``power_mw``) of at most 68.0 mW.
 
 ======================  ====================  ====================
-Figure                  Release 2.1 (run 28)  Release 3.0 (mW)
+Figure                  Release 2.1 (run 28)  Release 3.0 (run 33)
 ======================  ====================  ====================
-power_mw                75.70                 @@TBD@@
-internal_power_mw       32.22                 @@TBD@@
-switching_power_mw      13.39                 @@TBD@@
-leakage_power_mw        0.08                  @@TBD@@
-clock_power_mw          11.24                 @@TBD@@
-sequential_power_mw     9.87                  @@TBD@@
-combinational_power_mw  8.33                  @@TBD@@
-macro_power_mw          46.26                 @@TBD@@
+power_mw                75.70                 66.46
+internal_power_mw       32.22                 23.12
+switching_power_mw      13.39                 13.26
+leakage_power_mw        0.08                  0.08
+clock_power_mw          11.24                 11.06
+sequential_power_mw     9.87                  10.02
+combinational_power_mw  8.33                  8.47
+macro_power_mw          46.26                 36.92
 ======================  ====================  ====================
 
 Release 2.2 (run 30) read 75.95 mW in all, with 11.30 mW of clock, 9.91 mW of sequential and 8.48 mW of combinational power. Release 3.0 gates each SRAM port's clock in the cycles that do not use the port. That removes the clock-pin power that the macros draw on idle cycles, which is part of the macros' Liberty power in ``macro_power_mw``.
@@ -454,11 +454,11 @@ The block holds standard-cell fill in every free site of its rows, and tap cells
 ==============================  =======
 Cell                            Count
 ==============================  =======
-sky130_fd_sc_hd__fill_1         @@TBD@@
-sky130_fd_sc_hd__fill_2         @@TBD@@
-sky130_fd_sc_hd__fill_4         @@TBD@@
-sky130_fd_sc_hd__fill_8         @@TBD@@
-sky130_fd_sc_hd__tapvpwrvgnd_1  @@TBD@@
+sky130_fd_sc_hd__fill_1         44,278
+sky130_fd_sc_hd__fill_2         39,523
+sky130_fd_sc_hd__fill_4         18,844
+sky130_fd_sc_hd__fill_8         191,961
+sky130_fd_sc_hd__tapvpwrvgnd_1  36,949
 ==============================  =======
 
 The block's DRC deck (236 KLayout rules in run 28) does not check density. Metal fill and the density checks of every layer are left to you: fill over the block's area on the merged chip layout with your fill tool, keeping to the spacing from the block's own shapes, and run the density rules on the whole chip. Met5 over the block is free outside the supply straps.
@@ -478,16 +478,16 @@ Pin             Clock           Synchronizer            Bypass
 * Drive ``rst_n`` and ``ring_rst_n`` low for at least two cycles of their own clock, with that clock running. They are asynchronous at the pins, and each synchronizer takes both assertion and release onto its own clock.
 * Inside the block each synchronizer drives its reset pins through a buffer tree with the synchronizer at its root (four levels for the core reset, two for the ring reset), so every flop of a domain enters and leaves reset on the same clock edge. The tree's figures from the sign-off extraction of the release run are below (``make check-reset-tree``), in ns from the synchronizer's bypass multiplexer, with the worst recovery and removal slack at its reset pins and the worst slack of a reset's assertion through the flops' clear arcs to the output ports.
 
-========  ============  =======  =======  ============  =======  ========  =======  =========
-Tree      Mode, corner  Loads    Buffers  Insertion     Skew     Recovery  Removal  Assertion
-========  ============  =======  =======  ============  =======  ========  =======  =========
-``core``  func, ss      @@TBD@@  @@TBD@@  @@TBD@@       @@TBD@@  @@TBD@@   @@TBD@@  @@TBD@@
-``core``  func, ff      @@TBD@@  @@TBD@@  @@TBD@@       @@TBD@@  @@TBD@@   @@TBD@@  @@TBD@@
-``core``  shift, ss     @@TBD@@  @@TBD@@  @@TBD@@       @@TBD@@  @@TBD@@   @@TBD@@  @@TBD@@
-``ring``  func, ss      @@TBD@@  @@TBD@@  @@TBD@@       @@TBD@@  @@TBD@@   @@TBD@@  @@TBD@@
-``ring``  func, ff      @@TBD@@  @@TBD@@  @@TBD@@       @@TBD@@  @@TBD@@   @@TBD@@  @@TBD@@
-``ring``  shift, ss     @@TBD@@  @@TBD@@  @@TBD@@       @@TBD@@  @@TBD@@   @@TBD@@  @@TBD@@
-========  ============  =======  =======  ============  =======  ========  =======  =========
+========  ============  =======  =======  ==============  =======  ========  =======  =========
+Tree      Mode, corner  Loads    Buffers  Insertion       Skew     Recovery  Removal  Assertion
+========  ============  =======  =======  ==============  =======  ========  =======  =========
+``core``  func, ss      5214     318      2.688 to 3.687  0.999    +6.864    +2.527   +0.382
+``core``  func, ff      5214     318      0.976 to 1.363  0.387    +10.268   +0.848   +3.935
+``core``  shift, ss     5214     318      2.645 to 3.644  0.999    +18.310   +3.240   +11.488
+``ring``  func, ss      70       5        0.633 to 0.653  0.020    +38.152   +0.799   +18.423
+``ring``  func, ff      70       5        0.239 to 0.247  0.008    +39.102   +0.257   +20.628
+``ring``  shift, ss     70       5        0.633 to 0.653  0.020    +23.501   +0.426   +3.732
+========  ============  =======  =======  ==============  =======  ========  =======  =========
 
 * A reset clears the flops of ``ds1_valid``, ``ds1_trib``, ``ds1_data`` and ``ring_out_*`` through their clear pins, so those ports change at the tree's delay after a clock edge, inside the output budget (the assertion slack above).
 * Either reset can be asserted alone. A core reset leaves the ring forwarding frames, and an access to this block answers ``NOT_READY`` until the core has left reset. A ring reset leaves the core framing with its configuration.
@@ -504,14 +504,14 @@ Every flop is a scan flop in one of eight chains, stitched by the layout flow in
 =====  ========  ==========  ===========  =======
 Chain  Clock     In          Out          Flops
 =====  ========  ==========  ===========  =======
-0      clk       scan_in[0]  scan_out[0]  @@TBD@@
-1      clk       scan_in[1]  scan_out[1]  @@TBD@@
-2      clk       scan_in[2]  scan_out[2]  @@TBD@@
-3      clk       scan_in[3]  scan_out[3]  @@TBD@@
-4      clk       scan_in[4]  scan_out[4]  @@TBD@@
-5      clk       scan_in[5]  scan_out[5]  @@TBD@@
-6      clk       scan_in[6]  scan_out[6]  @@TBD@@
-7      ring_clk  scan_in[7]  scan_out[7]  @@TBD@@
+0      clk       scan_in[0]  scan_out[0]  1310
+1      clk       scan_in[1]  scan_out[1]  1310
+2      clk       scan_in[2]  scan_out[2]  1310
+3      clk       scan_in[3]  scan_out[3]  1310
+4      clk       scan_in[4]  scan_out[4]  1309
+5      clk       scan_in[5]  scan_out[5]  1309
+6      clk       scan_in[6]  scan_out[6]  1309
+7      ring_clk  scan_in[7]  scan_out[7]  306
 =====  ========  ==========  ===========  =======
 
 Chain lengths are from the scan chain list of the layout of the release run. Chains 0 to 6 are balanced within one flop. Each chain shifts in its first bit on ``scan_in`` and shows it on ``scan_out`` one chain length later.
@@ -519,26 +519,26 @@ Chain lengths are from the scan chain list of the layout of the release run. Cha
 Spare cells
 -----------
 
-The block carries spare cells for metal-only fixes, in clusters spread over the units so that every synthesized cell is within reach of a cluster's centre. Release 3.0's plan puts a strong buffer in every cluster, because the buffers of drive 2 in release 2.2's clusters, about 225 um apart, could not drive a patch that crosses the die within the 0.75 ns slew limit at ss_100C_1v60. Its mix, reach and cluster count are @@TBD@@.
+The block carries spare cells for metal-only fixes, in clusters spread over the units so that every synthesized cell is within reach of a cluster's centre. Release 3.0's plan puts a strong buffer in every cluster, because the buffers of drive 2 in release 2.2's clusters, about 225 um apart, could not drive a patch that crosses the die within the 0.75 ns slew limit at ss_100C_1v60. The layout of run 33 holds 83 clusters with three buf_4 cells in each, and every synthesized cell lies within 126 um of a cluster and within 125 um of a buf_4.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 2.1 and 2.2 (run 28)
-     - Release 3.0
+     - Release 3.0 (run 33)
    * - Cells of a cluster
      - one each of inv_2, nand2_1, nor2_1, a21oi_1, o21ai_1, mux2_1, xor2_1, buf_2 and sdfrtp_1, with one conb_1
-     - @@TBD@@, with a strong buffer
+     - one each of inv_2, nand2_1, nor2_1, a21oi_1, o21ai_1, xor2_1, buf_2 and sdfrtp_1, two mux2_1 and three buf_4 (the strong buffer), with one conb_1
    * - Reach (planned), reach on the final layout
      - 150 um, 128 um
-     - @@TBD@@
+     - 122 um at the scan stage and 140 um at placement (layout settings), 126 um on the final layout (125 um to a buf_4)
    * - Clusters, cells, area
      - 83, 830, 6,750 um2 (1.4% of the standard-cell area)
-     - @@TBD@@
+     - 83, 1,162, 9,554 um2 (1.94% of the cell area with taps, after placement)
    * - Clusters by region
      - buffer stage 27, DS2 engine 20, DS3 engine 18, alarm stage 11, ring node 2, line input 1, and 4 among cells of no one unit
-     - @@TBD@@
+     - buffer stage 29, DS3 engine 20, DS2 engine 18, alarm stage 9, ring node 2, line input 1, and 4 among cells of no one unit
 
 The conb_1 of a cluster ties every input with its low output and the flop's reset with its high output. The gates' outputs are open. The spare flop runs on the clock of its region and is on a scan chain, with its D tied low, so it shifts and captures like any flop and holds 0 in functional operation. Spare cells are named ``spare_<cluster>_<kind>``, and their tie nets ``spare_<cluster>_lo`` and ``spare_<cluster>_hi``.
 
