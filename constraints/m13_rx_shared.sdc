@@ -24,8 +24,8 @@ foreach macro {
 }
 
 # Clock drivers
-# The chip's clock tree is taken to end in a clock buffer of the strongest drive that the
-# specification allows, so that the root slew is the chip's and not the block's.
+# The chip's clock tree is taken to end in a clkbuf_8 at each clock port, the driver that the
+# integration guide (Port budgets) asks the chip for, so that the root slew is the chip's.
 set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 -pin X [get_ports {clk ring_clk}]
 
 # Data drivers and loads
