@@ -63,7 +63,7 @@
       "+test=e3_mixed,rdi_lines +rdi",
       "+test=errors +rdi",
       "+test=alarms +rdi",
-      "+test=backpressure +rdi",
+      "+test=backpressure,queue_drain,e3_hunt_miss +rdi",
       "+test=registers +rdi",
       "+test=stopped_clock,ds2_alone,line_restart,ais_periods +rdi",
       "+test=core_reset,ring_reset +rdi",
