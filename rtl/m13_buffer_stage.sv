@@ -421,10 +421,34 @@ module m13_buffer_stage (
   logic [7:0] u0_bits;
   logic       u0_whole;
   logic [8:0] u0_trib;
+  logic [4:0] out_free;
 
-  assign u0_valid  = sweep_done && (queue_count != 3'd0);
-  assign queue_pop = u0_valid && (lane == 2'd3);
-  assign u0_trib   = {head_key, lane};
+  // Drain the queues by a sweep of empty groups
+  // When no group waits and a queue may hold bytes, an empty group of one DS2 drains its four
+  // queues. It passes through U0 like a group, so two updates of one DS1 stay four cycles apart,
+  // and queued bytes never wait for their own tributary's next update. The sweep stays on a DS2
+  // until its group leaves no byte queued, so the next group waits for the last one's U3.
+  logic [8:0] sweep_addr;
+  logic       drain_dirty;
+  logic       drain_seen;
+  logic       sweep_busy;
+  logic       sweep_room;
+  logic       sweep_start;
+  logic       sweep_again;
+  logic       sweep_left;
+  logic       sweep_last;
+  logic       sweep_wrap;
+  logic       u0_sweep;
+  logic       u1_empty;
+  logic       u2_empty;
+  logic       u3_empty;
+
+  assign sweep_start = drain_dirty && !sweep_busy && !u1_empty && !u2_empty && !u3_empty && sweep_room
+                       && (queue_count == 3'd0);
+  assign u0_sweep    = sweep_busy || sweep_start;
+  assign u0_valid    = sweep_done && ((queue_count != 3'd0) || u0_sweep);
+  assign queue_pop   = u0_valid && !u0_sweep && (lane == 2'd3);
+  assign u0_trib     = {u0_sweep ? sweep_addr[6:0] : head_key, lane};
 
   always_comb begin
     logic [7:0] column;
@@ -448,9 +472,18 @@ module m13_buffer_stage (
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      lane <= 2'd0;
-    end else if (u0_valid) begin
-      lane <= lane + 2'd1;
+      lane       <= 2'd0;
+      sweep_busy <= 1'b0;
+      sweep_room <= 1'b0;
+    end else begin
+      if (u0_valid) begin
+        lane <= lane + 2'd1;
+      end
+      sweep_busy <= u0_sweep && (lane != 2'd3);
+
+      // Start a sweep group only with room for its bytes, judged a cycle early to keep the FIFO
+      // count off the update path
+      sweep_room <= (out_free >= 5'd8);
     end
   end
 
@@ -503,17 +536,20 @@ module m13_buffer_stage (
     u1_base  <= {1'b0, u0_trib} + {u0_trib, 1'b0};
     u1_bits  <= u0_bits;
     u1_whole <= u0_whole;
-    u1_fresh <= head_info[7];
+    u1_fresh <= head_info[7] && !u0_sweep;
+    u1_empty <= u0_sweep;
     u2_trib  <= u1_trib;
     u2_base  <= u1_base;
     u2_bits  <= u1_bits;
     u2_whole <= u1_whole;
     u2_fresh <= u1_fresh;
+    u2_empty <= u1_empty;
     u3_trib  <= u2_trib;
     u3_base  <= u2_base;
     u3_bits  <= u2_bits;
     u3_whole <= u2_whole;
     u3_fresh <= u2_fresh;
+    u3_empty <= u2_empty;
   end
 
   // Count output FIFO room, less the bytes already promised
@@ -523,7 +559,6 @@ module m13_buffer_stage (
   logic [1:0] u4_pushes;
   logic [1:0] u5_pushes;
   logic [1:0] u6_pushes;
-  logic [4:0] out_free;
 
   assign out_count = out_wr - out_rd;
   assign out_free  = 5'(OUT_DEPTH) - out_count - {3'd0, u4_pushes} - {3'd0, u5_pushes} - {3'd0, u6_pushes};
@@ -564,7 +599,7 @@ module m13_buffer_stage (
     // Drop the partial byte after a restart of the DS2
     fill   = u3_fresh ? 3'd0 : u3_count;
     joined = {8'd0, u3_part & 7'((8'd1 << fill) - 8'd1)} | ({7'd0, u3_bits} << fill);
-    total  = {1'b0, fill} + (u3_whole ? 4'd8 : 4'd7);
+    total  = {1'b0, fill} + (u3_empty ? 4'd0 : u3_whole ? 4'd8 : 4'd7);
     u3_full       = (total >= 4'd8);
     // Put the earliest bit in bit 7
     for (int i = 0; i < 8; i++) begin
@@ -598,6 +633,11 @@ module m13_buffer_stage (
     u3_addr1  = u3_base + {8'd0, odd_slot[2:1]};
   end
 
+  // Judge each sweep group at its last lane's U3
+  assign sweep_left = u3_valid && u3_empty && (u3_next_len != 3'd0);
+  assign sweep_last = u3_valid && u3_empty && (u3_trib[1:0] == 2'd3);
+  assign sweep_wrap = sweep_last && !sweep_again && !sweep_left && (sweep_addr[6:0] == 7'(KEYS - 1));
+
   // Read the queue in U4, write its tail in U5 and push to the FIFO in U6
   // A full queue has its tail at its head slot. Issue the tail write one cycle after the head read,
   // because the macro does not define a read and a write of one address in the same cycle.
@@ -630,8 +670,6 @@ module m13_buffer_stage (
   logic [9:0]  buf_wr_addr;
   logic [7:0]  buf_wr_data;
 
-  logic [8:0]  sweep_addr;
-
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       u4_valid    <= 1'b0;
@@ -648,6 +686,9 @@ module m13_buffer_stage (
       ev_overflow <= 1'b0;
       sweep_addr  <= 9'd0;
       sweep_done  <= 1'b0;
+      sweep_again <= 1'b0;
+      drain_dirty <= 1'b0;
+      drain_seen  <= 1'b0;
     end else begin
       u4_valid    <= u3_valid;
       u5_valid    <= u4_valid;
@@ -666,9 +707,17 @@ module m13_buffer_stage (
       // DS2 needs to reach frame.
       ctx_wr_en <= !sweep_done || u3_valid;
       if (!sweep_done) begin
-        sweep_addr <= sweep_addr + 9'd1;
+        sweep_addr <= (sweep_addr == 9'(TRIBS - 1)) ? 9'd0 : sweep_addr + 9'd1;
         sweep_done <= (sweep_addr == 9'(TRIBS - 1));
+      end else if (sweep_last && !sweep_again && !sweep_left) begin
+        sweep_addr <= sweep_wrap ? 9'd0 : sweep_addr + 9'd1;
       end
+      sweep_again <= !sweep_last && (sweep_again || sweep_left);
+
+      // Keep sweeping while a queue may hold bytes
+      // A pass of the sweep sees every queue, so a pass that leaves none holding bytes ends it.
+      drain_seen  <= (drain_seen && !sweep_wrap) || (u3_valid && u3_next_len != 3'd0);
+      drain_dirty <= (sweep_wrap ? drain_seen : drain_dirty) || (u3_valid && u3_next_len != 3'd0);
     end
   end
 
@@ -801,6 +850,7 @@ module m13_buffer_stage (
                        || (queue_count != 3'd0) || u1_valid || u2_valid || u3_valid
                        || u4_valid || u5_valid || u6_valid || ctx_wr_en || buf_rd_en
                        || buf_wr_en0 || buf_wr_en1 || ev_overflow || (out_count != 5'd0) || ds1_valid
+                       || drain_dirty
                        || grp_commit || grp_tag || grp_flush || grp_start || (grp_line_flush != '0);
 
   // Check ring and FIFO room

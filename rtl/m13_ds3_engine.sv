@@ -615,9 +615,11 @@ module m13_ds3_engine (
       ov_state_en = 1'b1;
       ov_state    = loss ? ST_FIRST : ST_HUNT;
     end
+    // An E3 miss compares the rest of its frame with the stored flags. A miss in the frame's last
+    // byte leaves none, and the next frame must not meet flags a frame older, so it counts as pass 2.
     ov_sub        = loss ? 3'd0 : 3'd6;
     ov_pass_en    = fail || loss;
-    ov_pass       = loss ? 5'd0 : e3 ? 5'd1 : ds3_passes - 5'd1;
+    ov_pass       = loss ? 5'd0 : !e3 ? ds3_passes - 5'd1 : (s2_slot == 8'd191) ? 5'd2 : 5'd1;
     ov_restart    = loss;
     ov_cand_clear = fail || loss;
     ov_cand_excl  = fail && !e3;
