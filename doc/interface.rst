@@ -132,7 +132,7 @@ A tributary's bytes are consecutive pieces of its DS1 (or E1) bit stream, in ord
 
 A tributary's stream restarts (at a new, arbitrary byte boundary) after its DS2 leaves and re-enters frame, after its line leaves and re-enters frame, after a write to its ``LINE_CFG``, and after ``rst_n``. A restart may lose the bits around it, and bytes already queued before the restart are still delivered.
 
-Each tributary has a queue of six bytes in the block, and all tributaries share an output FIFO of 16 bytes. When ``ds1_ready`` stays low, the queues fill. A byte that finds its tributary's queue full is dropped and counts in ``DS1_OVERFLOW``, and the tributary's stream then has a gap at that byte. When ``ds1_ready`` returns, the queued bytes drain in order, so after an overflow a tributary's bytes are in order with exactly the dropped bytes missing. A queue drains by up to two bytes each time its tributary is updated, which is about every 414 cycles with twelve DS3 lines at the nominal rate, and by one byte an update while the output FIFO is nearly full. A full queue therefore drains within about 2,500 cycles of ``ds1_ready`` returning.
+Each tributary has a queue of six bytes in the block, and all tributaries share an output FIFO of 16 bytes. When ``ds1_ready`` stays low, the queues fill. A byte that finds its tributary's queue full is dropped and counts in ``DS1_OVERFLOW``, and the tributary's stream then has a gap at that byte. When ``ds1_ready`` returns, the queued bytes drain in order, so after an overflow a tributary's bytes are in order with exactly the dropped bytes missing. Queued bytes leave whether or not their tributary is updated again, and always ahead of its new bytes. The output takes one byte a cycle, which the queued bytes share with the new ones, about 0.81 a cycle with twelve DS3 lines at the nominal rate. With every queue full (2,016 bytes) the output alone therefore needs about 2,016 / 0.19 = 10,600 cycles to empty the queues. The bytes queued when ``ds1_ready`` returns leave sooner, because new bytes wait behind them, and every one of them transfers within 11,000 cycles of ``ds1_ready`` returning, also on a tributary that gets no more updates.
 
 DS1 output latency
 ~~~~~~~~~~~~~~~~~~
@@ -151,7 +151,7 @@ The DS3 engine passes a DS2's bits on from an accumulator that holds at most 16 
    * - low at some edges, with the byte sent straight to the output FIFO
      - 362 cycles, plus one for each edge at which ``ds1_ready`` is low
 
-A stalled edge holds the output register, and every byte behind it waits that one cycle, for as long as the output FIFO has room. While the tributary queues are empty the FIFO gains at most one byte a cycle and keeps room for the three bytes that updates in flight may push. No byte therefore goes to a queue before ``ds1_ready`` has been low at 12 edges since ``ds1_valid`` was last low. A byte that does go to its tributary's queue leaves with a later update of that tributary, as described above, so its latency follows the line rate and no cycle count bounds it.
+A stalled edge holds the output register, and every byte behind it waits that one cycle, for as long as the output FIFO has room. While the tributary queues are empty the FIFO gains at most one byte a cycle and keeps room for the three bytes that updates in flight may push. No byte therefore goes to a queue before ``ds1_ready`` has been low at 12 edges since ``ds1_valid`` was last low. A byte that does go to its tributary's queue leaves in the drain described above, which the table does not bound.
 
 The 362 cycles are the worst case of a burst. When the 84 DS2s of twelve DS3 lines share one M12 phase, they finish groups within 84 cycles, because the DS2 engine takes at most one DS2 byte a cycle. The buffer stage can serve a group after the other 83, at four cycles a group. This assumes that no DS2 finishes a second group while its first still waits, which holds while the lines share the line bus evenly. A group read waits only for a hunting DS2's read of the same RAM, and the queue of four groups covers such waits. With ``ds1_ready`` high the FIFO gains at most one byte a cycle and gives one a cycle, so no byte waits there. Each stage in the unit tables of the Nankeen-M13 plan (Unit details) takes one cycle, and the buffer stage adds two registers that those tables leave out: the group ring's pending count, which the commit event updates, and the candidate that each line offers to stage P:
 
@@ -258,7 +258,7 @@ The X-bits (the overhead bits of block 1 in subframes 1 and 2) carry the far end
 * both X-bits 1: ``RDI`` clears;
 * X-bits that differ leave ``RDI`` as it was.
 
-A line can enter frame only at the end of an M-frame, so a line that is in frame at the second X-bit was in frame at the first. A loss of frame or a write to ``LINE_CFG`` between the two X-bits leaves the line out of frame at the second, so that M-frame is not judged. ``RDI`` reads 0 while the line is out of frame (Alarms).
+A line enters frame at the last F-bit of an M-frame (its 4,676th bit), after both of its X-bits, so a line that is in frame at the second X-bit was in frame at the first. A loss of frame or a write to ``LINE_CFG`` between the two X-bits leaves the line out of frame at the second, so that M-frame is not judged. ``RDI`` reads 0 while the line is out of frame (Alarms).
 
 In M23 mode, the three C-bits of subframe ``i`` (``i`` from 1 to 7) carry the stuffing decision for DS2 ``i - 1``: the majority of the three (two or three ones) means that the DS2's stuff bit in that subframe is a stuff bit and is removed. The stuff bit of DS2 ``i - 1`` is its information bit in block 8 of subframe ``i``, which is the ``i``-th information bit after that block's F-bit.
 
@@ -363,6 +363,8 @@ Each line and each DS2 (or E2) is either out of frame or in frame. A line leaves
      - the alignment signal is found in 3 consecutive frames
      - the alignment signal is in error in 4 consecutive frames
 
+The hunt assumes X1 = X2 and P1 = P2, as T1.107 sends them. A line whose X-bits or P-bits differ in two consecutive M-frames while it hunts can enter frame some subframes off its true alignment, and then loses frame by the M-bit rule.
+
 Reframe time
 ~~~~~~~~~~~~
 
@@ -371,7 +373,7 @@ A line starts to hunt at every write to its ``LINE_CFG`` that leaves it enabled 
 The earliest time follows from the in-frame rules above, and holds for any hunt that keeps them. With ``P`` the DS3 hunt pass (``DS3_HUNT``, at least 2) and ``H`` the DS2 hunt pass (``DS2_HUNT``, at least 1):
 
 * A DS3 line needs the M-bits 0, 1, 0 of one M-frame after the start, which takes at least 2,040 bits from the M-bit of subframe 5 to the end of that M-frame, or the pass of ``P`` subframes (680 ``P`` bits) if that is longer. The next M-frame is then checked up to its last F-bit, which is its 4,676th bit.
-* An E3 line needs three alignment signals in consecutive frames. The first of them must lie wholly after the start, so the third ends no sooner than 10 + 2 x 1,536 bits after it.
+* An E3 line needs three alignment signals in consecutive frames. After a write to ``LINE_CFG`` the first of them must lie wholly after the start, so the third ends no sooner than 10 + 2 x 1,536 bits after it. After a loss of frame the hunt keeps the line's last nine bits, so the first need only end after the start (1 + 2 x 1,536 bits).
 * A DS2 needs a pass of ``H`` M12 frames (1,176 ``H`` bits), in which the M-bits 0, 1, 1 of one frame are found, and then the next M12 frame up to its last F-bit, which is its 1,128th bit.
 * An E2 needs three alignment signals, so the third ends no sooner than 10 + 2 x 848 bits after the start.
 
@@ -397,8 +399,8 @@ The latest time applies to a clean signal, that is, one with random payload and 
      - 9.4e-7
    * - E3
      - any
-     - 3,082 (2.0 frames)
-     - 12,295 (8.0 frames)
+     - 3,082 (2.0 frames), 3,073 after a loss of frame
+     - 15,376 (10.0 frames)
      - 5.2e-10
    * - DS2
      - ``DS2_HUNT`` = 2 (default)
@@ -421,7 +423,7 @@ The table gives no latest time for other thresholds.
 Each latest time is that of the worst start phase without chance survivors, plus what chance survivors can add:
 
 * DS3. With ``P`` the DS3 hunt pass, the hunt compares ``P`` + 1 passes of 680 bits, verifies the first surviving position of value 1 when its slot comes round in the next pass, and then needs the M-bits 0, 1, 0 and the whole next M-frame. In the worst start phase the first F-bit of value 1 is the 510th position of the pass, so its slot comes round 680 (``P`` + 1) + 509 bits after the start. With the M-bits as late as they can come, the line enters frame 11,561 bits after that. That is 20,910 bits at ``DS3_HUNT`` = 12 and 14,110 at 2. A payload position survives the passes with value 1 by chance 2^-(``P`` + 1), and one that lies ahead of the true F-bit is verified first. It fails at its second F-bit or later and costs three passes in most cases, because the line then waits for the rest of that pass, compares once more and waits for the next candidate's slot. Each retry halves the false candidates. Counting them round by round from the 509 positions ahead of the F-bit, false candidates add more than 9 passes (6,120 bits) at ``DS3_HUNT`` = 12 by chance 9.3e-7, and more than 32 passes (21,760 bits) at 2 by chance 9.4e-7.
-* E3. A hunt that starts just after the alignment signal finds no survivor in the first 128 bytes in two frames, waits a frame, and takes three frames on the other 64 bytes, so the third signal ends 9,216 bits after the start. A random position shows the signal in two frames by chance 2^-20, and each such survivor ahead of the true one costs one frame. Three survivors among the 1,536 positions have a chance of at most C(1536, 3) x 2^-60 = 5.2e-10, so two frames are added.
+* E3. A write to ``LINE_CFG`` clears the line's bit history, so the hunt cannot use an alignment signal that lies across its start. A hunt that starts one bit into the signal finds no survivor in the first 128 bytes in two frames and none in the other 64 bytes in the next two, waits a frame after each, and then takes three frames on the first 128 bytes, so the third signal ends 12,297 bits after the start. A random position shows the signal in two frames by chance 2^-20, and each such survivor ahead of the true one costs one frame. Three survivors among the 1,536 positions have a chance of at most C(1536, 3) x 2^-60 = 5.2e-10, so two frames are added.
 * DS2. With only the true phase alive, the hunt locks at the end of its ``DS2_HUNT``-th frame after the first window, and the M-bit search and the frame after it end at most 3,528 bits after the lock. In the worst start phase that is 6,076 bits at ``DS2_HUNT`` = 2 and 4,900 at 1. Each of the other 146 phases survives a window by chance 1/2, and while two or more survive at a frame end the hunt checks another frame. In the wrong phase order the true phase dies in the first window, and exactly one false phase survives to the frame end by chance 0.32 at ``DS2_HUNT`` = 1 and 0.0022 at 2. The M-bit search then checks the F-bits of the false phase, each of which matches by chance 1/2, so the first that differs comes ``g`` windows after the lock by chance 2^-``g`` and the hunt starts again within ``g`` + 2 windows of the end of the window in which it locked. A search that gives up after eight M-bits, fails at an M-bit or enters frame on the false phase ends before that F-bit and is counted as a restart at it. Each time is rounded up to whole windows. The chance of each outcome follows from the count of surviving phases window by window, with the first hunt in the wrong order and each later one in either order by chance 1/2. At ``DS2_HUNT`` = 1 about one hunt in six locks on a false phase, which makes its latest time the longer of the two. The hunt then takes longer than 88 windows and 7 bits (12,943 bits) at ``DS2_HUNT`` = 2 by chance 9.9e-7, and longer than 142 windows and 7 bits (20,881 bits) at 1 by chance 9.9e-7.
 * E2. A search that starts just after the alignment signal reaches the true one within 857 positions, and the third signal then ends 2,553 bits after the start. A random position matches by chance 2^-10, and each false match costs the frame in which it is checked. Ten false matches among the 929 positions searched have a chance of at most C(929, 10) x 2^-100 = 9.9e-8, so nine frames are added.
 
@@ -459,7 +461,7 @@ Alarms
      - at the end of a DS2 frame period with fewer than 3 zero bits, while the DS2 is out of frame and its line in frame
      - at the end of a DS2 frame period with 3 or more zero bits, on the DS2 entering frame, or when the DS2 restarts: at a write to its line's ``LINE_CFG`` and when its line enters frame (a loss of frame of the line leaves it set)
 
-A frame period is counted in line bytes of that line: 595 for DS3 and 192 for E3. A DS2 frame period is counted in the DS2's own bytes after DS3 stuff removal: 147 for DS2 and 106 for E2. AIS of a line is judged whether it is in frame or not.
+A frame period is counted in line bytes of that line: 595 for DS3 and 192 for E3. A byte counts toward a frame period in the frame state that its line had before the byte. A DS2 frame period is counted in the DS2's own bytes after DS3 stuff removal: 147 for DS2 and 106 for E2. AIS of a line is judged whether it is in frame or not.
 
 Register ring
 -------------
@@ -540,7 +542,7 @@ Registers are 32 bits wide, at word addresses. Bits that the table does not name
      - ``HUNT``
      - read, write
      - 0x0000102C
-     - 3:0 ``DS3_HUNT`` subframes in the DS3 hunt pass (0 and 1 act as 2), 7:4 ``DS2_HUNT`` M12 frames in the DS2 hunt pass (0 acts as 1), 15:8 ``LOF_SET`` frame periods (0 acts as 1)
+     - 3:0 ``DS3_HUNT`` subframes in the DS3 hunt pass (0 and 1 act as 2), 7:4 ``DS2_HUNT`` M12 frames in the DS2 hunt pass (0 acts as 1), 15:8 ``LOF_SET`` frame periods (0 acts as 1). A write takes effect at once, also in hunts and LOF counts already under way, which keep what they have counted.
    * - 0x0010 + n
      - ``LINE_CFG`` n (n from 0 to 11)
      - read, write
@@ -587,11 +589,41 @@ Registers are 32 bits wide, at word addresses. Bits that the table does not name
      - 0
      - 15:0 tributary bytes dropped at a full queue
 
-``LINE_STATUS`` reads 0x7F1 for a DS3 line that is disabled, or out of frame after reset, because its DS2 bits read 1 for OOF while the line is out of frame. For an E3 line, bits 10:8 and 17:15 read 0. ``RDI`` (bit 3) reads 0 whenever OOF (bit 0) reads 1.
+``LINE_STATUS`` reads 0x7F1 for a DS3 line that is out of frame after reset, because its DS2 bits read 1 for OOF while the line is out of frame. For an E3 line, bits 10:8 and 17:15 read 0. A disabled line reads 0x7F1, or 0x0F1 with ``MODE`` 2, and a line with ``MODE`` 3 reads as a disabled DS3 line. ``RDI`` (bit 3) reads 0 whenever OOF (bit 0) reads 1.
 
 ``RDI`` takes its new value at the fifth rising edge of ``clk`` after the one at which the pin register takes the line byte that carries the deciding X-bit or alarm bit. That is two edges after the one at which OOF changes for a loss or entry of frame decided at the same byte.
 
-Counters stop at 0xFFFF. A read returns the count of every event up to the cycle before the read is executed in the core and clears the counter in the same cycle. An event in that cycle is kept, so the counter reads 1 afterwards. No event is lost or counted twice.
+Counters stop at 0xFFFF. A read returns the count of every event up to the cycle before the read is executed in the core and clears the counter in the same cycle. The events of that cycle are kept, so the counter then holds their number (up to 8 alignment-signal bits of one byte, else 1). No event is lost or counted twice.
+
+A counter counts an event at the rising edge of ``clk`` given below, counted from the one at which the pin register takes the line byte that completes the event. Each bit of an E3 or E2 alignment signal in error is an event of its own, completed by the byte that carries it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counter
+     - Event
+     - Edge
+   * - ``F_ERRORS``
+     - a DS3 F-bit or an E3 alignment-signal bit in error
+     - 5
+   * - ``P_ERRORS``
+     - an M-frame with a P-bit in error, at its second P-bit
+     - 5
+   * - ``CP_ERRORS``
+     - an M-frame with a CP error, at its third CP-bit
+     - 5
+   * - ``FEBE``
+     - an M-frame whose FEBE bits are not all 1, at its third FEBE bit
+     - 5
+   * - ``DROPPED``
+     - a line byte for a channel of 12 to 15
+     - 3
+   * - ``DS2_F_ERRORS``
+     - a DS2 F-bit or an E2 alignment-signal bit in error
+     - 12 or later, and at the latest 11 after the line byte that brings the 16th later bit of that DS2, because the DS2's bits leave the DS3 engine in whole bytes and wait for the accumulator
+   * - ``DS1_OVERFLOW``
+     - a tributary byte that finds its queue full
+     - 24 or later, counted from the line byte in which the last slot of the byte's group leaves the DS3 engine, and about 360 at most after the group's release byte (DS1 output latency), by the groups ahead of it
 
 Order where requests meet
 -------------------------

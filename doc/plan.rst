@@ -51,7 +51,7 @@ One synchronizer and one tree for each domain give every flop of the domain the 
 
 A reset also clears the output flops of the ``ds1_`` and ``ring_out_`` ports asynchronously, so those ports change at the tree's delay after a clock edge, not at the edge. Timing leaves the flops' clear arcs out by default, so the reset report times that assertion through the clear arcs to the output ports against their output delays.
 
-In ``shift`` the resets pass the bypass of their synchronizers to the same trees, and the shift constraints give them an input delay of half a shift period from their own clock, so the bypass is timed for recovery and removal as well. The same constraints time the hold of each reset into its synchronizer's first stage from an input delay of 0, which the functional mode drops, so a held delay cell (dlymetal6s2s_1) stands in front of each first stage's D pin. The tester changes the resets only in shift cycles and holds them released through every capture cycle, so the capture cycles, which the ``func`` constraints time with ``test_mode`` at 0, need no timing of the bypass.
+In ``shift`` the resets pass the bypass of their synchronizers to the same trees, and the shift constraints give them an input delay of half a shift period from their own clock, so the bypass is timed for recovery and removal as well. The same constraints time the hold of each reset into its synchronizer's first stage from an input delay of 0, which the functional mode drops, so three held delay cells (dlymetal6s2s_1) stand in front of each first stage's D pin, six in all. The tester changes the resets only in shift cycles and holds them released through every capture cycle, so the capture cycles, which the ``func`` constraints time with ``test_mode`` at 0, need no timing of the bypass.
 
 SRAM contents are never reset, and each RAM keeps stale words out in its own way:
 
@@ -93,9 +93,9 @@ The accumulator rule means that one DS2 reaches the DS2 engine at most once in a
 Queues and output FIFO
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The four updates of a group go to four different DS1s, and two updates of one DS1 are at least four cycles apart. The DS1 context word therefore has the same write-within-three-cycles rule and no forwarding. Queues drain only on updates. Every DS1 update moves up to two queued bytes of its DS1 to the output FIFO while the FIFO has room, so the queue pointers live only in the context word and the word gets one read-modify-write an update. The output FIFO holds 16 bytes with their tributary numbers (17 bits an entry) in flops, and its free count already subtracts the bytes that updates in flight will push.
+The four updates of a group go to four different DS1s, and two updates of one DS1 are at least four cycles apart. The DS1 context word therefore has the same write-within-three-cycles rule and no forwarding. Every DS1 update moves up to two queued bytes of its DS1 to the output FIFO while the FIFO has room, so the queue pointers live only in the context word and the word gets one read-modify-write an update. A DS1 whose line is disabled, out of frame or rewritten to E3, or whose DS2 is out of frame, gets no more updates, so queued bytes must not wait for one. While a queue may hold bytes, the stage therefore sweeps the 84 DS2s with empty groups. An empty group starts in a cycle in which no group waits, no sweep group is in flight and the FIFO had room for eight bytes in the cycle before. It passes U0 to U6 like a group of one DS2, adds no bits and drains up to two bytes from each of its four queues, so the four-cycle spacing of one DS1's updates holds for it too. The sweep stays on a DS2 until its group leaves no byte queued. A flag set by every update that leaves a queue holding bytes keeps the sweep going, and a pass over all 84 DS2s that leaves none clears it, so without backpressure the stage runs no empty groups. The output FIFO holds 16 bytes with their tributary numbers (17 bits an entry) in flops, and its free count already subtracts the bytes that updates in flight will push.
 
-A queue left full by a ``ds1_ready`` stall loses one byte net an update (two out, at most one in). A DS1 is updated every 414 cycles on average at twelve nominal DS3 lines (336 / 0.812) and every 347 cycles at one line byte a cycle, so a full queue empties in six updates, about 2,100 cycles at one line byte a cycle and 2,500 at the nominal rate.
+The output bounds the drain. With every queue full, 2,016 bytes share the output's one byte a cycle with the 0.81 new bytes a cycle of twelve nominal DS3 lines, so the queues empty in about 2,016 / 0.19 = 10,600 cycles while the output never idles. A DS1 that is still updated (every 414 cycles on average at twelve nominal DS3 lines, 336 / 0.812) drains two bytes and queues at most one behind them in each update, so its bytes from before the stall leave within six updates, and the last of them left at most 2,655 cycles after ``ds1_ready`` returned, in eleven runs. Tributaries that get no more updates drain only by the sweep, which gets the cycles that updates leave free (about one in five at the nominal rate) and waits for room in the FIFO while the updated queues drain, so it needs a few thousand cycles to reach every DS2. Their last queued byte left at most 10,292 cycles after ``ds1_ready`` returned, in 37 runs with one line disabled or rewritten to E3 while every queue was full (runs record Release 3.1), within the 11,000 cycles that the interface specification gives.
 
 Memories
 --------
@@ -621,7 +621,7 @@ The macros' typical views charge a fixed energy on every edge of a port's clock 
      - 0.77 / 0.77 each
      - 0 / 0
 
-The access shares are the chip selects' time at 0 in the workload's activity. The gated write port of a hunt RAM also runs in read cycles (below), so its figure counts the cycles with a read or a write. The bit buffers carry no data in the workload, which has no line without its DS1s in the ring.
+The access shares are the chip selects' time at 0 in the workload's activity, so each counts its own port's accesses alone. A port's gate opens only for an access of that port, the idle edge after it and reset (below). The bit buffers carry no data in the workload, which has no line without its DS1s in the ring.
 
 Budget
 ~~~~~~
@@ -874,7 +874,7 @@ A DS3 line's 85 hunt slots are the 85 bytes of one M-subframe, counted from the 
 
 Verification takes the candidate as the F-bit of block 2. When the next F-bit is also 1, the candidate was the F-bit of block 8 and the block count moves back by two. The M-bits 0, 1, 0 must then appear within ten X, P and M bits, and the confirm state checks every F-bit and M-bit to the end of the next M-frame before the line enters frame. A candidate that fails sends the line back to the last hunt pass with the candidate marked, so that its position is marked failed at its next read and selection runs again on the survivors. A loss of frame starts a first pass.
 
-The E3 hunt keeps a flag for each bit at which the alignment signal ends, for every byte of one part of the 192-byte frame at a time (bytes 0 to 127 from the start of the hunt, then bytes 128 to 191). The flags of a byte are one byte lane of the hunt RAM, 128 lanes in the line's first 64 half-words. The first frame writes the flags seen. The second frame ANDs in the flags of the same bytes and takes the first survivor as the candidate, and the line enters frame when the signal is found there again in the third frame. A candidate that misses sends the hunt back to comparing flags for another frame. With no survivor the hunt starts again a frame later on the other part of the frame. This replaces the planned list of matches, because the flags fit the DS3 layout of 85 half-words a line, so both modes share the RAM layout and the compare-and-write pipeline.
+The E3 hunt keeps a flag for each bit at which the alignment signal ends, for every byte of one part of the 192-byte frame at a time (bytes 0 to 127 from the start of the hunt, then bytes 128 to 191). The flags of a byte are one byte lane of the hunt RAM, 128 lanes in the line's first 64 half-words. The first frame writes the flags seen. The second frame ANDs in the flags of the same bytes and takes the first survivor as the candidate, and the line enters frame when the signal is found there again in the third frame. A candidate that misses sends the hunt back to comparing flags for the rest of the part in that frame, and a survivor there is verified in the next frame, so the flags never skip a frame. With no survivor, or after a miss in the part's last byte, the hunt starts again a frame later on the other part of the frame. This replaces the planned list of matches, because the flags fit the DS3 layout of 85 half-words a line, so both modes share the RAM layout and the compare-and-write pipeline.
 
 For G.751 lines the third control bits and the opportunity bits can share one byte, so the stuff decision adds the current byte's control bits to the votes stored in the context.
 

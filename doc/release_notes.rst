@@ -22,7 +22,7 @@ Release 3.0 is therefore not signed off. Every other check passed, the power goa
 
 It is an all-layer revision of release 2.2 on the same footprint, with these changes:
 
-* The power at the workload meets the specification's new goal of at most 68.0 mW (``power_mw`` at tt_025C_1v80, with 5 mW added for each SRAM macro), at 66.46 mW against 75.95 mW in release 2.2. The saving comes from the SRAM wrappers, which now clock each macro port only in the cycles that use it, for one idle edge after an access and during reset (the hunt RAMs' write ports also in read cycles). The macros' Liberty power fell from 16.26 to 6.92 mW.
+* The power at the workload meets the specification's new goal of at most 68.0 mW (``power_mw`` at tt_025C_1v80, with 5 mW added for each SRAM macro), at 66.46 mW against 75.95 mW in release 2.2. The saving comes from the SRAM wrappers, which now clock each macro port only in the cycles that use it, for one idle edge after an access and during reset. The macros' Liberty power fell from 16.26 to 6.92 mW.
 * ``RDI`` (``LINE_STATUS`` bit 3), which release 2.2 added as an ECO, is part of the RTL. Every bench run expects it, and the RDI tests are among the base bench runs.
 * Release 2.2's ECO level is retired. Its RTL patch, gate-level patch, bench runs, fault case and sign-off configuration are removed, CI no longer runs ECO steps, and release 2.2 rebuilds from its own commit. The spare-cell ECO flow stays and holds no patch.
 * The spare plan is new, with a strong buffer in every cluster, because the drive 1 and 2 spares of release 2.2 could not carry a patch across the die (see Release 2.2).

@@ -215,7 +215,13 @@ def fas_ends(signal, first, count):
 
 def e3_flags(signal, start, frame, first_slot, last_slot):
     first = start + E3_BITS * frame + 8 * first_slot
-    return first, fas_ends(signal, first, 8 * (last_slot - first_slot + 1))
+    flags = fas_ends(signal, first, 8 * (last_slot - first_slot + 1))
+
+    # A LINE_CFG write clears the line's bit history, so no signal that began before the start is seen
+    hidden = start + 9 - first
+    if hidden > 0:
+        flags &= ~((1 << hidden) - 1)
+    return first, flags
 
 
 def e3_hunt(signal, start, only_true=False):

@@ -18,7 +18,7 @@ MODES = {"m23": m13_model.MODE_M23, "cbit": m13_model.MODE_CBIT, "e3": m13_model
 COUNTERS = ["F_ERRORS", "P_ERRORS", "CP_ERRORS", "FEBE", "DS2_F_ERRORS"]
 
 # Latest in-frame times at the default thresholds, in bits of the signal being framed
-LINE_BOUND = {"m23": 27037, "cbit": 27037, "e3": 12295}
+LINE_BOUND = {"m23": 27037, "cbit": 27037, "e3": 15376}
 DS2_BOUND = {"m23": 12943, "cbit": 12943, "e3": 10192}
 
 # Bytes a tributary may carry from a misaligned frame before its line is
