@@ -96,7 +96,7 @@ The port gates took the macro clock pins from every cycle of the unit's gate to 
      - 0 / 0
      - 0 / 0
 
-The DS2 hunt RAM's write port runs in its read cycles too, as the plan gives, so it is clocked in 68% of cycles for writes in 50%. A clock edge in a cycle without an access still costs 0.41 mW there and 1.41 mW over all ports, which is the largest SRAM figure left.
+The DS2 hunt RAM's write port is clocked in 68% of cycles for writes in 50%, because each run of writes is followed by its idle edge. Its gate opens only for a write, the idle edge after it and reset. A clock edge in a cycle without an access still costs 0.41 mW there and 1.41 mW over all ports, which is the largest SRAM figure left.
 
 .. list-table:: Clock network and register clock pins (mW)
    :header-rows: 1
