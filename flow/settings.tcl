@@ -225,7 +225,10 @@ set hold_buffer_percent 15
 # if setup misses by less than the allowance at global route. Placement takes the same shares.
 set route_adjustments {met1 0.40 met2 0.35 met3 0.1 met4 0.1}
 set antenna_diode sky130_fd_sc_hd__diode_2
-set antenna_buffer sky130_fd_sc_hd__buf_2
+
+# A buffer in front of a pin that a diode did not protect takes the whole wire on its own input,
+# so it needs about three times the gate area of buf_2 to meet the met4 side-area rule
+set antenna_buffer sky130_fd_sc_hd__buf_6
 set antenna_margin 30
 set route_setup_allowance 0.1
 
