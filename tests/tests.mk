@@ -7,7 +7,7 @@ CHECK_PNR ?= $(or $(FLOW_OUT),build/pnr)
 CHECK_ODB ?= $(lastword $(wildcard $(addprefix $(CHECK_PNR)/,3_place.odb 4_cts.odb 5_route.odb final.odb)))
 CHECK_DEF ?= $(lastword $(wildcard $(addprefix $(CHECK_PNR)/,3_place.def 4_cts.def 5_route.def final.def)))
 
-.PHONY: check-reset-tree checks check-sram-gate check-sram-gate-mutants check-sram-capture check-scan check-xprop check-bench-4state check-bench-4state-short check-hold-buffers check-clocks check-cases
+.PHONY: check-reset-tree checks check-sram-gate check-sram-gate-mutants check-sram-capture check-scan check-xprop check-bench-4state check-bench-4state-short check-hold-buffers check-clocks check-cases measure-drain
 
 checks: check-sram-gate check-sram-gate-mutants check-sram-capture check-xprop check-bench-4state check-scan check-hold-buffers check-clocks
 
@@ -109,6 +109,34 @@ check-bench-4state:
 
 check-bench-4state-short:
 	$(call bench_4state,$(BENCH4_SHORT_OUT),1,$(BENCH4_SHORT_RUNS))
+
+# Queue drain: every queue full, then the time to the last byte queued at ds1_ready's return, on
+# twelve DS3 lines and with one disabled or rewritten to E3 in the stall, one run at a time
+DRAIN_OUT ?= $(CHECKS)/drain
+DRAIN_SEED ?= 1
+DRAIN_LIMIT ?= 300
+# A gate-level netlist to run in place of the RTL
+DRAIN_NETLIST ?=
+DRAIN_RUNS ?= \
+  all:0:3600 all:1:4000 all:2:4400 all:3:4800 all:4:5200 all:5:3600 \
+  all:6:4000 all:7:4400 all:8:4800 all:9:5200 all:10:3600 \
+  $(foreach phase,0 1 2 4 5 6 7 8 9 10 11,disable:$(phase):4000:11:3700) disable:3:6000:11:5700 \
+  $(foreach line,0 5 8,$(foreach phase,0 1 2,disable:$(phase):4000:$(line):3700)) \
+  $(foreach line,11 5,$(foreach phase,0 1,e3:$(phase):8000:$(line):2900 e3:$(phase):4000:$(line):3600)) \
+  e3:2:20000:11:2900 e3:3:24000:11:2900 e3:4:35000:11:2900 \
+  $(foreach phase,5 6 7 8,e3:$(phase):45000:11:2900) e3:7:45000:5:2900 e3:9:60000:11:2900 \
+  $(foreach phase,9 10 11,e3:$(phase):60000:11:3300)
+
+measure-drain:
+	python3 scripts/drain_table.py prepare --out $(DRAIN_OUT) $(DRAIN_NETLIST:%=--netlist %) $(DRAIN_RUNS)
+	while read -r -u 3 stem top plusargs; do \
+	  echo "measure-drain: $$stem starts"; \
+	  start=$$SECONDS; \
+	  $(call simulate_run,$(DRAIN_OUT)/files.f,$$top,$(DRAIN_SEED),$(DRAIN_OUT)/$$stem.log,$$plusargs,$(DRAIN_LIMIT)) \
+	    || echo "simulator exit $$?" >> $(DRAIN_OUT)/$$stem.log; \
+	  python3 scripts/drain_table.py report --out $(DRAIN_OUT) --run $$stem --seconds $$((SECONDS - start)); \
+	done 3< $(DRAIN_OUT)/runs.txt
+	python3 scripts/drain_table.py table --out $(DRAIN_OUT)
 
 # Scan shift on the stitched netlist
 SCAN_DB ?= $(CHECK_ODB)
