@@ -65,7 +65,9 @@ if {[llength $gates]} {
 }
 puts "synth: [llength $gates] clock gates kept"
 
-synthesize -stages $out/stages
+# Build at high effort for area, because at the default effort release 3.1's RTL placed at 46.02%
+# of the L, over the floorplan check's point. Unknowns are kept as at the default effort.
+synthesize -effort high -unknowns keep -stages $out/stages
 report_results
 report_results > $out/results.txt
 write_netlist $out/$top.v
