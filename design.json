@@ -64,7 +64,7 @@
       "+test=errors +rdi",
       "+test=alarms +rdi",
       "+test=backpressure,queue_drain,e3_hunt_miss +rdi",
-      "+test=registers +rdi",
+      "+test=registers,drain_latency +rdi",
       "+test=stopped_clock,ds2_alone,line_restart,ais_periods +rdi",
       "+test=core_reset,ring_reset +rdi",
       "+test=defaults,rdi_entry,rdi_unmapped +rdi",
