@@ -6,7 +6,7 @@ Nankeen-M13 integration
 Figures and their source
 ------------------------
 
-The figures of release 3.0 come from its release run, run 33 in the run table (Runs), which built commit 8a98ba6 from a clean checkout and an empty build folder. "The layout of the release run" means the routed layout that run judged, whose hand-off views ``make handoff`` writes in the same run. Every figure below that depends on the layout is from run 33. Its design files are those of commit 2f189e7, whose run 32 gave the same figures. The outline and the pins are frozen, so their figures hold for every release since 1.0. The release notes give the figures of release 2.2 and of every earlier release, and what changed for the chip in each.
+The figures of release 3.1 come from its release run, run 37 in the run table (Runs), which built commit d39719d from a clean checkout and an empty build folder. "The layout of the release run" means the routed layout that run judged, whose hand-off views ``make handoff`` writes in the same run. Every figure below that depends on the layout is from run 37. The outline and the pins are frozen, so their figures hold for every release since 1.0. The release notes give the figures of release 3.0 and of every earlier release, and what changed for the chip in each.
 
 The figures are kept in one table per topic. You refresh all of them from the release run with::
 
@@ -14,38 +14,37 @@ The figures are kept in one table per topic. You refresh all of them from the re
 
 which prints each table below from that run's ``report.json`` and timing folders, the hand-off views and the layout's scan chain list. The SPEF comparison comes from ``spef_comparison.txt`` and the timing model figures from ``readback.txt`` in the hand-off folder.
 
-What changed for you in release 3.0
+What changed for you in release 3.1
 -----------------------------------
 
-Release 3.0 is laid out again from new RTL on every layer, and replaces the ECO layout of release 2.2. For the chip:
+Release 3.1 is laid out again from repaired RTL, on the footprint and targets of release 3.0. For the chip:
 
-* The footprint does not change. The sign-off's frozen check holds the ports, the pins, the pin order and the outline against the footprint of release 1.x (``flow/m13_rx_footprint.def``), so the LEF's size, pins and obstructions are as before. In run 33 the check passed with 0 changes to the ports, the pins, the pin order and the outline.
-* The register map is that of release 2.2. ``RDI`` in ``LINE_STATUS`` n bit 3 now comes from the RTL, and no port, register or counter is added.
-* The netlist, GDS, SPEF, timing models and spare map are new, and the views are the same set as before. The clock insertion, the port timing and the mean ``clk`` arrival that your neighbors are balanced to will move by the figures below.
-* Each SRAM port's clock is gated inside the block in the cycles that do not use the port, which lowers the power at the workload. The chip sees no change at the ports.
-* Every spare cluster gains a strong buffer (see Spare cells).
+* The footprint does not change. In run 37 the frozen check passed with 0 changes to the ports, the pins, the pin order and the outline, so the LEF's size, pins and obstructions are as before.
+* No port, pin or register is added or changed. Bytes queued in the tributary queues now leave without waiting for their tributary's next update, and the E3 hunt no longer enters frame on two alignment signals after a missed candidate in the last byte of the hunt frame. The interface specification gives the resulting drain time of 11,000 cycles (Tributaries and DS1 output) and the E3 latest reframe time of 15,376 bits (Reframe time).
+* The netlist, GDS, SPEF, timing models and spare map are new, and the views are the same set as before. The clock insertion, the port timing and the mean ``clk`` arrival that your neighbors are balanced to move by the figures below.
+* The drivers and loads that the constraints assume at the ports do not change (see Port budgets).
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Release 2.2 (run 30)
      - Release 3.0 (run 33)
+     - Release 3.1 (run 37)
    * - Setup slack at ss_100C_1v60, functional mode
-     - +0.623 ns
      - +1.240 ns
+     - +0.769 ns
    * - Hold slack at ff_n40C_1v95
-     - +0.046 ns
      - +0.071 ns
+     - +0.048 ns
    * - Mean arrival of clk at ss_100C_1v60, port skew
-     - 4.363 ns, 0.392 ns
      - 4.000 ns, 0.315 ns
+     - 4.287 ns, 0.163 ns
    * - Cells, standard-cell area
-     - 43,104, 516,286 um2
      - 43,866, 523,063 um2
+     - 43,777, 521,918 um2
    * - Power at the workload (estimate)
-     - 75.95 mW
      - 66.46 mW
+     - 67.09 mW
 
 Hand-off views
 --------------
@@ -215,7 +214,7 @@ Supply pins and metal
 The block routes its signals on met1 to met4. Its grid uses met1 rails, met4 straps at a 54.4 um pitch and met5 straps over the whole L, and its supply pins are those met5 straps. Met5 carries nothing else of the block, and the rest of met5 over the block belongs to the chip. Connect the chip's grid to every strap, because the IR-drop figures below assume a source on each one.
 
 ====  ================================================================================
-Pin   met5 straps (LEF of run 33)
+Pin   met5 straps (LEF of run 37)
 ====  ================================================================================
 VPWR  71 horizontal straps, 1.6 um wide, 27.2 um pitch, the first centered at y = 48.96 um
 VGND  71 horizontal straps, 1.6 um wide, 27.2 um pitch, the first centered at y = 35.36 um
@@ -223,7 +222,7 @@ VGND  71 horizontal straps, 1.6 um wide, 27.2 um pitch, the first centered at y 
 
 The straps run from x = 20.24 um to 2,958.26 um below the notch and to 1,487.42 um beside it, so VPWR and VGND alternate every 13.6 um.
 
-Release 3.0 keeps the floorplan and the grid settings, so its straps are those of release 2.1's LEF (run 28) in count, width, pitch, position and extent.
+Release 3.1 keeps the floorplan and the grid settings, so its straps are those of release 3.0's LEF (run 33) in count, width, pitch, position and extent.
 
 Clocks
 ------
@@ -235,15 +234,15 @@ Inside the block each clock pin drives one sky130_fd_sc_hd__clkbuf_16 at the roo
 ============  ========  =========  =======  ========  =======  =======  =========
 Corner        Clock     Registers  Mean     Earliest  Latest   Skew     Port skew
 ============  ========  =========  =======  ========  =======  =======  =========
-ss_100C_1v60  clk       9167       4.000    3.606     4.216    0.610    0.315
-ss_100C_1v60  ring_clk  306        0.939    0.934     0.946    0.011    0.005
-tt_025C_1v80  clk       9167       2.217    1.997     2.335    0.338    0.176
-tt_025C_1v80  ring_clk  306        0.542    0.535     0.547    0.012    0.005
-ff_n40C_1v95  clk       9167       1.490    1.341     1.560    0.219    0.121
-ff_n40C_1v95  ring_clk  306        0.375    0.368     0.380    0.011    0.005
+ss_100C_1v60  clk       9177       4.287    3.961     4.469    0.508    0.163
+ss_100C_1v60  ring_clk  307        0.942    0.934     0.948    0.013    0.006
+tt_025C_1v80  clk       9177       2.405    2.217     2.514    0.297    0.105
+tt_025C_1v80  ring_clk  307        0.550    0.544     0.555    0.011    0.005
+ff_n40C_1v95  clk       9177       1.627    1.496     1.703    0.207    0.078
+ff_n40C_1v95  ring_clk  307        0.387    0.381     0.390    0.009    0.004
 ============  ========  =========  =======  ========  =======  =======  =========
 
-All figures in ns, from the release run. The trees are built of clock buffers and clock inverters of drive 4 to 16, with 314 clock gates inside the ``clk`` tree (power breakdown of run 33), most of them a second gate behind their unit's gate. The 12 gates in front of the SRAM ports' clock pins are new in release 3.0. Clock slew at the registers is at most 108.76 ps at tt_025C_1v80. The timing models carry the insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each clock pin, so your clock tree tool can read it from there.
+All figures in ns, from the release run. The trees are built of clock buffers and clock inverters of drive 4 to 16, with 314 clock gates inside the ``clk`` tree (power breakdown of run 37), most of them a second gate behind their unit's gate. The 12 gates in front of the SRAM ports' clock pins came in with release 3.0. Clock slew at the registers is at most 105.21 ps at tt_025C_1v80. The timing models carry the insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each clock pin, so your clock tree tool can read it from there.
 
 The port budgets below count from the mean arrival, so you must balance the chip's clock tree to it at the two neighbors. The registers of the line-interface block that launch ``li_*`` and the registers of the DS1 mapper that launch ``ds1_ready`` and capture ``ds1_valid``, ``ds1_trib`` and ``ds1_data`` must be clocked at the block's mean ``clk`` arrival (the Mean column of the table above). Any offset comes out of the neighbor's budget. A neighbor clocked late takes it from the ``li_*`` budget of 5.0 ns and from the hold margin at ``ds1_*``, and a neighbor clocked early takes it from the hold margin at ``li_*`` and from the ``ds1_*`` budget of 6.25 ns. The register ring is balanced the same way to the mean ``ring_clk`` arrival, against budgets of 18 ns.
 
@@ -328,21 +327,21 @@ The scan port figures of the shift models are given below, in ns from the clock 
 ============  =================  =================  ==============  ====================  ====================
 Corner        Ports              Setup              Hold            Clock to output, max  Clock to output, min
 ============  =================  =================  ==============  ====================  ====================
-ss_100C_1v60  ``scan_in[0:6]``   -2.447 to -1.298   2.207 to 3.170
-ss_100C_1v60  ``scan_in[7]``     0.424              0.0015
-ss_100C_1v60  ``scan_out[0:6]``                                     6.142 to 7.140        5.265 to 6.443
-ss_100C_1v60  ``scan_out[7]``                                       2.382                 2.135
-tt_025C_1v80  ``scan_in[0:6]``   -1.393 to -0.781   1.262 to 1.779
-tt_025C_1v80  ``scan_in[7]``     0.174              0.040
-tt_025C_1v80  ``scan_out[0:6]``                                     3.336 to 3.890        2.876 to 3.492
-tt_025C_1v80  ``scan_out[7]``                                       1.299                 1.155
-ff_n40C_1v95  ``scan_in[0:6]``   -0.958 to -0.582   0.875 to 1.212
-ff_n40C_1v95  ``scan_in[7]``     0.083              0.055
-ff_n40C_1v95  ``scan_out[0:6]``                                     2.206 to 2.568        1.916 to 2.300
-ff_n40C_1v95  ``scan_out[7]``                                       0.865                 0.772
+ss_100C_1v60  ``scan_in[0:6]``   -2.640 to -2.068   2.880 to 3.419
+ss_100C_1v60  ``scan_in[7]``     0.403              0.011
+ss_100C_1v60  ``scan_out[0:6]``                                     6.693 to 7.660        6.028 to 6.710
+ss_100C_1v60  ``scan_out[7]``                                       2.759                 2.443
+tt_025C_1v80  ``scan_in[0:6]``   -1.533 to -1.222   1.644 to 1.960
+tt_025C_1v80  ``scan_in[7]``     0.163              0.053
+tt_025C_1v80  ``scan_out[0:6]``                                     3.666 to 4.146        3.303 to 3.660
+tt_025C_1v80  ``scan_out[7]``                                       1.511                 1.331
+ff_n40C_1v95  ``scan_in[0:6]``   -1.065 to -0.859   1.138 to 1.347
+ff_n40C_1v95  ``scan_in[7]``     0.071              0.067
+ff_n40C_1v95  ``scan_out[0:6]``                                     2.445 to 2.725        2.202 to 2.416
+ff_n40C_1v95  ``scan_out[7]``                                       1.004                 0.891
 ============  =================  =================  ==============  ====================  ====================
 
-In release 2.1's shift models (run 28), chains 0 to 6 needed more hold than chain 7, whose hold was negative, because the ``clk`` tree was over four times as deep in delay as the ``ring_clk`` tree. Release 3.0 keeps that order, but chain 7's hold is now slightly positive at every corner. The read-back compares the scan ports, and not the setup and hold arcs of ``rst_n`` and ``ring_rst_n``, which the shift models carry as well.
+In release 2.1's shift models (run 28), chains 0 to 6 needed more hold than chain 7, whose hold was negative, because the ``clk`` tree was over four times as deep in delay as the ``ring_clk`` tree. Release 3.1 keeps that order, and chain 7's hold is slightly positive at every corner, as it was in release 3.0. The read-back compares the scan ports, and not the setup and hold arcs of ``rst_n`` and ``ring_rst_n``, which the shift models carry as well.
 
 ``make handoff`` checks the models in a chip-side session (``scripts/check_handoff.py``, in OpenROAD). For each corner and mode, the session reads the LEF and that Liberty, instantiates the block under a chip top built from the RTL port list, times the mode's ports from propagated clocks with the derates above, and compares setup, hold and clock-to-output with the routed design's own port paths in the same mode and corner. The functional models are compared at every ``li_*``, ``ds1_*``, ``ring_in_*`` and ``ring_out_*`` port, and the shift models at every ``scan_in`` and ``scan_out`` bit. Each of those ports must also have its setup and hold arcs, or its clock-to-output arc, on its own clock in the Liberty, and each library must carry the name in the table above. The tolerance is 10 ps. The same check compares the ports of the LEF and of every Liberty with the RTL by name, direction and bus order, the LEF's size and outline with the die, and every LEF pin with the pin order file.
 
@@ -351,31 +350,31 @@ The hand-off read-back of the release run passed 53 items and failed none. The l
 ============  ==============  ===============  ============  =============
 Corner        Func inputs     Func outputs     ``scan_in``   ``scan_out``
 ============  ==============  ===============  ============  =============
-ss_100C_1v60  0.0             4.9              0.0           7.5
-tt_025C_1v80  0.0             2.8              0.0           3.8
-ff_n40C_1v95  0.0             1.7              0.0           2.2
+ss_100C_1v60  0.0             6.1              0.0           8.0
+tt_025C_1v80  0.0             3.0              0.0           3.8
+ff_n40C_1v95  0.0             1.7              0.0           2.3
 ============  ==============  ===============  ============  =============
 
-Each output arc is a table over load whose first two points lie at about 2 to 3 fF and 96 fF, and the 10 fF load is interpolated between them, so the clock-to-output arcs read a few ps off, most at ss_100C_1v60 (up to 7.9 ps in the hand-off of release 2.2).
+Each output arc is a table over load whose first point lies at about 2 to 4 fF, and the 10 fF load is interpolated between that point and the next, so the clock-to-output arcs read a few ps off. They read furthest off at ss_100C_1v60 on ``scan_out``, whose second point lies at 96 fF (up to 8.0 ps in run 37).
 
 Extraction
 ----------
 
-The SPEF of the hand-off is the extraction that sign-off timed. The flow's own extraction uses the same rules files but the layout tool's via resistances, and it read setup 220 ps worse at ss_100C_1v60 and up to 48 ps worse at the other corners in run 28. In run 33 it reads the worst setup path 136.6 ps worse at ss_100C_1v60, 24.0 ps worse at tt_025C_1v80 and 35.8 ps better at ff_n40C_1v95. The table compares the two on the worst setup and hold path of each corner in the functional mode (layout and sign-off extraction of the release run). Differences are the flow's extraction minus sign-off's.
+The SPEF of the hand-off is the extraction that sign-off timed. The flow's own extraction uses the same rules files but the layout tool's via resistances, and it read setup 220 ps worse at ss_100C_1v60 and up to 48 ps worse at the other corners in run 28. In run 37 it reads the worst setup path 250.4 ps worse at ss_100C_1v60, 29.7 ps worse at tt_025C_1v80 and 14.3 ps worse at ff_n40C_1v95. The table compares the two on the worst setup and hold path of each corner in the functional mode (layout and sign-off extraction of the release run). Differences are the flow's extraction minus sign-off's.
 
 ============  =====  ========  ========  ==========  ==========  ================================================================================
 Corner        Check  Sign-off  Flow      Slack (ps)  Arrival     Path
                      slack     slack                 (ps)
 ============  =====  ========  ========  ==========  ==========  ================================================================================
-ss_100C_1v60  setup  +1.2392   +1.1026   -136.6      +94.6       ``u_ds2_engine.p4_oof`` to ``u_ds2_engine.hunt_wr_data[29]``
-ss_100C_1v60  hold   +0.2255   +0.2337   +8.2        -32.2       ``u_ds2_engine.ctx_rd_addr[7]`` to ``u_ds2_engine.u_ds2_ctx_ram.u_macro``
-tt_025C_1v80  setup  +4.0733   +4.0493   -24.0       -27.9       ``ds1_ready`` to ``u_buffer_stage.ds1_trib[7]``
-tt_025C_1v80  hold   +0.1406   +0.1501   +9.5        -44.6       ``u_ds2_engine.ctx_rd_addr[7]`` to ``u_ds2_engine.u_ds2_ctx_ram.u_macro``
-ff_n40C_1v95  setup  +4.7306   +4.7664   +35.8       -70.2       ``u_ds3_engine.g_line[11].line_ctx[46]`` to ``scan_out[6]``
-ff_n40C_1v95  hold   +0.0734   +0.0779   +4.5        +2.7        ``ring_in_sof`` to ``u_ring_node.line_sof[0]``
+ss_100C_1v60  setup  +0.7687   +0.5183   -250.4      +196.5      ``u_buffer_stage.cand_valid[6]`` to ``u_buffer_stage.p_valid``
+ss_100C_1v60  hold   +0.2556   +0.2423   -13.3       -67.3       ``u_ds2_engine.ctx_rd_addr[7]`` to ``u_ds2_engine.u_ds2_ctx_ram.u_macro``
+tt_025C_1v80  setup  +3.8839   +3.8542   -29.7       -37.6       ``ds1_ready`` to ``u_buffer_stage.out_rd[3]``
+tt_025C_1v80  hold   +0.1173   +0.1150   -2.3        -3.9        ``ring_in_data[1]`` to ``u_ring_node.line_data[1]``
+ff_n40C_1v95  setup  +4.6810   +4.6667   -14.3       -33.5       ``ds1_ready`` to ``u_buffer_stage.out_rd[3]``
+ff_n40C_1v95  hold   +0.0479   +0.0457   -2.2        -3.9        ``ring_in_data[1]`` to ``u_ring_node.line_data[1]``
 ============  =====  ========  ========  ==========  ==========  ================================================================================
 
-Slack is in ns. The hand-off session's slack on the sign-off extraction matches the release run's report within 1.0 ps at every corner but one. At ff_n40C_1v95 the session's worst setup path ends at ``scan_out[6]`` with +4.7306 ns, and the report's worst is +4.7698 ns from ``ds1_ready``, 39.2 ps apart. The report times the same ``scan_out[6]`` path at +4.8386 ns, and the two count its output delay from different reference registers.
+Slack is in ns. The hand-off session's slack on the sign-off extraction matches the release run's report within 1.0 ps at every corner, and the two find the same worst paths. In release 3.0 they differed by 39.2 ps at ff_n40C_1v95, where the session's worst setup path ended at ``scan_out[6]`` and the two counted its output delay from different reference registers. In run 37 the worst setup path ends at a register at every corner, so that difference does not appear.
 
 Boundary constraints
 --------------------
@@ -410,7 +409,7 @@ What you must apply at the boundary:
     set m13_rx_mode func
     source constraints/m13_rx_boundary.sdc
 
-It finds the handshake registers only when the block is read from its netlist, and then adds the crossing bounds. With the timing models the reset bound counts the model's setup arc, which holds the block's clock tree, so it reads looser than one period by about the insertion delay. Keep your reset path well inside one period in that case. The fragment was read in OpenROAD against the ss_100C_1v60 model and in OpenSTA against release 2.1's routed netlist with the sign-off extraction, where it bounded 35 registers toward the ring node and 50 toward the core, and no path between the clocks was left timed as synchronous. The same read on release 3.0's netlist (run 33's hand-off netlist and ss_100C_1v60 extraction, in OpenSTA) bounded 35 registers toward the ring node and 50 toward the core, left no path between the clocks timed as synchronous and no hold check between them. The worst bounded path had 8.937 ns of slack against the 12.5 ns bound.
+It finds the handshake registers only when the block is read from its netlist, and then adds the crossing bounds. With the timing models the reset bound counts the model's setup arc, which holds the block's clock tree, so it reads looser than one period by about the insertion delay. Keep your reset path well inside one period in that case. The fragment was read in OpenROAD against the ss_100C_1v60 model and in OpenSTA against release 2.1's routed netlist with the sign-off extraction, where it bounded 35 registers toward the ring node and 50 toward the core, and no path between the clocks was left timed as synchronous. The same read on release 3.1's netlist (run 37's hand-off netlist and ss_100C_1v60 extraction, in the layout tool's timer) bounded 35 registers toward the ring node and 50 toward the core, left no path between the clocks timed as synchronous and no hold check between them. The worst bounded path, from the ring node to the core, had 8.709 ns of slack against the 12.5 ns bound.
 
 Power grid and IR drop
 ----------------------
@@ -420,7 +419,7 @@ The specification's limit on static IR drop is 3% of the supply on each rail, 54
 ====  ===================  ===================  =================  =================
 Rail  Block's drop (%)     Block's drop (mV)    Left for chip (%)  Left for chip (mV)
 ====  ===================  ===================  =================  =================
-VPWR  0.037                0.66                 2.963              53.3
+VPWR  0.036                0.66                 2.963              53.3
 VGND  0.034                0.61                 2.966              53.4
 ====  ===================  ===================  =================  =================
 
@@ -432,19 +431,19 @@ Power
 The power figures are the sign-off's power at tt_025C_1v80 on the bench's workload run (functional mode, 12.5 ns and 40 ns clocks). The activity comes from a simulation without cell delays, so glitch power is left out. The SRAM figure is the typical-only Liberty power of the six macros with 5 mW added to each, so the total is an estimate. The specification's goal is a total (``power_mw``) of at most 68.0 mW.
 
 ======================  ====================  ====================
-Figure                  Release 2.1 (run 28)  Release 3.0 (run 33)
+Figure                  Release 3.0 (run 33)  Release 3.1 (run 37)
 ======================  ====================  ====================
-power_mw                75.70                 66.46
-internal_power_mw       32.22                 23.12
-switching_power_mw      13.39                 13.26
+power_mw                66.46                 67.09
+internal_power_mw       23.12                 23.66
+switching_power_mw      13.26                 13.35
 leakage_power_mw        0.08                  0.08
-clock_power_mw          11.24                 11.06
-sequential_power_mw     9.87                  10.02
-combinational_power_mw  8.33                  8.47
-macro_power_mw          46.26                 36.92
+clock_power_mw          11.06                 11.83
+sequential_power_mw     10.02                 10.03
+combinational_power_mw  8.47                  8.31
+macro_power_mw          36.92                 36.92
 ======================  ====================  ====================
 
-Release 2.2 (run 30) read 75.95 mW in all, with 11.30 mW of clock, 9.91 mW of sequential and 8.48 mW of combinational power. Release 3.0 gates each SRAM port's clock in the cycles that do not use the port. That removes the clock-pin power that the macros draw on idle cycles, which is part of the macros' Liberty power in ``macro_power_mw``.
+Release 3.1 draws 0.63 mW more than release 3.0. The clock network takes 0.77 mW more and the combinational logic 0.16 mW less. The power breakdown of run 37 puts 6.91 mW in the gated part of the ``clk`` tree and 4.14 mW in its ungated part, against 6.59 mW and 3.70 mW in run 33. Each SRAM port's clock stays gated in the cycles that do not use the port, as in release 3.0. That removes the clock-pin power that the macros draw on idle cycles, which is part of the macros' Liberty power in ``macro_power_mw``.
 
 Fill and density
 ----------------
@@ -454,14 +453,14 @@ The block holds standard-cell fill in every free site of its rows, and tap cells
 ==============================  =======
 Cell                            Count
 ==============================  =======
-sky130_fd_sc_hd__fill_1         44,278
-sky130_fd_sc_hd__fill_2         39,523
-sky130_fd_sc_hd__fill_4         18,844
-sky130_fd_sc_hd__fill_8         191,961
+sky130_fd_sc_hd__fill_1         44,597
+sky130_fd_sc_hd__fill_2         39,317
+sky130_fd_sc_hd__fill_4         18,424
+sky130_fd_sc_hd__fill_8         192,297
 sky130_fd_sc_hd__tapvpwrvgnd_1  36,949
 ==============================  =======
 
-The block's DRC deck (236 KLayout rules in run 28) does not check density. Metal fill and the density checks of every layer are left to you: fill over the block's area on the merged chip layout with your fill tool, keeping to the spacing from the block's own shapes, and run the density rules on the whole chip. Met5 over the block is free outside the supply straps.
+The block's DRC deck (236 KLayout rules in run 37) does not check density. Metal fill and the density checks of every layer are left to you: fill over the block's area on the merged chip layout with your fill tool, keeping to the spacing from the block's own shapes, and run the density rules on the whole chip. Met5 over the block is free outside the supply straps.
 
 Resets
 ------
@@ -481,12 +480,12 @@ Pin             Clock           Synchronizer            Bypass
 ========  ============  =======  =======  ==============  =======  ========  =======  =========
 Tree      Mode, corner  Loads    Buffers  Insertion       Skew     Recovery  Removal  Assertion
 ========  ============  =======  =======  ==============  =======  ========  =======  =========
-``core``  func, ss      5214     318      2.688 to 3.687  0.999    +6.864    +2.527   +0.382
-``core``  func, ff      5214     318      0.976 to 1.363  0.387    +10.268   +0.848   +3.935
-``core``  shift, ss     5214     318      2.645 to 3.644  0.999    +18.310   +3.240   +11.488
-``ring``  func, ss      70       5        0.633 to 0.653  0.020    +38.152   +0.799   +18.423
-``ring``  func, ff      70       5        0.239 to 0.247  0.008    +39.102   +0.257   +20.628
-``ring``  shift, ss     70       5        0.633 to 0.653  0.020    +23.501   +0.426   +3.732
+``core``  func, ss      5238     306      2.324 to 3.628  1.305    +7.300    +2.121   +0.722
+``core``  func, ff      5238     306      0.849 to 1.306  0.457    +10.388   +0.743   +4.032
+``core``  shift, ss     5238     306      2.153 to 3.448  1.295    +19.276   +2.307   +12.489
+``ring``  func, ss      70       5        0.632 to 0.650  0.018    +38.219   +0.802   +18.637
+``ring``  func, ff      70       5        0.239 to 0.246  0.007    +39.120   +0.266   +20.687
+``ring``  shift, ss     70       5        0.632 to 0.650  0.018    +23.365   +0.545   +3.706
 ========  ============  =======  =======  ==============  =======  ========  =======  =========
 
 * A reset clears the flops of ``ds1_valid``, ``ds1_trib``, ``ds1_data`` and ``ring_out_*`` through their clear pins, so those ports change at the tree's delay after a clock edge, inside the output budget (the assertion slack above).
@@ -504,47 +503,47 @@ Every flop is a scan flop in one of eight chains, stitched by the layout flow in
 =====  ========  ==========  ===========  =======
 Chain  Clock     In          Out          Flops
 =====  ========  ==========  ===========  =======
-0      clk       scan_in[0]  scan_out[0]  1310
-1      clk       scan_in[1]  scan_out[1]  1310
-2      clk       scan_in[2]  scan_out[2]  1310
-3      clk       scan_in[3]  scan_out[3]  1310
-4      clk       scan_in[4]  scan_out[4]  1309
-5      clk       scan_in[5]  scan_out[5]  1309
-6      clk       scan_in[6]  scan_out[6]  1309
-7      ring_clk  scan_in[7]  scan_out[7]  306
+0      clk       scan_in[0]  scan_out[0]  1311
+1      clk       scan_in[1]  scan_out[1]  1311
+2      clk       scan_in[2]  scan_out[2]  1311
+3      clk       scan_in[3]  scan_out[3]  1311
+4      clk       scan_in[4]  scan_out[4]  1311
+5      clk       scan_in[5]  scan_out[5]  1311
+6      clk       scan_in[6]  scan_out[6]  1311
+7      ring_clk  scan_in[7]  scan_out[7]  307
 =====  ========  ==========  ===========  =======
 
-Chain lengths are from the scan chain list of the layout of the release run. Chains 0 to 6 are balanced within one flop. Each chain shifts in its first bit on ``scan_in`` and shows it on ``scan_out`` one chain length later.
+Chain lengths are from the scan chain list of the layout of the release run. Chains 0 to 6 are balanced within one flop, and in run 37 they are of equal length. Each chain shifts in its first bit on ``scan_in`` and shows it on ``scan_out`` one chain length later.
 
 Spare cells
 -----------
 
-The block carries spare cells for metal-only fixes, in clusters spread over the units so that every synthesized cell is within reach of a cluster's centre. Release 3.0's plan puts a strong buffer in every cluster, because the buffers of drive 2 in release 2.2's clusters, about 225 um apart, could not drive a patch that crosses the die within the 0.75 ns slew limit at ss_100C_1v60. The layout of run 33 holds 83 clusters with three buf_4 cells in each, and every synthesized cell lies within 126 um of a cluster and within 125 um of a buf_4.
+The block carries spare cells for metal-only fixes, in clusters spread over the units so that every synthesized cell is within reach of a cluster's centre. Since release 3.0 the plan puts a strong buffer in every cluster, because the buffers of drive 2 in release 2.2's clusters, about 225 um apart, could not drive a patch that crosses the die within the 0.75 ns slew limit at ss_100C_1v60. The layout of run 37 holds 86 clusters with three buf_4 cells in each, and every synthesized cell lies within 123 um of a cluster and within 121 um of a buf_4.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Release 2.1 and 2.2 (run 28)
      - Release 3.0 (run 33)
+     - Release 3.1 (run 37)
    * - Cells of a cluster
-     - one each of inv_2, nand2_1, nor2_1, a21oi_1, o21ai_1, mux2_1, xor2_1, buf_2 and sdfrtp_1, with one conb_1
      - one each of inv_2, nand2_1, nor2_1, a21oi_1, o21ai_1, xor2_1, buf_2 and sdfrtp_1, two mux2_1 and three buf_4 (the strong buffer), with one conb_1
+     - as in release 3.0
    * - Reach (planned), reach on the final layout
-     - 150 um, 128 um
      - 122 um at the scan stage and 140 um at placement (layout settings), 126 um on the final layout (125 um to a buf_4)
+     - 122 um at the scan stage and 140 um at placement (layout settings), 123 um on the final layout (121 um to a buf_4)
    * - Clusters, cells, area
-     - 83, 830, 6,750 um2 (1.4% of the standard-cell area)
      - 83, 1,162, 9,554 um2 (1.94% of the cell area with taps, after placement)
+     - 86, 1,204, 9,899 um2 (2.02% of the cell area with taps, after placement)
    * - Clusters by region
-     - buffer stage 27, DS2 engine 20, DS3 engine 18, alarm stage 11, ring node 2, line input 1, and 4 among cells of no one unit
      - buffer stage 29, DS3 engine 20, DS2 engine 18, alarm stage 9, ring node 2, line input 1, and 4 among cells of no one unit
+     - buffer stage 29, DS2 engine 20, DS3 engine 19, alarm stage 13, ring node 1, line input 1, and 3 among cells of no one unit
 
 The conb_1 of a cluster ties every input with its low output and the flop's reset with its high output. The gates' outputs are open. The spare flop runs on the clock of its region and is on a scan chain, with its D tied low, so it shifts and captures like any flop and holds 0 in functional operation. Spare cells are named ``spare_<cluster>_<kind>``, and their tie nets ``spare_<cluster>_lo`` and ``spare_<cluster>_hi``.
 
 ``m13_rx_spares.csv`` lists every spare with its master, the origin of its placement in um, its orientation and its region (the unit with most cells within 150 um: ``line_input``, ``ds3_engine``, ``ds2_engine``, ``buffer_stage``, ``alarm``, ``ring_node``, ``config``, or ``other`` where none is near). ``scripts/spare_map.py`` writes it from the final layout and holds every planned spare to its master and place. The layout's own buffers and repeaters are not judged for reach.
 
-A metal-only fix takes the spare's inputs off their tie net, wires them and its output into the logic on metal and vias only, and leaves every base layer as it is. The functional ECO flow of the block (``eco/``) maps a gate-level patch in the spare types onto the placed spares, checks it against the synthesis of the changed RTL and routes only the changed nets. It holds no patch in release 3.0.
+A metal-only fix takes the spare's inputs off their tie net, wires them and its output into the logic on metal and vias only, and leaves every base layer as it is. The functional ECO flow of the block (``eco/``) maps a gate-level patch in the spare types onto the placed spares, checks it against the synthesis of the changed RTL and routes only the changed nets. It holds no patch in release 3.1.
 
 Cell list
 ---------
