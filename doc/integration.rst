@@ -6,7 +6,7 @@ Nankeen-M13 integration
 Figures and their source
 ------------------------
 
-The figures of release 3.1 come from its release run, run 37 in the run table (Runs), which built commit d39719d from a clean checkout and an empty build folder. "The layout of the release run" means the routed layout that run judged, whose hand-off views ``make handoff`` writes in the same run. Every figure below that depends on the layout is from run 37. The outline and the pins are frozen, so their figures hold for every release since 1.0. The release notes give the figures of release 3.0 and of every earlier release, and what changed for the chip in each.
+The figures of release 3.1 come from its release run, run 38 in the run table (Runs), which built commit d103972 from a clean checkout and an empty build folder. Run 37 built commit d39719d, which differs from it only in the testbench, and gave the same layout, byte for byte in the DEF, and the same figures. "The layout of the release run" means the routed layout that run judged, whose hand-off views ``make handoff`` writes in the same run. Every figure below that depends on the layout is from run 38. The outline and the pins are frozen, so their figures hold for every release since 1.0. The release notes give the figures of release 3.0 and of every earlier release, and what changed for the chip in each.
 
 The figures are kept in one table per topic. You refresh all of them from the release run with::
 
@@ -19,7 +19,7 @@ What changed for you in release 3.1
 
 Release 3.1 is laid out again from repaired RTL, on the footprint and targets of release 3.0. For the chip:
 
-* The footprint does not change. In run 37 the frozen check passed with 0 changes to the ports, the pins, the pin order and the outline, so the LEF's size, pins and obstructions are as before.
+* The footprint does not change. In run 38 the frozen check passed with 0 changes to the ports, the pins, the pin order and the outline, so the LEF's size, pins and obstructions are as before.
 * No port, pin or register is added or changed. Bytes queued in the tributary queues now leave without waiting for their tributary's next update, and the E3 hunt no longer enters frame on two alignment signals after a missed candidate in the last byte of the hunt frame. The interface specification gives the resulting drain time of 11,000 cycles (Tributaries and DS1 output) and the E3 latest reframe time of 15,376 bits (Reframe time).
 * The netlist, GDS, SPEF, timing models and spare map are new, and the views are the same set as before. The clock insertion, the port timing and the mean ``clk`` arrival that your neighbors are balanced to move by the figures below.
 * The drivers and loads that the constraints assume at the ports do not change (see Port budgets).
@@ -29,7 +29,7 @@ Release 3.1 is laid out again from repaired RTL, on the footprint and targets of
 
    * - Figure
      - Release 3.0 (run 33)
-     - Release 3.1 (run 37)
+     - Release 3.1 (run 38)
    * - Setup slack at ss_100C_1v60, functional mode
      - +1.240 ns
      - +0.769 ns
@@ -214,7 +214,7 @@ Supply pins and metal
 The block routes its signals on met1 to met4. Its grid uses met1 rails, met4 straps at a 54.4 um pitch and met5 straps over the whole L, and its supply pins are those met5 straps. Met5 carries nothing else of the block, and the rest of met5 over the block belongs to the chip. Connect the chip's grid to every strap, because the IR-drop figures below assume a source on each one.
 
 ====  ================================================================================
-Pin   met5 straps (LEF of run 37)
+Pin   met5 straps (LEF of run 38)
 ====  ================================================================================
 VPWR  71 horizontal straps, 1.6 um wide, 27.2 um pitch, the first centered at y = 48.96 um
 VGND  71 horizontal straps, 1.6 um wide, 27.2 um pitch, the first centered at y = 35.36 um
@@ -242,7 +242,7 @@ ff_n40C_1v95  clk       9177       1.627    1.496     1.703    0.207    0.078
 ff_n40C_1v95  ring_clk  307        0.387    0.381     0.390    0.009    0.004
 ============  ========  =========  =======  ========  =======  =======  =========
 
-All figures in ns, from the release run. The trees are built of clock buffers and clock inverters of drive 4 to 16, with 314 clock gates inside the ``clk`` tree (power breakdown of run 37), most of them a second gate behind their unit's gate. The 12 gates in front of the SRAM ports' clock pins came in with release 3.0. Clock slew at the registers is at most 105.21 ps at tt_025C_1v80. The timing models carry the insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each clock pin, so your clock tree tool can read it from there.
+All figures in ns, from the release run. The trees are built of clock buffers and clock inverters of drive 4 to 16, with 314 clock gates inside the ``clk`` tree (power breakdown of run 38), most of them a second gate behind their unit's gate. The 12 gates in front of the SRAM ports' clock pins came in with release 3.0. Clock slew at the registers is at most 105.21 ps at tt_025C_1v80. The timing models carry the insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each clock pin, so your clock tree tool can read it from there.
 
 The port budgets below count from the mean arrival, so you must balance the chip's clock tree to it at the two neighbors. The registers of the line-interface block that launch ``li_*`` and the registers of the DS1 mapper that launch ``ds1_ready`` and capture ``ds1_valid``, ``ds1_trib`` and ``ds1_data`` must be clocked at the block's mean ``clk`` arrival (the Mean column of the table above). Any offset comes out of the neighbor's budget. A neighbor clocked late takes it from the ``li_*`` budget of 5.0 ns and from the hold margin at ``ds1_*``, and a neighbor clocked early takes it from the hold margin at ``li_*`` and from the ``ds1_*`` budget of 6.25 ns. The register ring is balanced the same way to the mean ``ring_clk`` arrival, against budgets of 18 ns.
 
@@ -355,12 +355,12 @@ tt_025C_1v80  0.0             3.0              0.0           3.8
 ff_n40C_1v95  0.0             1.7              0.0           2.3
 ============  ==============  ===============  ============  =============
 
-Each output arc is a table over load whose first point lies at about 2 to 4 fF, and the 10 fF load is interpolated between that point and the next, so the clock-to-output arcs read a few ps off. They read furthest off at ss_100C_1v60 on ``scan_out``, whose second point lies at 96 fF (up to 8.0 ps in run 37).
+Each output arc is a table over load whose first point lies at about 2 to 4 fF, and the 10 fF load is interpolated between that point and the next, so the clock-to-output arcs read a few ps off. They read furthest off at ss_100C_1v60 on ``scan_out``, whose second point lies at 96 fF (up to 8.0 ps in run 38).
 
 Extraction
 ----------
 
-The SPEF of the hand-off is the extraction that sign-off timed. The flow's own extraction uses the same rules files but the layout tool's via resistances, and it read setup 220 ps worse at ss_100C_1v60 and up to 48 ps worse at the other corners in run 28. In run 37 it reads the worst setup path 250.4 ps worse at ss_100C_1v60, 29.7 ps worse at tt_025C_1v80 and 14.3 ps worse at ff_n40C_1v95. The table compares the two on the worst setup and hold path of each corner in the functional mode (layout and sign-off extraction of the release run). Differences are the flow's extraction minus sign-off's.
+The SPEF of the hand-off is the extraction that sign-off timed. The flow's own extraction uses the same rules files but the layout tool's via resistances, and it read setup 220 ps worse at ss_100C_1v60 and up to 48 ps worse at the other corners in run 28. In run 38 it reads the worst setup path 250.4 ps worse at ss_100C_1v60, 29.7 ps worse at tt_025C_1v80 and 14.3 ps worse at ff_n40C_1v95. The table compares the two on the worst setup and hold path of each corner in the functional mode (layout and sign-off extraction of the release run). Differences are the flow's extraction minus sign-off's.
 
 ============  =====  ========  ========  ==========  ==========  ================================================================================
 Corner        Check  Sign-off  Flow      Slack (ps)  Arrival     Path
@@ -374,7 +374,7 @@ ff_n40C_1v95  setup  +4.6810   +4.6667   -14.3       -33.5       ``ds1_ready`` t
 ff_n40C_1v95  hold   +0.0479   +0.0457   -2.2        -3.9        ``ring_in_data[1]`` to ``u_ring_node.line_data[1]``
 ============  =====  ========  ========  ==========  ==========  ================================================================================
 
-Slack is in ns. The hand-off session's slack on the sign-off extraction matches the release run's report within 1.0 ps at every corner, and the two find the same worst paths. In release 3.0 they differed by 39.2 ps at ff_n40C_1v95, where the session's worst setup path ended at ``scan_out[6]`` and the two counted its output delay from different reference registers. In run 37 the worst setup path ends at a register at every corner, so that difference does not appear.
+Slack is in ns. The hand-off session's slack on the sign-off extraction matches the release run's report within 1.0 ps at every corner, and the two find the same worst paths. In release 3.0 they differed by 39.2 ps at ff_n40C_1v95, where the session's worst setup path ended at ``scan_out[6]`` and the two counted its output delay from different reference registers. In run 38 the worst setup path ends at a register at every corner, so that difference does not appear.
 
 Boundary constraints
 --------------------
@@ -409,7 +409,7 @@ What you must apply at the boundary:
     set m13_rx_mode func
     source constraints/m13_rx_boundary.sdc
 
-It finds the handshake registers only when the block is read from its netlist, and then adds the crossing bounds. With the timing models the reset bound counts the model's setup arc, which holds the block's clock tree, so it reads looser than one period by about the insertion delay. Keep your reset path well inside one period in that case. The fragment was read in OpenROAD against the ss_100C_1v60 model and in OpenSTA against release 2.1's routed netlist with the sign-off extraction, where it bounded 35 registers toward the ring node and 50 toward the core, and no path between the clocks was left timed as synchronous. The same read on release 3.1's netlist (run 37's hand-off netlist and ss_100C_1v60 extraction, in the layout tool's timer) bounded 35 registers toward the ring node and 50 toward the core, left no path between the clocks timed as synchronous and no hold check between them. The worst bounded path, from the ring node to the core, had 8.709 ns of slack against the 12.5 ns bound.
+It finds the handshake registers only when the block is read from its netlist, and then adds the crossing bounds. With the timing models the reset bound counts the model's setup arc, which holds the block's clock tree, so it reads looser than one period by about the insertion delay. Keep your reset path well inside one period in that case. The fragment was read in OpenROAD against the ss_100C_1v60 model and in OpenSTA against release 2.1's routed netlist with the sign-off extraction, where it bounded 35 registers toward the ring node and 50 toward the core, and no path between the clocks was left timed as synchronous. The same read on release 3.1's netlist (run 38's hand-off netlist and ss_100C_1v60 extraction, in the layout tool's timer) bounded 35 registers toward the ring node and 50 toward the core, left no path between the clocks timed as synchronous and no hold check between them. The worst bounded path, from the ring node to the core, had 8.709 ns of slack against the 12.5 ns bound.
 
 Power grid and IR drop
 ----------------------
@@ -431,7 +431,7 @@ Power
 The power figures are the sign-off's power at tt_025C_1v80 on the bench's workload run (functional mode, 12.5 ns and 40 ns clocks). The activity comes from a simulation without cell delays, so glitch power is left out. The SRAM figure is the typical-only Liberty power of the six macros with 5 mW added to each, so the total is an estimate. The specification's goal is a total (``power_mw``) of at most 68.0 mW.
 
 ======================  ====================  ====================
-Figure                  Release 3.0 (run 33)  Release 3.1 (run 37)
+Figure                  Release 3.0 (run 33)  Release 3.1 (run 38)
 ======================  ====================  ====================
 power_mw                66.46                 67.09
 internal_power_mw       23.12                 23.66
@@ -443,7 +443,7 @@ combinational_power_mw  8.47                  8.31
 macro_power_mw          36.92                 36.92
 ======================  ====================  ====================
 
-Release 3.1 draws 0.63 mW more than release 3.0. The clock network takes 0.77 mW more and the combinational logic 0.16 mW less. The power breakdown of run 37 puts 6.91 mW in the gated part of the ``clk`` tree and 4.14 mW in its ungated part, against 6.59 mW and 3.70 mW in run 33. Each SRAM port's clock stays gated in the cycles that do not use the port, as in release 3.0. That removes the clock-pin power that the macros draw on idle cycles, which is part of the macros' Liberty power in ``macro_power_mw``.
+Release 3.1 draws 0.63 mW more than release 3.0. The clock network takes 0.77 mW more and the combinational logic 0.16 mW less. The power breakdown of run 38 puts 6.91 mW in the gated part of the ``clk`` tree and 4.14 mW in its ungated part, against 6.59 mW and 3.70 mW in run 33. Each SRAM port's clock stays gated in the cycles that do not use the port, as in release 3.0. That removes the clock-pin power that the macros draw on idle cycles, which is part of the macros' Liberty power in ``macro_power_mw``.
 
 Fill and density
 ----------------
@@ -460,7 +460,7 @@ sky130_fd_sc_hd__fill_8         192,297
 sky130_fd_sc_hd__tapvpwrvgnd_1  36,949
 ==============================  =======
 
-The block's DRC deck (236 KLayout rules in run 37) does not check density. Metal fill and the density checks of every layer are left to you: fill over the block's area on the merged chip layout with your fill tool, keeping to the spacing from the block's own shapes, and run the density rules on the whole chip. Met5 over the block is free outside the supply straps.
+The block's DRC deck (236 KLayout rules in run 38) does not check density. Metal fill and the density checks of every layer are left to you: fill over the block's area on the merged chip layout with your fill tool, keeping to the spacing from the block's own shapes, and run the density rules on the whole chip. Met5 over the block is free outside the supply straps.
 
 Resets
 ------
@@ -513,19 +513,19 @@ Chain  Clock     In          Out          Flops
 7      ring_clk  scan_in[7]  scan_out[7]  307
 =====  ========  ==========  ===========  =======
 
-Chain lengths are from the scan chain list of the layout of the release run. Chains 0 to 6 are balanced within one flop, and in run 37 they are of equal length. Each chain shifts in its first bit on ``scan_in`` and shows it on ``scan_out`` one chain length later.
+Chain lengths are from the scan chain list of the layout of the release run. Chains 0 to 6 are balanced within one flop, and in run 38 they are of equal length. Each chain shifts in its first bit on ``scan_in`` and shows it on ``scan_out`` one chain length later.
 
 Spare cells
 -----------
 
-The block carries spare cells for metal-only fixes, in clusters spread over the units so that every synthesized cell is within reach of a cluster's centre. Since release 3.0 the plan puts a strong buffer in every cluster, because the buffers of drive 2 in release 2.2's clusters, about 225 um apart, could not drive a patch that crosses the die within the 0.75 ns slew limit at ss_100C_1v60. The layout of run 37 holds 86 clusters with three buf_4 cells in each, and every synthesized cell lies within 123 um of a cluster and within 121 um of a buf_4.
+The block carries spare cells for metal-only fixes, in clusters spread over the units so that every synthesized cell is within reach of a cluster's centre. Since release 3.0 the plan puts a strong buffer in every cluster, because the buffers of drive 2 in release 2.2's clusters, about 225 um apart, could not drive a patch that crosses the die within the 0.75 ns slew limit at ss_100C_1v60. The layout of run 38 holds 86 clusters with three buf_4 cells in each, and every synthesized cell lies within 123 um of a cluster and within 121 um of a buf_4.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 3.0 (run 33)
-     - Release 3.1 (run 37)
+     - Release 3.1 (run 38)
    * - Cells of a cluster
      - one each of inv_2, nand2_1, nor2_1, a21oi_1, o21ai_1, xor2_1, buf_2 and sdfrtp_1, two mux2_1 and three buf_4 (the strong buffer), with one conb_1
      - as in release 3.0

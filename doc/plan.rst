@@ -95,7 +95,7 @@ Queues and output FIFO
 
 The four updates of a group go to four different DS1s, and two updates of one DS1 are at least four cycles apart. The DS1 context word therefore has the same write-within-three-cycles rule and no forwarding. Every DS1 update moves up to two queued bytes of its DS1 to the output FIFO while the FIFO has room, so the queue pointers live only in the context word and the word gets one read-modify-write an update. A DS1 whose line is disabled, out of frame or rewritten to E3, or whose DS2 is out of frame, gets no more updates, so queued bytes must not wait for one. While a queue may hold bytes, the stage therefore sweeps the 84 DS2s with empty groups. An empty group starts in a cycle in which no group waits, no sweep group is in flight and the FIFO had room for eight bytes in the cycle before. It passes U0 to U6 like a group of one DS2, adds no bits and drains up to two bytes from each of its four queues, so the four-cycle spacing of one DS1's updates holds for it too. The sweep stays on a DS2 until its group leaves no byte queued. A flag set by every update that leaves a queue holding bytes keeps the sweep going, and a pass over all 84 DS2s that leaves none clears it, so without backpressure the stage runs no empty groups. The output FIFO holds 16 bytes with their tributary numbers (17 bits an entry) in flops, and its free count already subtracts the bytes that updates in flight will push.
 
-The output bounds the drain. With every queue full, 2,016 bytes share the output's one byte a cycle with the 0.81 new bytes a cycle of twelve nominal DS3 lines, so the queues empty in about 2,016 / 0.19 = 10,600 cycles while the output never idles. A DS1 that is still updated (every 414 cycles on average at twelve nominal DS3 lines, 336 / 0.812) drains two bytes and queues at most one behind them in each update, so its bytes from before the stall leave within six updates, and the last of them left at most 2,655 cycles after ``ds1_ready`` returned, in eleven runs. Tributaries that get no more updates drain only by the sweep, which gets the cycles that updates leave free (about one in five at the nominal rate) and waits for room in the FIFO while the updated queues drain, so it needs a few thousand cycles to reach every DS2. Their last queued byte left at most 10,292 cycles after ``ds1_ready`` returned, in 37 runs with one line disabled or rewritten to E3 while every queue was full (runs record Release 3.1), within the 11,000 cycles that the interface specification gives.
+The output bounds the drain. With every queue full, 2,016 bytes share the output's one byte a cycle with the 0.81 new bytes a cycle of twelve nominal DS3 lines, so the queues empty in about 2,016 / 0.19 = 10,600 cycles while the output never idles. A DS1 that is still updated (every 414 cycles on average at twelve nominal DS3 lines, 336 / 0.812) drains two bytes and queues at most one behind them in each update, so its bytes from before the stall leave within six updates, and the last of them left at most 2,655 cycles after ``ds1_ready`` returned, in the eleven such runs of ``make measure-drain``. Tributaries that get no more updates drain only by the sweep, which gets the cycles that updates leave free (about one in five at the nominal rate) and waits for room in the FIFO while the updated queues drain, so it needs a few thousand cycles to reach every DS2. Their last queued byte left at most 10,292 cycles after ``ds1_ready`` returned, in its 41 runs with one line disabled or rewritten to E3 while every queue was full (runs record Release 3.1), within the 11,000 cycles that the interface specification gives.
 
 Memories
 --------
@@ -948,7 +948,7 @@ Buffer stage
    * - G1 to G3
      - carries the read, and puts the group into a queue of four groups in flops
    * - U0
-     - issues one DS1 update a cycle from the head group, taking the DS1's 8 slots and dropping a tagged stuffed slot
+     - issues one DS1 update a cycle from the head group, taking the DS1's 8 slots and dropping a tagged stuffed slot, or from an empty group of the queue sweep when no group waits
    * - U1
      - presents the DS1 context read
    * - U2

@@ -3,6 +3,70 @@ Nankeen-M13 release notes
 
 Every release of ``m13_rx`` rebuilds from its own commit. Check out the commit in a clean clone with an empty ``build/`` and run the make targets that its section gives, which are the ones its own README named. The figures of a release are those of its release run in the run table (Runs) unless a row names another run. Releases 1.1 to 2.2 also need GNU patch, and releases 1.1 to 2.1 the Z3 solver for the ECO's proofs. Figures that rest on the typical-only SRAM views (SRAM timing, power and IR drop) are estimates in every release.
 
+Release 3.1
+-----------
+
+Release 3.1 is commit d103972. Its release run is run 38, from a clean checkout with an empty ``build/``::
+
+    make kit synth layout-finish
+    make signoff SIGNOFF_FLAGS=--record
+    make handoff check-handoff-case check-cases
+
+which ended::
+
+    OPEN  mutants      1 of 2 items passed
+            fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent, 1 set aside)
+    SIGNOFF OPEN m13_rx (not signed off): 29 passed; open: mutants; not applicable: rebuilt, levels, faults, record
+
+Release 3.1 is therefore not signed off, on the same mutant row as release 3.0. Every other check passed, the power goal is met, the hand-off read-back passed 53 of 53 items and the spare map had 0 misses. The commits after d103972 change only documents and run records.
+
+It is laid out again on release 3.0's footprint, with every target of release 3.0, and repairs two faults of its RTL:
+
+* A tributary's queued bytes waited for its next update, which a disabled line, the unused tributaries of an E3 line, and a line or DS2 out of frame never get. The buffer stage now sweeps the 84 DS2s with empty groups while a queue may hold bytes, in the cycles that updates leave free. Every byte queued when ``ds1_ready`` returns leaves within 11,000 cycles, in its tributary's order and ahead of its new stream (interface specification, Tributaries and DS1 output).
+* After a candidate that missed in the hunt frame's last byte, the E3 hunt compared the next frame with flags two frames old, and could enter frame on two alignment signals, also on a copy of the signal. Such a miss now waits out the next frame and moves the hunt to the other part of the frame.
+* The bench has the tests ``queue_drain`` and ``e3_hunt_miss``, which fail on release 3.0's RTL, and ``drain_latency``, which catches a stuck flag of the sweep. ``make measure-drain`` times the drain with every queue full (test ``drain_full``, outside the sign-off).
+* Synthesis runs at high effort for area, because at the default effort the repaired RTL placed at 46.02% of the L.
+* The antenna ECO's second round puts a buf_6 in front of a pin that a diode did not protect.
+* The interface specification gives the E3 latest reframe time for a hunt that cannot use a signal across its start (15,376 bits), the earliest E3 time after a loss of frame, the drain time, the edge at which each counter counts, and rules that were missing (X-bits and P-bits in the hunt, the frame state of the byte that changes OOF, ``HUNT`` writes during hunts, ``LINE_STATUS`` of a disabled line by ``MODE``).
+* The clock-driver comment of the constraints names the clkbuf_8 that the integration guide asks for.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.0 (run 33)
+     - Release 3.1 (run 38)
+   * - Setup slack at ss_100C_1v60 (func, shift)
+     - +1.240 ns, +15.246 ns
+     - +0.769 ns, +14.468 ns
+   * - Hold slack at ff_n40C_1v95 (func, shift)
+     - +0.073 ns, +0.071 ns
+     - +0.048 ns, +0.048 ns
+   * - Power at the workload (goal at most 68.0 mW)
+     - 66.46 mW
+     - 67.09 mW
+   * - Cells after synthesis, standard-cell area
+     - 32,567, 523,060 um2
+     - 31,685, 521,918 um2
+   * - Starting utilization on the L, after placement
+     - 45.99%
+     - 45.89% (the floorplan check allows 46.00%)
+   * - Spare cells
+     - 83 clusters, 9,554 um2 or 1.94%
+     - 86 clusters, 9,899 um2 or 2.02%, every logic cell within 123 um of a cluster
+   * - Mutants, bench time
+     - 25 of 30 (bar 26) and 19 of 20 in control logic, 47 s
+     - 25 of 30 (bar 26) and 19 of 20 in control logic, 54 s
+
+Open items of release 3.1:
+
+* The mutant bar, 25 of 30 against 26, with the same survivors and the same 'tool:' row as release 3.0.
+* The drain time of 11,000 cycles is measured (``make measure-drain``, at most 10,292 cycles), not derived, and only at the nominal rate.
+* The core reset tree's skew is 1.305 ns at ss. The reset report passes, with +0.722 ns at the DS1 ports at ss in the functional mode.
+* The bench takes 54 s against the plan's 40 s.
+
+The README lists the items carried from earlier releases.
+
 Release 3.0
 -----------
 

@@ -356,3 +356,53 @@ Each row is one run of the flow that decided something. The record named in the 
      - 13 (router), 0 (sign-off)
      - 523,060 um2
      - `Release 3.0: release run 33 and its power breakdown <r21_release30_power.rst>`_
+   * - 34
+     - the RTL of 84d4b4d before the sweep stayed on a DS2, uncommitted (trial)
+     - make signoff without --record in the working folder: every check passed but the mutant bar (open) and the record (not renewed); power 67.06 mW
+     - +1.634 (sign-off)
+     - 0
+     - +0.049 (sign-off)
+     - not read
+     - 0 (sign-off)
+     - 527,360 um2, 45.99% on the L
+     - `Release 3.1 <r22_release31.rst>`_
+   * - 35
+     - 54d16f1 (release 3.1 candidate)
+     - clean checkout: the finish stage stopped, because net22350 broke the met4 side-area rule after both antenna ECO rounds
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - 1 antenna net (flow's check)
+     - not measured
+     - `Release 3.1 <r22_release31.rst>`_
+   * - 36
+     - 26f6e6e (release 3.1 candidate)
+     - clean checkout: the layout finished, and make signoff stopped at the floorplan check, at 46.02% on the L
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not checked
+     - 494,448 um2 placed with taps (46.02% on the L)
+     - `Release 3.1 <r22_release31.rst>`_
+   * - 37
+     - d39719d (release 3.1 candidate)
+     - clean checkout: make signoff --record (SIGNOFF OPEN m13_rx, 29 passed, open: mutants; power 67.09 mW), make handoff (read-back 53 of 53, spare map 0 misses), check-handoff-case and check-cases passed
+     - +0.769 (sign-off)
+     - 0
+     - +0.048 (sign-off)
+     - 17 tracks on 16 edges, none short
+     - 13 (router), 0 (sign-off)
+     - 521,918 um2, 45.89% on the L
+     - `Release 3.1 <r22_release31.rst>`_
+   * - 38
+     - d103972 (release 3.1)
+     - clean checkout: make signoff --record (SIGNOFF OPEN m13_rx, 29 passed, open: mutants; every figure as in run 37 but 19 of 20 control mutants), make handoff (read-back 53 of 53, spare map 0 misses), check-handoff-case and check-cases passed; power breakdown
+     - +0.769 (sign-off)
+     - 0
+     - +0.048 (sign-off)
+     - 17 tracks on 16 edges, none short
+     - 13 (router), 0 (sign-off)
+     - 521,918 um2, 45.89% on the L
+     - `Release 3.1 <r22_release31.rst>`_
