@@ -82,7 +82,7 @@ which ended::
             fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent, 1 set aside)
     SIGNOFF OPEN m13_rx (not signed off): 29 passed; open: mutants; not applicable: rebuilt, levels, faults, record
 
-Release 3.0 is therefore not signed off. Every other check passed, the power goal is met, and the hand-off read-back passed 53 of 53 items. Run 32 had built commit 2f189e7 on an earlier machine with the same figures to the last digit. The commits after 8a98ba6 change only documents and run records.
+Release 3.0 is therefore not signed off. Every other check passed, the power goal is met, and the hand-off read-back passed 53 of 53 items. Run 32 had built commit 2f189e7 on an earlier machine with the same figures to the last digit. The commits from 8a98ba6 to 1d91ab9 change only documents and run records.
 
 It is an all-layer revision of release 2.2 on the same footprint, with these changes:
 
