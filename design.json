@@ -65,7 +65,7 @@
       "+test=alarms +rdi",
       "+test=backpressure,queue_drain,e3_hunt_miss +rdi",
       "+test=registers,drain_latency +rdi",
-      "+test=stopped_clock,ds2_alone,line_restart,ais_periods +rdi",
+      "+test=stopped_clock,ds2_alone,line_restart,ais_periods,ais_entry +rdi",
       "+test=core_reset,ring_reset +rdi",
       "+test=defaults,rdi_entry,rdi_unmapped +rdi",
       "+test=restarts +rdi",
