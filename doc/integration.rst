@@ -6,7 +6,7 @@ Nankeen-M13 integration
 Figures and their source
 ------------------------
 
-The figures of release 3.1 come from its release run, run 38 in the run table (Runs), which built commit d103972 from a clean checkout and an empty build folder. Run 37 built commit d39719d, which differs from it only in the testbench, and gave the same layout, byte for byte in the DEF, and the same figures. "The layout of the release run" means the routed layout that run judged, whose hand-off views ``make handoff`` writes in the same run. Every figure below that depends on the layout is from run 38. The outline and the pins are frozen, so their figures hold for every release since 1.0. The release notes give the figures of release 3.0 and of every earlier release, and what changed for the chip in each.
+The figures of release 3.1 come from its release run, run 39 in the run table (Runs), which built commit 0b279a7 from a clean checkout and an empty build folder. Runs 37 and 38 built commits d39719d and d103972, which differ from it only in the testbench and the pending list, and gave the same layout, byte for byte in the DEF, and the same figures. "The layout of the release run" means the routed layout that run judged, whose hand-off views ``make handoff`` writes in the same run. Every figure below that depends on the layout was printed from run 38 and is the same in run 39. The outline and the pins are frozen, so their figures hold for every release since 1.0. The release notes give the figures of release 3.0 and of every earlier release, and what changed for the chip in each.
 
 The figures are kept in one table per topic. You refresh all of them from the release run with::
 
@@ -19,7 +19,7 @@ What changed for you in release 3.1
 
 Release 3.1 is laid out again from repaired RTL, on the footprint and targets of release 3.0. For the chip:
 
-* The footprint does not change. In run 38 the frozen check passed with 0 changes to the ports, the pins, the pin order and the outline, so the LEF's size, pins and obstructions are as before.
+* The footprint does not change. In runs 38 and 39 the frozen check passed with 0 changes to the ports, the pins, the pin order and the outline, so the LEF's size, pins and obstructions are as before.
 * No port, pin or register is added or changed. Bytes queued in the tributary queues now leave without waiting for their tributary's next update, and the E3 hunt no longer enters frame on two alignment signals after a missed candidate in the last byte of the hunt frame. The interface specification gives the resulting drain time of 11,000 cycles (Tributaries and DS1 output) and the E3 latest reframe time of 15,376 bits (Reframe time).
 * The netlist, GDS, SPEF, timing models and spare map are new, and the views are the same set as before. The clock insertion, the port timing and the mean ``clk`` arrival that your neighbors are balanced to move by the figures below.
 * The drivers and loads that the constraints assume at the ports do not change (see Port budgets).

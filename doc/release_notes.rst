@@ -6,7 +6,7 @@ Every release of ``m13_rx`` rebuilds from its own commit. Check out the commit i
 Release 3.1
 -----------
 
-Release 3.1 is commit d103972. Its release run is run 38, from a clean checkout with an empty ``build/``::
+Release 3.1 is commit 0b279a7. Its release run is run 39, from a clean checkout with an empty ``build/``::
 
     make kit synth layout-finish
     make signoff SIGNOFF_FLAGS=--record
@@ -14,17 +14,16 @@ Release 3.1 is commit d103972. Its release run is run 38, from a clean checkout 
 
 which ended::
 
-    OPEN  mutants      1 of 2 items passed
-            fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent, 1 set aside)
-    SIGNOFF OPEN m13_rx (not signed off): 29 passed; open: mutants; not applicable: rebuilt, levels, faults, record
+    PASS  mutants      2 of 2 items passed, 585 s
+    SIGNOFF PASS m13_rx: 30 passed; not applicable: rebuilt, levels, faults, record
 
-Release 3.1 is therefore not signed off, on the same mutant row as release 3.0. Every other check passed, the power goal is met, the hand-off read-back passed 53 of 53 items and the spare map had 0 misses. The commits after d103972 change only documents and run records.
+Release 3.1 is signed off. The power goal is met, the hand-off read-back passed 53 of 53 items, the spare map had 0 misses, and check-handoff-case and check-cases saw every check fail on its faulty input. Commit 0b279a7 has the RTL, constraints and flow of commit d103972, whose release run 38 ended ``SIGNOFF OPEN`` on the mutant bar (25 of 30 against 26). It adds the bench test ``ais_entry``, which catches the accumulator survivor (Mutant survivors), and drops the mutant row from the pending list. Run 39's DEF is byte for byte that of runs 37 and 38, and its figures are theirs but the mutants and the bench time. The commits after 0b279a7 change only documents and run records.
 
 It is laid out again on release 3.0's footprint, with every target of release 3.0, and repairs two faults of its RTL:
 
 * A tributary's queued bytes waited for its next update, which a disabled line, the unused tributaries of an E3 line, and a line or DS2 out of frame never get. The buffer stage now sweeps the 84 DS2s with empty groups while a queue may hold bytes, in the cycles that updates leave free. Every byte queued when ``ds1_ready`` returns leaves within 11,000 cycles, in its tributary's order and ahead of its new stream (interface specification, Tributaries and DS1 output).
 * After a candidate that missed in the hunt frame's last byte, the E3 hunt compared the next frame with flags two frames old, and could enter frame on two alignment signals, also on a copy of the signal. Such a miss now waits out the next frame and moves the hunt to the other part of the frame.
-* The bench has the tests ``queue_drain`` and ``e3_hunt_miss``, which fail on release 3.0's RTL, and ``drain_latency``, which catches a stuck flag of the sweep. ``make measure-drain`` times the drain with every queue full (test ``drain_full``, outside the sign-off).
+* The bench has the tests ``queue_drain`` and ``e3_hunt_miss``, which fail on release 3.0's RTL, ``drain_latency``, which catches a stuck flag of the sweep, and ``ais_entry``, which judges the DS2 AIS periods from a line's entry into frame after every DS2 sent zeros. ``make measure-drain`` times the drain with every queue full (test ``drain_full``, outside the sign-off).
 * Synthesis runs at high effort for area, because at the default effort the repaired RTL placed at 46.02% of the L.
 * The antenna ECO's second round puts a buf_6 in front of a pin that a diode did not protect.
 * The interface specification gives the E3 latest reframe time for a hunt that cannot use a signal across its start (15,376 bits), the earliest E3 time after a loss of frame, the drain time, the edge at which each counter counts, and rules that were missing (X-bits and P-bits in the hunt, the frame state of the byte that changes OOF, ``HUNT`` writes during hunts, ``LINE_STATUS`` of a disabled line by ``MODE``).
@@ -35,7 +34,7 @@ It is laid out again on release 3.0's footprint, with every target of release 3.
 
    * - Figure
      - Release 3.0 (run 33)
-     - Release 3.1 (run 38)
+     - Release 3.1 (run 39)
    * - Setup slack at ss_100C_1v60 (func, shift)
      - +1.240 ns, +15.246 ns
      - +0.769 ns, +14.468 ns
@@ -56,14 +55,14 @@ It is laid out again on release 3.0's footprint, with every target of release 3.
      - 86 clusters, 9,899 um2 or 2.02%, every logic cell within 123 um of a cluster
    * - Mutants, bench time
      - 25 of 30 (bar 26) and 19 of 20 in control logic, 47 s
-     - 25 of 30 (bar 26) and 19 of 20 in control logic, 54 s
+     - 26 of 30 (bar 26) and 19 of 20 in control logic, 44 s
 
 Open items of release 3.1:
 
-* The mutant bar, 25 of 30 against 26, with the same survivors and the same 'tool:' row as release 3.0.
+* The mutant draw leaves four survivors and one in control logic. Survivor 7 is release 3.0's, whose analysis by sign-off's rule on a RAM's idle pins still ends undecided at its CPU limit. ``make check-sram-gate-mutants`` fails on it.
 * The drain time of 11,000 cycles is measured (``make measure-drain``, at most 10,292 cycles), not derived, and only at the nominal rate.
 * The core reset tree's skew is 1.305 ns at ss. The reset report passes, with +0.722 ns at the DS1 ports at ss in the functional mode.
-* The bench takes 54 s against the plan's 40 s.
+* The bench takes 44 s against the plan's 40 s (54 s in run 38, on the same bench but for ``ais_entry``, so the figure moves with the machine's load).
 
 The README lists the items carried from earlier releases.
 
@@ -779,7 +778,7 @@ From release 1.1 on, the latest reframe times leave out a chance of at most 9.9e
 Mutant survivors
 ----------------
 
-From release 1.1 on, the same five mutants survive every draw, numbered by the draw of each release. No bench test catches them, because by reading no input within the specification can show any of them. Each changes at most the course of a hunt or the cycle of a pick within the windows that the specification gives.
+From release 1.1 to release 3.0, the same five mutants survived every draw, numbered by the draw of each release. Four of them change at most the course of a hunt or the cycle of a pick within the windows that the specification gives, and no bench test catches them. The accumulator survivor changes which bits a DS2 counts after its line enters frame, and the ``ais_entry`` test catches it from release 3.1 on. Release 3.0's draw also left survivor 7 (see Release 3.0), which release 3.1's draw keeps.
 
 .. list-table::
    :header-rows: 1
@@ -789,10 +788,12 @@ From release 1.1 on, the same five mutants survive every draw, numbered by the d
      - 2.0
      - 2.1
      - 2.2
+     - 3.1
      - Effect
    * - ``hunt_check[9]`` stuck at 1 in the DS2 hunt
      - 19
      - 19
+     - 18
      - 18
      - 18
      - counts a phase that does not exist in two of the eight windows of a frame, which can only put off a change of phase order by one window
@@ -801,14 +802,17 @@ From release 1.1 on, the same five mutants survive every draw, numbered by the d
      - 20
      - 19
      - 19
+     - 19
      - no input can show it, because the window at a frame end holds no deferred bits
    * - a constant bit of the DS3 accumulator's count
      - 27
      - 27
      - 27
      - 27
-     - gives a line's accumulators a count of 2 in place of 0 while the line is out of frame, so two stale bits lead each DS2's bits when the line enters frame. The DS2s start their hunts there, so only the hunt's start moves, by two bits.
+     - caught
+     - gives DS2 3's accumulator of every line a count of 2 in place of 0 while the line is out of frame, so two bits held from before the loss of frame lead the DS2's bits when the line enters frame. They count in the DS2's first AIS period, which ``ais_entry`` sees when the DS2 sent zeros before the loss of frame and two zeros in that period.
    * - the flush clear of one candidate bit in the buffer stage
+     - 28
      - 28
      - 28
      - 28
@@ -819,4 +823,5 @@ From release 1.1 on, the same five mutants survive every draw, numbered by the d
      - 108
      - 105
      - 106
+     - 108
      - cancels a pick whenever any group of the line is flushed or starts, which only delays it within the DS1 output latency

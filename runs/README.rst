@@ -406,3 +406,13 @@ Each row is one run of the flow that decided something. The record named in the 
      - 13 (router), 0 (sign-off)
      - 521,918 um2, 45.89% on the L
      - `Release 3.1 <r22_release31.rst>`_
+   * - 39
+     - 0b279a7 (release 3.1: the RTL of d103972 with the bench's ais_entry test)
+     - clean checkout: make signoff --record (SIGNOFF PASS m13_rx, 30 passed; mutants 26 of 30 and 19 of 20; DEF and recorded figures as in run 38), make handoff (read-back 53 of 53, spare map 0 misses), check-handoff-case and check-cases passed
+     - +0.769 (sign-off)
+     - 0
+     - +0.048 (sign-off)
+     - 17 tracks on 16 edges, none short
+     - 13 (router), 0 (sign-off)
+     - 521,918 um2, 45.89% on the L
+     - `Release 3.1 <r22_release31.rst>`_

@@ -109,7 +109,7 @@ Its DEF is byte for byte that of run 37, and every figure but the control mutant
      - 53 of 53, 0 misses (86 clusters)
    * - Mutants
      - 25 of 30, 19 of 20 in control logic
-     - 25 of 30, 19 of 20 in control logic
+     - 25 of 30, 19 of 20 in control logic (26 of 30 in run 39, with ``ais_entry``)
 
 The worst setup path at ss runs from ``u_buffer_stage.cand_valid[6]`` to ``u_buffer_stage.p_valid``, the pick stage, which the repair does not touch::
 
@@ -120,6 +120,32 @@ The worst setup path at ss runs from ``u_buffer_stage.cand_valid[6]`` to ``u_buf
                                             0.7694   slack (MET)
 
 The power rose by 0.63 mW. ``scripts/power_breakdown.py`` (its whole output in ``runs/r22_power_breakdown_run38.txt``) puts the rise in the clock tree of the new netlist: 6.910 mW behind the gates against 6.588, and 4.136 mW on the ungated tree against 3.695. The SRAM ports' clocked shares are those of run 33 to the last digit (the DS1 context RAM at 38.3% and 38.1%), and the buffer stage's gate is open in 51.12% of cycles in both runs, so the workload never starts the sweep.
+
+Accumulator survivor and run 39
+-------------------------------
+
+Survivor 27 of the draw inverts bit 1 of the constant in ``new_count[d] = a_payload ? sum[d][4:0] : 5'd0`` of the DS3 accumulator, for DS2 3 of every line. While the line is out of frame, that DS2's accumulator then keeps a count of 2, so when the line enters frame the DS2's first byte carries two bits from before the loss of frame. The release notes had listed it since release 1.1 as moving only the start of the DS2's hunt. Those two bits also count in the DS2's first AIS period, which the specification counts from the DS2's restart at the line's entry (Alarms).
+
+The bench test ``ais_entry`` (commit 309ae02) makes every DS2 of line 7 send zeros while the line is in frame, takes the line out of frame with F-bit errors, sends all ones from the loss of frame on, and then sends two zeros in the middle of each DS2's period 1. Each DS2's AIS must read clear until the end of period 1 and set from there to the end of period 2. On the sign-off's mutant build, rebuilt with the new bench, the test passes with no mutant and fails with mutant 27::
+
+    ERROR ais_entry DS2 3 of line 7: AIS reads 0 at bit 7250, 1302 to 1329 of its bits after its restart, where its periods of 1176 bits give 1 there
+
+The run that holds it (``stopped_clock,ds2_alone,line_restart,ais_periods,ais_entry``) grows from 297,380 to 308,564 cycles. The test catches none of the other survivors (7, 18, 19, 28 and the control draw's 101 and 107 of run 37). Commit 0b279a7 then drops the mutant row from the pending list.
+
+Run 39 (commit 0b279a7, clean checkout and empty build folder, 4 threads) is the release run. The layout took 4 min, ``make signoff SIGNOFF_FLAGS=--record`` 17 min, and the hand-off with check-handoff-case and check-cases 1 min::
+
+    PASS  bench        16 of 16 items passed, 92 s
+            note: the runs took 44 s in all; over 40 s makes gatesim and mutants slow
+    PASS  mutants      2 of 2 items passed, 585 s
+            note: survivor 7 (all): rtl/m13_sram_32x512.sv:29: u_ds2_engine.u_ds2_hunt_ram.rd_en_q inverted
+            note: survivor 18 (all): rtl/m13_ds2_engine.sv:523: u_ds2_engine.hunt_check[9] stuck at 1
+            note: survivor 19 (all): rtl/m13_ds2_engine.sv:542: u_ds2_engine.hunt_pass[4] stuck at 0 in 'hunt_pass[r] && seen', in the logic of u_ds2_engine.hunt_two
+            note: survivor 28 (all): bit 2 of 'not' stuck at 0 in 'and', in the logic of u_buffer_stage.cand_valid (Yosys's $and, pin B, bit 2 of 7)
+            note: survivor 108 (control): rtl/m13_buffer_stage.sv:211: 'grp_key == p_key' stuck at 1, in the logic of u_buffer_stage.p_cancel
+    figures: ... power_mw=67.095 period_ns=12.5 setup_slack_ns=0.76945 hold_slack_ns=0.047903 ...
+    SIGNOFF PASS m13_rx: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Its DEF is byte for byte that of runs 37 and 38, and the recorded figures in ``runs/signoff.csv`` are those of run 38 to the last digit. The mutants are 26 of 30 (86.7%) and 19 of 20 in control logic, and the bench took 44 s. The hand-off read-back passed 53 of 53 items (at most 8.0 ps), the spare map had 0 misses with 86 clusters, the reset tree report passed, and check-handoff-case and check-cases saw every check fail on its faulty input.
 
 Not checked
 -----------
