@@ -63,7 +63,7 @@
       "+test=e3_mixed,rdi_lines +rdi",
       "+test=errors +rdi",
       "+test=alarms +rdi",
-      "+test=backpressure,queue_drain,e3_hunt_miss +rdi",
+      "+test=backpressure,queue_drain,e3_hunt_miss,e3_hunt_pairs +rdi",
       "+test=registers,drain_latency +rdi",
       "+test=stopped_clock,ds2_alone,line_restart,ais_periods,ais_entry +rdi",
       "+test=core_reset,ring_reset +rdi",

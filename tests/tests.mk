@@ -80,7 +80,7 @@ check-xprop:
 BENCH4_OUT ?= $(CHECKS)/bench_4state
 BENCH4_SEEDS ?= 1 2
 BENCH4_SHORT_OUT ?= $(CHECKS)/bench_4state_short
-BENCH4_SHORT_RUNS ?= test=core_reset,ring_reset,rdi test=backpressure,queue_drain,e3_hunt_miss,rdi
+BENCH4_SHORT_RUNS ?= test=core_reset,ring_reset,rdi test=backpressure,queue_drain,e3_hunt_miss,e3_hunt_pairs,rdi
 
 # Faulty copies of a source and a folder of include files ahead of tb/, for check-cases
 BENCH4_SWAP ?=
