@@ -257,11 +257,14 @@ module m13_ds3_engine (
   logic        s2_switch;
   logic        s2_forward;
   logic        s2_kill;
+  logic        s2_resume;
+  logic        s2_resume_pass1;
   logic [15:0] s2_check_last;
 
   logic        kill;
   logic        active;
   logic        override;
+  logic        resume;
   logic [15:0] check_out;
 
   always_ff @(posedge eclk or negedge rst_n) begin
@@ -270,13 +273,16 @@ module m13_ds3_engine (
       s2_sel     <= '0;
       s2_forward <= 1'b0;
       s2_kill    <= 1'b0;
+      s2_resume  <= 1'b0;
     end else begin
       s2_valid   <= lin_valid;
       s2_sel     <= lin_sel;
       // Take the check fields from the previous byte when it was the same line
       s2_forward <= lin_valid && active && lin_line == s2_line;
       // Drop the next byte's checks after a restart or an override of its line
-      s2_kill    <= lin_valid && (|(cfg_restart & lin_sel) || (active && override && lin_line == s2_line));
+      s2_kill    <= lin_valid && (|(cfg_restart & lin_sel) || (active && override && !resume && lin_line == s2_line));
+      // The byte after an E3 miss was read in the verify state, and hunts in the state the miss leaves
+      s2_resume  <= lin_valid && active && resume && lin_line == s2_line;
     end
   end
 
@@ -303,6 +309,7 @@ module m13_ds3_engine (
     s2_ovh_sub    <= c_ovh_sub;
     s2_switch     <= c_switch;
     s2_check_last <= check_out;
+    s2_resume_pass1 <= s2_slot != 8'd191;
   end
 
 
@@ -367,6 +374,7 @@ module m13_ds3_engine (
   logic [2:0]  ov_state;
   logic        ov_pass_en;
   logic [4:0]  ov_pass;
+  logic        ov_frame_end;
   logic        ov_sub_en;
   logic [2:0]  ov_sub;
   logic        ov_blk_en;
@@ -615,11 +623,16 @@ module m13_ds3_engine (
       ov_state_en = 1'b1;
       ov_state    = loss ? ST_FIRST : ST_HUNT;
     end
-    // An E3 miss compares the rest of its frame with the stored flags. A miss in the frame's last
-    // byte leaves none, and the next frame must not meet flags a frame older, so it counts as pass 2.
+    // An E3 miss compares the rest of its frame with the stored flags, and a DS3 miss ends the pass
+    // before selection. The override replaces the update of the line's next byte when that byte
+    // follows at once, so it also counts the end of the hunt frame that the byte reached. After a
+    // miss in the frame's last byte the next frame must not meet flags a frame older, so it counts
+    // as pass 2.
+    ov_frame_end  = (e3 && s2_slot == 8'd191) || (lin_valid && lin_line == s2_line && c_slot_last);
     ov_sub        = loss ? 3'd0 : 3'd6;
     ov_pass_en    = fail || loss;
-    ov_pass       = loss ? 5'd0 : !e3 ? ds3_passes - 5'd1 : (s2_slot == 8'd191) ? 5'd2 : 5'd1;
+    ov_pass       = loss ? 5'd0 : (e3 ? 5'd1 : ds3_passes - 5'd1) + 5'(ov_frame_end);
+    resume        = fail && e3;
     ov_restart    = loss;
     ov_cand_clear = fail || loss;
     ov_cand_excl  = fail && !e3;
@@ -662,7 +675,7 @@ module m13_ds3_engine (
     end
     if (e3) begin
       op_valid = active && !s2_switch && s2_slot[7] == s2_sub[0]
-              && (s2_state == ST_FIRST || (s2_state == ST_HUNT && s2_pass == 5'd1));
+              && (s2_resume ? s2_resume_pass1 : (s2_state == ST_FIRST || (s2_state == ST_HUNT && s2_pass == 5'd1)));
       op_sel   = 1'b1;
       op_bits  = match;
       op_hw    = 10'(s2_line) * 10'd85 + {4'd0, s2_slot[4:0], s2_slot[5]};
@@ -676,7 +689,7 @@ module m13_ds3_engine (
       op_hw    = 10'(s2_line) * 10'd85 - ((s2_slot >= 8'd43) ? 10'd85 : 10'd0) + {2'd0, s2_slot[6:0], 1'b0};
       op_lane  = 1'b0;
     end
-    op_rcw = s2_state == ST_HUNT;
+    op_rcw = s2_state == ST_HUNT || s2_resume;
 
     // Gather each DS2's bits, earliest first
     for (int d = 0; d < 7; d++) begin
