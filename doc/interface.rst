@@ -423,7 +423,7 @@ The table gives no latest time for other thresholds.
 Each latest time is that of the worst start phase without chance survivors, plus what chance survivors can add:
 
 * DS3. With ``P`` the DS3 hunt pass, the hunt compares ``P`` + 1 passes of 680 bits, verifies the first surviving position of value 1 when its slot comes round in the next pass, and then needs the M-bits 0, 1, 0 and the whole next M-frame. In the worst start phase the first F-bit of value 1 is the 510th position of the pass, so its slot comes round 680 (``P`` + 1) + 509 bits after the start. With the M-bits as late as they can come, the line enters frame 11,561 bits after that. That is 20,910 bits at ``DS3_HUNT`` = 12 and 14,110 at 2. A payload position survives the passes with value 1 by chance 2^-(``P`` + 1), and one that lies ahead of the true F-bit is verified first. It fails at its second F-bit or later and costs three passes in most cases, because the line then waits for the rest of that pass, compares once more and waits for the next candidate's slot. Each retry halves the false candidates. Counting them round by round from the 509 positions ahead of the F-bit, false candidates add more than 9 passes (6,120 bits) at ``DS3_HUNT`` = 12 by chance 9.3e-7, and more than 32 passes (21,760 bits) at 2 by chance 9.4e-7.
-* E3. A write to ``LINE_CFG`` clears the line's bit history, so the hunt cannot use an alignment signal that lies across its start. A hunt that starts one bit into the signal finds no survivor in the first 128 bytes in two frames and none in the other 64 bytes in the next two, waits a frame after each, and then takes three frames on the first 128 bytes, so the third signal ends 12,297 bits after the start. A random position shows the signal in two frames by chance 2^-20, and each such survivor ahead of the true one costs one frame. Three survivors among the 1,536 positions have a chance of at most C(1536, 3) x 2^-60 = 5.2e-10, so two frames are added.
+* E3. A write to ``LINE_CFG`` clears the line's bit history, so the hunt cannot use an alignment signal that lies across its start. A hunt that starts one bit into the signal finds no survivor in the first 128 bytes in two frames and none in the other 64 bytes in the next two, waits a frame after each, and then takes three frames on the first 128 bytes, so the third signal ends 12,297 bits after the start. A random position shows the signal in two frames by chance 2^-20, and each such survivor costs at most one frame, whatever the spacing of the line's bytes. After its miss the hunt compares the rest of the part in the same frame, from the byte that follows the miss, or waits out one frame without comparing when the miss was in the part's last byte. Three survivors among the 1,536 positions have a chance of at most C(1536, 3) x 2^-60 = 5.2e-10, so two frames are added.
 * DS2. With only the true phase alive, the hunt locks at the end of its ``DS2_HUNT``-th frame after the first window, and the M-bit search and the frame after it end at most 3,528 bits after the lock. In the worst start phase that is 6,076 bits at ``DS2_HUNT`` = 2 and 4,900 at 1. Each of the other 146 phases survives a window by chance 1/2, and while two or more survive at a frame end the hunt checks another frame. In the wrong phase order the true phase dies in the first window, and exactly one false phase survives to the frame end by chance 0.32 at ``DS2_HUNT`` = 1 and 0.0022 at 2. The M-bit search then checks the F-bits of the false phase, each of which matches by chance 1/2, so the first that differs comes ``g`` windows after the lock by chance 2^-``g`` and the hunt starts again within ``g`` + 2 windows of the end of the window in which it locked. A search that gives up after eight M-bits, fails at an M-bit or enters frame on the false phase ends before that F-bit and is counted as a restart at it. Each time is rounded up to whole windows. The chance of each outcome follows from the count of surviving phases window by window, with the first hunt in the wrong order and each later one in either order by chance 1/2. At ``DS2_HUNT`` = 1 about one hunt in six locks on a false phase, which makes its latest time the longer of the two. The hunt then takes longer than 88 windows and 7 bits (12,943 bits) at ``DS2_HUNT`` = 2 by chance 9.9e-7, and longer than 142 windows and 7 bits (20,881 bits) at 1 by chance 9.9e-7.
 * E2. A search that starts just after the alignment signal reaches the true one within 857 positions, and the third signal then ends 2,553 bits after the start. A random position matches by chance 2^-10, and each false match costs the frame in which it is checked. Ten false matches among the 929 positions searched have a chance of at most C(929, 10) x 2^-100 = 9.9e-8, so nine frames are added.
 

@@ -78,7 +78,7 @@ A line's context is read, updated and written in one cycle, because the next byt
 
 Payload extraction, the frame checks, parity, alarm events and hunt RAM operations are computed one stage later, in the check stage, from a registered copy of the old context. The E3 overhead mask (8 bits, because the 12-bit set I header spans two bytes) is decoded there too. Without four-input gates, wide decodes are two levels of three-input gates.
 
-The check stage writes its own 16-bit field of the context one cycle late, and a byte of the same line that follows directly takes that field from the check stage's output. The check stage's decisions (entering frame, a failed verification, a loss of frame and the block correction in verification) also overwrite the state fields one cycle late. A byte of the same line that is in the loop in that cycle is then left unchecked and carries no payload. This keeps the frame checks out of the one-cycle loop. The dropped checks cost nothing, because the line is then out of frame or has just entered it, and a line that enters frame restarts its DS2s.
+The check stage writes its own 16-bit field of the context one cycle late, and a byte of the same line that follows directly takes that field from the check stage's output. The check stage's decisions (entering frame, a failed verification, a loss of frame and the block correction in verification) also overwrite the state fields one cycle late. A byte of the same line that is in the loop in that cycle is then left unchecked and carries no payload, except after an E3 miss. This keeps the frame checks out of the one-cycle loop. The dropped checks cost nothing but one slot's comparison after a DS3 miss, because the line is then out of frame or has just entered it, and a line that enters frame restarts its DS2s. A failed verification overwrites an update that was taken from the verification state, so it also counts the end of the hunt frame when that update reached it. The byte after an E3 miss is compared in the hunt state that the miss leaves, so the E3 hunt goes on after a miss as it would with the line's bytes spaced.
 
 Accumulator rule
 ~~~~~~~~~~~~~~~~
@@ -874,7 +874,7 @@ A DS3 line's 85 hunt slots are the 85 bytes of one M-subframe, counted from the 
 
 Verification takes the candidate as the F-bit of block 2. When the next F-bit is also 1, the candidate was the F-bit of block 8 and the block count moves back by two. The M-bits 0, 1, 0 must then appear within ten X, P and M bits, and the confirm state checks every F-bit and M-bit to the end of the next M-frame before the line enters frame. A candidate that fails sends the line back to the last hunt pass with the candidate marked, so that its position is marked failed at its next read and selection runs again on the survivors. A loss of frame starts a first pass.
 
-The E3 hunt keeps a flag for each bit at which the alignment signal ends, for every byte of one part of the 192-byte frame at a time (bytes 0 to 127 from the start of the hunt, then bytes 128 to 191). The flags of a byte are one byte lane of the hunt RAM, 128 lanes in the line's first 64 half-words. The first frame writes the flags seen. The second frame ANDs in the flags of the same bytes and takes the first survivor as the candidate, and the line enters frame when the signal is found there again in the third frame. A candidate that misses sends the hunt back to comparing flags for the rest of the part in that frame, and a survivor there is verified in the next frame, so the flags never skip a frame. With no survivor, or after a miss in the part's last byte, the hunt starts again a frame later on the other part of the frame. This replaces the planned list of matches, because the flags fit the DS3 layout of 85 half-words a line, so both modes share the RAM layout and the compare-and-write pipeline.
+The E3 hunt keeps a flag for each bit at which the alignment signal ends, for every byte of one part of the 192-byte frame at a time (bytes 0 to 127 from the start of the hunt, then bytes 128 to 191). The flags of a byte are one byte lane of the hunt RAM, 128 lanes in the line's first 64 half-words. The first frame writes the flags seen. The second frame ANDs in the flags of the same bytes and takes the first survivor as the candidate, and the line enters frame when the signal is found there again in the third frame. A candidate that misses sends the hunt back to comparing flags for the rest of the part in that frame, and a survivor there is verified in the next frame, so the flags never skip a frame. With no survivor, or after a miss in the part's last byte, the hunt starts again a frame later on the other part of the frame. Both hold when the line's next byte follows the missed byte at once, as in the DS3 context loop above. This replaces the planned list of matches, because the flags fit the DS3 layout of 85 half-words a line, so both modes share the RAM layout and the compare-and-write pipeline.
 
 For G.751 lines the third control bits and the opportunity bits can share one byte, so the stuff decision adds the current byte's control bits to the votes stored in the context.
 
