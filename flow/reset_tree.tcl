@@ -115,6 +115,9 @@ proc build_reset_tree {net name levels} {
   }
 
   # Move the synchronizer and the driver of the root net to the root, so that the root net is short
+  # Synthesis can put the test-mode multiplexer between inverters and drive the root through an
+  # inverter chain, which left the first stage seven cells behind the root net, so the walk goes
+  # up to eight cells deep and ends at the port's net.
   set root_x 0
   set root_y 0
   foreach point $points {
@@ -125,7 +128,7 @@ proc build_reset_tree {net name levels} {
   set root_y [expr {$root_y / [llength $points]}]
   set moved {}
   set pending [list $net]
-  for {set depth 0} {$depth < 4 && [llength $pending] > 0} {incr depth} {
+  for {set depth 0} {$depth < 8 && [llength $pending] > 0} {incr depth} {
     set next {}
     foreach current $pending {
       foreach iterm [$current getITerms] {
