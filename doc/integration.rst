@@ -6,21 +6,23 @@ Nankeen-M13 integration
 Figures and their source
 ------------------------
 
-The figures of release 3.1 come from its release run, run 39 in the run table (Runs), which built commit 0b279a7 from a clean checkout and an empty build folder. Runs 37 and 38 built commits d39719d and d103972, which differ from it only in the testbench and the pending list, and gave the same layout, byte for byte in the DEF, and the same figures. "The layout of the release run" means the routed layout that run judged, whose hand-off views ``make handoff`` writes in the same run. Every figure below that depends on the layout was printed from run 38 and is the same in run 39. The outline and the pins are frozen, so their figures hold for every release since 1.0. The release notes give the figures of release 3.0 and of every earlier release, and what changed for the chip in each.
+The figures of release 3.2 come from its release run, run 41, which built commit e2add0a from a clean checkout and an empty build folder with ``make kit synth layout-finish``, ``make signoff SIGNOFF_FLAGS=--record`` and ``make handoff check-handoff-case check-cases``. Its sign-off ended ``SIGNOFF PASS m13_rx: 30 passed``. "The layout of the release run" means the routed layout that run judged, whose hand-off views ``make handoff`` writes in the same run. Every figure below that depends on the layout or the sign-off is from run 41 unless it names another run. The outline and the pins are frozen, so their figures hold for every release since 1.0, and run 41's frozen check found 0 changes to them. The release notes give the figures of release 3.1 (runs 38 and 39, whose layouts are the same byte for byte in the DEF) and of every earlier release, and what changed for the chip in each.
 
 The figures are kept in one table per topic. You refresh all of them from the release run with::
 
     python3 scripts/integration_figures.py --run build/signoff/full --views build/handoff --layout build/pnr
 
-which prints each table below from that run's ``report.json`` and timing folders, the hand-off views and the layout's scan chain list. The SPEF comparison comes from ``spef_comparison.txt`` and the timing model figures from ``readback.txt`` in the hand-off folder.
+which prints each table below from that run's ``report.json`` and timing folders, the hand-off views and the layout's scan chain list. The SPEF comparison comes from ``spef_comparison.txt`` and the timing model figures from ``readback.txt`` in the hand-off folder, the spare figures from the spare map's output in the same run, and the reset tree figures from ``make check-reset-tree``. The split of the clock power comes from ``scripts/power_breakdown.py`` on the sign-off folder and the routed netlist (power breakdown of run 41).
 
-What changed for you in release 3.1
+What changed for you in release 3.2
 -----------------------------------
 
-Release 3.1 is laid out again from repaired RTL, on the footprint and targets of release 3.0. For the chip:
+Release 3.2 is laid out again on the footprint and targets of release 3.1, with one repair in the DS3 engine's RTL and a change to the reset tree builder. For the chip:
 
-* The footprint does not change. In runs 38 and 39 the frozen check passed with 0 changes to the ports, the pins, the pin order and the outline, so the LEF's size, pins and obstructions are as before.
-* No port, pin or register is added or changed. Bytes queued in the tributary queues now leave without waiting for their tributary's next update, and the E3 hunt no longer enters frame on two alignment signals after a missed candidate in the last byte of the hunt frame. The interface specification gives the resulting drain time of 11,000 cycles (Tributaries and DS1 output) and the E3 latest reframe time of 15,376 bits (Reframe time).
+* The footprint does not change. In run 41 the frozen check passed with 0 changes to the ports, the pins, the pin order and the outline. Run 41's LEF has the size, pins, obstructions and supply straps of run 38's, and differs from it only in the antenna figures of the signal pins.
+* No port, pin or register of the register map is added or changed. After a missed verification, the E3 hunt now counts the end of the hunt frame that the line's next byte reached when that byte follows at the next clock edge, and compares that byte in the hunt state that the miss leaves. When a line's bytes arrive back to back, the E3 hunt therefore never enters frame on fewer than three consecutive alignment signals. The E3 latest reframe time stays 15,376 bits (interface specification, Reframe time). The repair adds two flops to the DS3 engine (``s2_resume`` and ``s2_resume_pass1``).
+* Both stages of the core reset synchronizer are now placed at the root of the core reset tree, beside its bypass multiplexer, where run 38 had the first stage beside the ``rst_n`` pin. The first stage is therefore placed about 710 um above the pin and 230 um to its left, and the setup arc of ``rst_n`` in the functional models grows by 1.29 to 1.46 ns at ss_100C_1v60 over run 38's. The arc is still negative (at most -0.600 ns), but a check against the timing models leaves the chip's reset path that much less room, so keep that path well inside one period (see Boundary constraints). The tree's skew and its assertion slack at the DS1 ports are in the table below.
+* The ``clk`` chains hold three more flops and chain 7 one fewer (see Scan). The three are the DS3 engine's two new flops and one more spare flop on ``clk``, 85 against 84 in run 38 (see Spare cells). Chain 7 now begins at the ring reset synchronizer's first stage, and its hold at ``scan_in[7]`` is negative at every corner.
 * The netlist, GDS, SPEF, timing models and spare map are new, and the views are the same set as before. The clock insertion, the port timing and the mean ``clk`` arrival that your neighbors are balanced to move by the figures below.
 * The drivers and loads that the constraints assume at the ports do not change (see Port budgets).
 
@@ -28,23 +30,35 @@ Release 3.1 is laid out again from repaired RTL, on the footprint and targets of
    :header-rows: 1
 
    * - Figure
-     - Release 3.0 (run 33)
-     - Release 3.1 (run 38)
+     - Release 3.1 (runs 38 and 39)
+     - Release 3.2 (run 41)
    * - Setup slack at ss_100C_1v60, functional mode
-     - +1.240 ns
      - +0.769 ns
+     - +1.235 ns
    * - Hold slack at ff_n40C_1v95
-     - +0.071 ns
      - +0.048 ns
+     - +0.045 ns
    * - Mean arrival of clk at ss_100C_1v60, port skew
-     - 4.000 ns, 0.315 ns
      - 4.287 ns, 0.163 ns
+     - 3.925 ns, 0.196 ns
+   * - Core reset tree at ss_100C_1v60, functional mode: skew, assertion slack at the DS1 ports
+     - 1.305 ns, +0.722 ns
+     - 0.710 ns, +0.599 ns
+   * - Setup arc of ``rst_n`` at ss_100C_1v60, functional model (release, over the model's slew table)
+     - -3.206 to -2.640 ns
+     - -1.912 to -1.348 ns
+   * - Setup and hold of ``scan_in[7]`` at ss_100C_1v60, shift model
+     - 0.403 ns, 0.011 ns
+     - 0.914 ns, -0.454 ns
+   * - Scan chain lengths
+     - 1311 in chains 0 to 6, 307 in chain 7
+     - 1312 in chains 0 to 2, 1311 in chains 3 to 6, 306 in chain 7
    * - Cells, standard-cell area
-     - 43,866, 523,063 um2
      - 43,777, 521,918 um2
+     - 42,209, 517,277 um2
    * - Power at the workload (estimate)
-     - 66.46 mW
      - 67.09 mW
+     - 66.27 mW
 
 Hand-off views
 --------------
@@ -214,7 +228,7 @@ Supply pins and metal
 The block routes its signals on met1 to met4. Its grid uses met1 rails, met4 straps at a 54.4 um pitch and met5 straps over the whole L, and its supply pins are those met5 straps. Met5 carries nothing else of the block, and the rest of met5 over the block belongs to the chip. Connect the chip's grid to every strap, because the IR-drop figures below assume a source on each one.
 
 ====  ================================================================================
-Pin   met5 straps (LEF of run 38)
+Pin   met5 straps (LEF of run 41)
 ====  ================================================================================
 VPWR  71 horizontal straps, 1.6 um wide, 27.2 um pitch, the first centered at y = 48.96 um
 VGND  71 horizontal straps, 1.6 um wide, 27.2 um pitch, the first centered at y = 35.36 um
@@ -222,7 +236,7 @@ VGND  71 horizontal straps, 1.6 um wide, 27.2 um pitch, the first centered at y 
 
 The straps run from x = 20.24 um to 2,958.26 um below the notch and to 1,487.42 um beside it, so VPWR and VGND alternate every 13.6 um.
 
-Release 3.1 keeps the floorplan and the grid settings, so its straps are those of release 3.0's LEF (run 33) in count, width, pitch, position and extent.
+Release 3.2 keeps the floorplan and the grid settings, and the straps of run 41's LEF are those of run 38's in count, width, pitch, position and extent.
 
 Clocks
 ------
@@ -234,15 +248,15 @@ Inside the block each clock pin drives one sky130_fd_sc_hd__clkbuf_16 at the roo
 ============  ========  =========  =======  ========  =======  =======  =========
 Corner        Clock     Registers  Mean     Earliest  Latest   Skew     Port skew
 ============  ========  =========  =======  ========  =======  =======  =========
-ss_100C_1v60  clk       9177       4.287    3.961     4.469    0.508    0.163
-ss_100C_1v60  ring_clk  307        0.942    0.934     0.948    0.013    0.006
-tt_025C_1v80  clk       9177       2.405    2.217     2.514    0.297    0.105
-tt_025C_1v80  ring_clk  307        0.550    0.544     0.555    0.011    0.005
-ff_n40C_1v95  clk       9177       1.627    1.496     1.703    0.207    0.078
-ff_n40C_1v95  ring_clk  307        0.387    0.381     0.390    0.009    0.004
+ss_100C_1v60  clk       9180       3.925    3.515     4.167    0.652    0.196
+ss_100C_1v60  ring_clk  306        0.917    0.910     0.923    0.014    0.007
+tt_025C_1v80  clk       9180       2.195    1.950     2.332    0.382    0.131
+tt_025C_1v80  ring_clk  306        0.536    0.531     0.540    0.009    0.005
+ff_n40C_1v95  clk       9180       1.481    1.308     1.562    0.254    0.099
+ff_n40C_1v95  ring_clk  306        0.375    0.372     0.379    0.007    0.004
 ============  ========  =========  =======  ========  =======  =======  =========
 
-All figures in ns, from the release run. The trees are built of clock buffers and clock inverters of drive 4 to 16, with 314 clock gates inside the ``clk`` tree (power breakdown of run 38), most of them a second gate behind their unit's gate. The 12 gates in front of the SRAM ports' clock pins came in with release 3.0. Clock slew at the registers is at most 105.21 ps at tt_025C_1v80. The timing models carry the insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each clock pin, so your clock tree tool can read it from there.
+All figures in ns, from run 41. The trees are built of clock buffers and clock inverters of drive 4 to 16, with 314 clock gates inside the ``clk`` tree (power breakdown of run 41), most of them a second gate behind their unit's gate. The 12 gates in front of the SRAM ports' clock pins came in with release 3.0. Clock slew at the registers is at most 108.38 ps at tt_025C_1v80 (run 41). The timing models carry the insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each clock pin, so your clock tree tool can read it from there.
 
 The port budgets below count from the mean arrival, so you must balance the chip's clock tree to it at the two neighbors. The registers of the line-interface block that launch ``li_*`` and the registers of the DS1 mapper that launch ``ds1_ready`` and capture ``ds1_valid``, ``ds1_trib`` and ``ds1_data`` must be clocked at the block's mean ``clk`` arrival (the Mean column of the table above). Any offset comes out of the neighbor's budget. A neighbor clocked late takes it from the ``li_*`` budget of 5.0 ns and from the hold margin at ``ds1_*``, and a neighbor clocked early takes it from the hold margin at ``li_*`` and from the ``ds1_*`` budget of 6.25 ns. The register ring is balanced the same way to the mean ``ring_clk`` arrival, against budgets of 18 ns.
 
@@ -322,59 +336,59 @@ The shift models carry a setup and a hold arc on every ``scan_in`` bit and a clo
 
 With ``test_mode`` at 1 each reset synchronizer passes its pin straight through its tree to the registers that it resets. The shift constraints give ``rst_n`` and ``ring_rst_n`` half a shift period of input delay from their own clock, like scan data, and time that path for recovery and removal at every reset pin, so the shift models carry a setup and a hold arc on each reset (recovery and removal at the block's flops). Drive the resets from your test controller on the shift clock, change them only in shift cycles, and hold them released through every capture cycle, which the functional models time with ``test_mode`` at 0.
 
-The scan port figures of the shift models are given below, in ns from the clock edge at the block's clock pin (hand-off of the release run). Setup is the time that data must arrive before that edge, hold the time that it must stay after it, and clock to output the time from the edge to a change at the pin with a 10 fF load. Each figure is taken with the 5% derates applied as described above.
+The scan port figures of the shift models are given below, in ns from the clock edge at the block's clock pin (hand-off of run 41). Setup is the time that data must arrive before that edge, hold the time that it must stay after it, and clock to output the time from the edge to a change at the pin with a 10 fF load. Each figure is taken with the 5% derates applied as described above.
 
 ============  =================  =================  ==============  ====================  ====================
 Corner        Ports              Setup              Hold            Clock to output, max  Clock to output, min
 ============  =================  =================  ==============  ====================  ====================
-ss_100C_1v60  ``scan_in[0:6]``   -2.640 to -2.068   2.880 to 3.419
-ss_100C_1v60  ``scan_in[7]``     0.403              0.011
-ss_100C_1v60  ``scan_out[0:6]``                                     6.693 to 7.660        6.028 to 6.710
-ss_100C_1v60  ``scan_out[7]``                                       2.759                 2.443
-tt_025C_1v80  ``scan_in[0:6]``   -1.533 to -1.222   1.644 to 1.960
-tt_025C_1v80  ``scan_in[7]``     0.163              0.053
-tt_025C_1v80  ``scan_out[0:6]``                                     3.666 to 4.146        3.303 to 3.660
-tt_025C_1v80  ``scan_out[7]``                                       1.511                 1.331
-ff_n40C_1v95  ``scan_in[0:6]``   -1.065 to -0.859   1.138 to 1.347
-ff_n40C_1v95  ``scan_in[7]``     0.071              0.067
-ff_n40C_1v95  ``scan_out[0:6]``                                     2.445 to 2.725        2.202 to 2.416
-ff_n40C_1v95  ``scan_out[7]``                                       1.004                 0.891
+ss_100C_1v60  ``scan_in[0:6]``   -2.221 to -1.646   2.458 to 3.020
+ss_100C_1v60  ``scan_in[7]``     0.914              -0.454
+ss_100C_1v60  ``scan_out[0:6]``                                     6.136 to 7.615        5.409 to 6.868
+ss_100C_1v60  ``scan_out[7]``                                       2.580                 2.292
+tt_025C_1v80  ``scan_in[0:6]``   -1.292 to -0.989   1.412 to 1.721
+tt_025C_1v80  ``scan_in[7]``     0.431              -0.214
+tt_025C_1v80  ``scan_out[0:6]``                                     3.366 to 4.154        2.973 to 3.740
+tt_025C_1v80  ``scan_out[7]``                                       1.419                 1.248
+ff_n40C_1v95  ``scan_in[0:6]``   -0.905 to -0.713   0.967 to 1.171
+ff_n40C_1v95  ``scan_in[7]``     0.245              -0.109
+ff_n40C_1v95  ``scan_out[0:6]``                                     2.247 to 2.744        1.985 to 2.476
+ff_n40C_1v95  ``scan_out[7]``                                       0.942                 0.832
 ============  =================  =================  ==============  ====================  ====================
 
-In release 2.1's shift models (run 28), chains 0 to 6 needed more hold than chain 7, whose hold was negative, because the ``clk`` tree was over four times as deep in delay as the ``ring_clk`` tree. Release 3.1 keeps that order, and chain 7's hold is slightly positive at every corner, as it was in release 3.0. The read-back compares the scan ports, and not the setup and hold arcs of ``rst_n`` and ``ring_rst_n``, which the shift models carry as well.
+Chains 0 to 6 need more hold than chain 7, because the ``clk`` tree is over four times as deep in delay as the ``ring_clk`` tree, as it was in release 2.1's shift models (run 28). Chain 7's hold is negative at every corner in run 41, as in run 28, where run 38 had it slightly positive (+0.011 ns at ss_100C_1v60). Its first flop is the ring reset synchronizer's first stage in run 41 and a ring node data flop in run 38. The read-back compares the scan ports, and not the setup and hold arcs of ``rst_n`` and ``ring_rst_n``, which the shift models carry as well.
 
 ``make handoff`` checks the models in a chip-side session (``scripts/check_handoff.py``, in OpenROAD). For each corner and mode, the session reads the LEF and that Liberty, instantiates the block under a chip top built from the RTL port list, times the mode's ports from propagated clocks with the derates above, and compares setup, hold and clock-to-output with the routed design's own port paths in the same mode and corner. The functional models are compared at every ``li_*``, ``ds1_*``, ``ring_in_*`` and ``ring_out_*`` port, and the shift models at every ``scan_in`` and ``scan_out`` bit. Each of those ports must also have its setup and hold arcs, or its clock-to-output arc, on its own clock in the Liberty, and each library must carry the name in the table above. The tolerance is 10 ps. The same check compares the ports of the LEF and of every Liberty with the RTL by name, direction and bus order, the LEF's size and outline with the die, and every LEF pin with the pin order file.
 
-The hand-off read-back of the release run passed 53 items and failed none. The largest differences between model and routed design, in ps, are:
+The hand-off read-back of run 41 passed 53 items and failed none. The largest differences between model and routed design, in ps, are:
 
 ============  ==============  ===============  ============  =============
 Corner        Func inputs     Func outputs     ``scan_in``   ``scan_out``
 ============  ==============  ===============  ============  =============
-ss_100C_1v60  0.0             6.1              0.0           8.0
-tt_025C_1v80  0.0             3.0              0.0           3.8
-ff_n40C_1v95  0.0             1.7              0.0           2.3
+ss_100C_1v60  0.0             5.3              0.0           7.7
+tt_025C_1v80  0.0             2.9              0.0           3.7
+ff_n40C_1v95  0.0             1.5              0.0           1.9
 ============  ==============  ===============  ============  =============
 
-Each output arc is a table over load whose first point lies at about 2 to 4 fF, and the 10 fF load is interpolated between that point and the next, so the clock-to-output arcs read a few ps off. They read furthest off at ss_100C_1v60 on ``scan_out``, whose second point lies at 96 fF (up to 8.0 ps in run 38).
+Each output arc is a table over load whose first point lies at about 2 to 4 fF, and the 10 fF load is interpolated between that point and the next, so the clock-to-output arcs read a few ps off. They read furthest off at ss_100C_1v60 on ``scan_out``, whose second point lies at 96 fF (up to 7.7 ps in run 41).
 
 Extraction
 ----------
 
-The SPEF of the hand-off is the extraction that sign-off timed. The flow's own extraction uses the same rules files but the layout tool's via resistances, and it read setup 220 ps worse at ss_100C_1v60 and up to 48 ps worse at the other corners in run 28. In run 38 it reads the worst setup path 250.4 ps worse at ss_100C_1v60, 29.7 ps worse at tt_025C_1v80 and 14.3 ps worse at ff_n40C_1v95. The table compares the two on the worst setup and hold path of each corner in the functional mode (layout and sign-off extraction of the release run). Differences are the flow's extraction minus sign-off's.
+The SPEF of the hand-off is the extraction that sign-off timed. The flow's own extraction uses the same rules files but the layout tool's via resistances, and it read setup 220 ps worse at ss_100C_1v60 and up to 48 ps worse at the other corners in run 28. In run 41 it reads the worst setup path 98.3 ps worse at ss_100C_1v60, and the worst setup paths of the other two corners, which end at ``scan_out[4]``, 65.7 ps better at tt_025C_1v80 and 45.6 ps better at ff_n40C_1v95. The table compares the two on the worst setup and hold path of each corner in the functional mode, as the hand-off session finds them on the sign-off extraction (layout and sign-off extraction of run 41). Differences are the flow's extraction minus sign-off's.
 
 ============  =====  ========  ========  ==========  ==========  ================================================================================
 Corner        Check  Sign-off  Flow      Slack (ps)  Arrival     Path
                      slack     slack                 (ps)
 ============  =====  ========  ========  ==========  ==========  ================================================================================
-ss_100C_1v60  setup  +0.7687   +0.5183   -250.4      +196.5      ``u_buffer_stage.cand_valid[6]`` to ``u_buffer_stage.p_valid``
-ss_100C_1v60  hold   +0.2556   +0.2423   -13.3       -67.3       ``u_ds2_engine.ctx_rd_addr[7]`` to ``u_ds2_engine.u_ds2_ctx_ram.u_macro``
-tt_025C_1v80  setup  +3.8839   +3.8542   -29.7       -37.6       ``ds1_ready`` to ``u_buffer_stage.out_rd[3]``
-tt_025C_1v80  hold   +0.1173   +0.1150   -2.3        -3.9        ``ring_in_data[1]`` to ``u_ring_node.line_data[1]``
-ff_n40C_1v95  setup  +4.6810   +4.6667   -14.3       -33.5       ``ds1_ready`` to ``u_buffer_stage.out_rd[3]``
-ff_n40C_1v95  hold   +0.0479   +0.0457   -2.2        -3.9        ``ring_in_data[1]`` to ``u_ring_node.line_data[1]``
+ss_100C_1v60  setup  +1.2333   +1.1350   -98.3       +72.7       ``u_ds3_engine.s2_mode[0]`` to ``u_ds3_engine.u_hunt.p1_valid``
+ss_100C_1v60  hold   +0.2692   +0.3115   +42.3       -36.2       ``u_buffer_stage.buf_rd_addr1[6]`` to ``u_buffer_stage.u_bitbuf_ram1.u_macro``
+tt_025C_1v80  setup  +3.8504   +3.9161   +65.7       -96.4       ``u_ds3_engine.g_line[0].line_ctx[35]`` to ``scan_out[4]``
+tt_025C_1v80  hold   +0.1139   +0.1223   +8.4        +4.9        ``ring_in_data[0]`` to ``u_ring_node.line_data[0]``
+ff_n40C_1v95  setup  +4.5962   +4.6418   +45.6       -72.1       ``u_ds3_engine.g_line[0].line_ctx[35]`` to ``scan_out[4]``
+ff_n40C_1v95  hold   +0.0450   +0.0491   +4.1        +1.8        ``ring_in_data[0]`` to ``u_ring_node.line_data[0]``
 ============  =====  ========  ========  ==========  ==========  ================================================================================
 
-Slack is in ns. The hand-off session's slack on the sign-off extraction matches the release run's report within 1.0 ps at every corner, and the two find the same worst paths. In release 3.0 they differed by 39.2 ps at ff_n40C_1v95, where the session's worst setup path ended at ``scan_out[6]`` and the two counted its output delay from different reference registers. In run 38 the worst setup path ends at a register at every corner, so that difference does not appear.
+Slack is in ns. The hand-off session's slack on the sign-off extraction matches the report of run 41 within 1.5 ps on every hold path and on the setup path at ss_100C_1v60, which ends at a register. At tt_025C_1v80 and ff_n40C_1v95 the session's worst setup path ends at ``scan_out[4]``, and the two count that port's output delay from the clock pins of different reference registers, as in release 3.0 at ``scan_out[6]``. At tt_025C_1v80, for example, the session counts it from ``u_ds3_engine.u_accum.g_line[7].line_bits[58]`` and sign-off from ``u_ds3_engine.u_accum.g_line[7].line_half[5]``. At ff_n40C_1v95 the path is also the report's worst, and the session reads it 68.6 ps tighter. At tt_025C_1v80 the session reads it 145.8 ps tighter than sign-off (+3.8504 against +3.9962 ns), so the report's worst setup path there is another one, from ``ds1_ready`` to ``u_buffer_stage.ds1_data[2]`` at +3.9266 ns, 76.2 ps above the session's worst.
 
 Boundary constraints
 --------------------
@@ -409,7 +423,7 @@ What you must apply at the boundary:
     set m13_rx_mode func
     source constraints/m13_rx_boundary.sdc
 
-It finds the handshake registers only when the block is read from its netlist, and then adds the crossing bounds. With the timing models the reset bound counts the model's setup arc, which holds the block's clock tree, so it reads looser than one period by about the insertion delay. Keep your reset path well inside one period in that case. The fragment was read in OpenROAD against the ss_100C_1v60 model and in OpenSTA against release 2.1's routed netlist with the sign-off extraction, where it bounded 35 registers toward the ring node and 50 toward the core, and no path between the clocks was left timed as synchronous. The same read on release 3.1's netlist (run 38's hand-off netlist and ss_100C_1v60 extraction, in the layout tool's timer) bounded 35 registers toward the ring node and 50 toward the core, left no path between the clocks timed as synchronous and no hold check between them. The worst bounded path, from the ring node to the core, had 8.709 ns of slack against the 12.5 ns bound.
+It finds the handshake registers only when the block is read from its netlist, and then adds the crossing bounds. With the timing models the reset bound counts the model's setup arc, which holds the block's clock tree, so it reads looser than one period by about the insertion delay. Keep your reset path well inside one period in that case. The fragment was read in OpenROAD against the ss_100C_1v60 model and in OpenSTA against release 2.1's routed netlist with the sign-off extraction, where it bounded 35 registers toward the ring node and 50 toward the core, and no path between the clocks was left timed as synchronous. The latest read is on release 3.1's netlist (run 38's hand-off netlist and ss_100C_1v60 extraction, in the layout tool's timer). It bounded 35 registers toward the ring node and 50 toward the core, left no path between the clocks timed as synchronous and no hold check between them, and the worst bounded path, from the ring node to the core, had 8.709 ns of slack against the 12.5 ns bound. The read was not repeated on release 3.2's netlist. Release 3.2 changes no RTL outside the DS3 engine and no constraint, so the fragment names the same registers, but the count and the slack on run 41's layout are not checked.
 
 Power grid and IR drop
 ----------------------
@@ -423,7 +437,7 @@ VPWR  0.036                0.66                 2.963              53.3
 VGND  0.034                0.61                 2.966              53.4
 ====  ===================  ===================  =================  =================
 
-Figures from the release run. The SRAM power that drives the drop is an estimate (see SRAM estimates).
+Figures from run 41, the same as in run 38 to the digits given. The SRAM power that drives the drop is an estimate (see SRAM estimates).
 
 Power
 -----
@@ -431,36 +445,36 @@ Power
 The power figures are the sign-off's power at tt_025C_1v80 on the bench's workload run (functional mode, 12.5 ns and 40 ns clocks). The activity comes from a simulation without cell delays, so glitch power is left out. The SRAM figure is the typical-only Liberty power of the six macros with 5 mW added to each, so the total is an estimate. The specification's goal is a total (``power_mw``) of at most 68.0 mW.
 
 ======================  ====================  ====================
-Figure                  Release 3.0 (run 33)  Release 3.1 (run 38)
+Figure                  Release 3.1 (run 38)  Release 3.2 (run 41)
 ======================  ====================  ====================
-power_mw                66.46                 67.09
-internal_power_mw       23.12                 23.66
-switching_power_mw      13.26                 13.35
+power_mw                67.09                 66.27
+internal_power_mw       23.66                 23.27
+switching_power_mw      13.35                 12.92
 leakage_power_mw        0.08                  0.08
-clock_power_mw          11.06                 11.83
-sequential_power_mw     10.02                 10.03
-combinational_power_mw  8.47                  8.31
+clock_power_mw          11.83                 11.09
+sequential_power_mw     10.03                 10.08
+combinational_power_mw  8.31                  8.17
 macro_power_mw          36.92                 36.92
 ======================  ====================  ====================
 
-Release 3.1 draws 0.63 mW more than release 3.0. The clock network takes 0.77 mW more and the combinational logic 0.16 mW less. The power breakdown of run 38 puts 6.91 mW in the gated part of the ``clk`` tree and 4.14 mW in its ungated part, against 6.59 mW and 3.70 mW in run 33. Each SRAM port's clock stays gated in the cycles that do not use the port, as in release 3.0. That removes the clock-pin power that the macros draw on idle cycles, which is part of the macros' Liberty power in ``macro_power_mw``.
+Release 3.2 draws 0.82 mW less than release 3.1. The clock network takes 0.74 mW less, the combinational logic 0.14 mW less and the sequential cells 0.05 mW more. The power breakdown of run 41 puts 6.665 mW in the gated part of the ``clk`` tree and 3.653 mW in its ungated part, against 6.910 mW and 4.136 mW in run 38, with the same 314 clock gates. Each SRAM port's clock stays gated in the cycles that do not use the port, and every port's clocked share is that of run 38. That removes the clock-pin power that the macros draw on idle cycles, which is part of the macros' Liberty power in ``macro_power_mw``.
 
 Fill and density
 ----------------
 
-The block holds standard-cell fill in every free site of its rows, and tap cells. It holds no decap cells and no metal fill on any layer. The counts below are from the layout of the release run.
+The block holds standard-cell fill in every free site of its rows, and tap cells. It holds no decap cells and no metal fill on any layer. The counts below are from the layout of run 41.
 
 ==============================  =======
 Cell                            Count
 ==============================  =======
-sky130_fd_sc_hd__fill_1         44,597
-sky130_fd_sc_hd__fill_2         39,317
-sky130_fd_sc_hd__fill_4         18,424
-sky130_fd_sc_hd__fill_8         192,297
+sky130_fd_sc_hd__fill_1         43,532
+sky130_fd_sc_hd__fill_2         39,034
+sky130_fd_sc_hd__fill_4         18,349
+sky130_fd_sc_hd__fill_8         193,002
 sky130_fd_sc_hd__tapvpwrvgnd_1  36,949
 ==============================  =======
 
-The block's DRC deck (236 KLayout rules in run 38) does not check density. Metal fill and the density checks of every layer are left to you: fill over the block's area on the merged chip layout with your fill tool, keeping to the spacing from the block's own shapes, and run the density rules on the whole chip. Met5 over the block is free outside the supply straps.
+The block's DRC deck (236 KLayout rules in run 41) does not check density. Metal fill and the density checks of every layer are left to you: fill over the block's area on the merged chip layout with your fill tool, keeping to the spacing from the block's own shapes, and run the density rules on the whole chip. Met5 over the block is free outside the supply straps.
 
 Resets
 ------
@@ -475,17 +489,17 @@ Pin             Clock           Synchronizer            Bypass
 ==============  ==============  ======================  ===========================================
 
 * Drive ``rst_n`` and ``ring_rst_n`` low for at least two cycles of their own clock, with that clock running. They are asynchronous at the pins, and each synchronizer takes both assertion and release onto its own clock.
-* Inside the block each synchronizer drives its reset pins through a buffer tree with the synchronizer at its root (four levels for the core reset, two for the ring reset), so every flop of a domain enters and leaves reset on the same clock edge. The tree's figures from the sign-off extraction of the release run are below (``make check-reset-tree``), in ns from the synchronizer's bypass multiplexer, with the worst recovery and removal slack at its reset pins and the worst slack of a reset's assertion through the flops' clear arcs to the output ports.
+* Inside the block each synchronizer drives its reset pins through a buffer tree with the synchronizer at its root (four levels for the core reset, two for the ring reset), so every flop of a domain enters and leaves reset on the same clock edge. The tree's figures from the sign-off extraction of run 41 are below (``make check-reset-tree``), with the worst recovery and removal slack at its reset pins and the worst slack of a reset's assertion through the flops' clear arcs to the output ports. Insertion is in ns from the output of the tree's root driver, which is the bypass multiplexer for the ring reset and, in run 41, a clock inverter behind the bypass multiplexer for the core reset.
 
 ========  ============  =======  =======  ==============  =======  ========  =======  =========
 Tree      Mode, corner  Loads    Buffers  Insertion       Skew     Recovery  Removal  Assertion
 ========  ============  =======  =======  ==============  =======  ========  =======  =========
-``core``  func, ss      5238     306      2.324 to 3.628  1.305    +7.300    +2.121   +0.722
-``core``  func, ff      5238     306      0.849 to 1.306  0.457    +10.388   +0.743   +4.032
-``core``  shift, ss     5238     306      2.153 to 3.448  1.295    +19.276   +2.307   +12.489
-``ring``  func, ss      70       5        0.632 to 0.650  0.018    +38.219   +0.802   +18.637
-``ring``  func, ff      70       5        0.239 to 0.246  0.007    +39.120   +0.266   +20.687
-``ring``  shift, ss     70       5        0.632 to 0.650  0.018    +23.365   +0.545   +3.706
+``core``  func, ss      5231     318      2.235 to 2.945  0.710    +7.321    +2.449   +0.599
+``core``  func, ff      5231     318      0.826 to 1.071  0.245    +10.422   +0.859   +3.969
+``core``  shift, ss     5231     318      2.215 to 2.924  0.710    +19.382   +2.638   +12.288
+``ring``  func, ss      70       5        0.633 to 0.647  0.014    +38.181   +0.830   +18.620
+``ring``  func, ff      70       5        0.239 to 0.246  0.006    +39.100   +0.278   +20.689
+``ring``  shift, ss     70       5        0.633 to 0.648  0.014    +23.510   +0.427   +3.904
 ========  ============  =======  =======  ==============  =======  ========  =======  =========
 
 * A reset clears the flops of ``ds1_valid``, ``ds1_trib``, ``ds1_data`` and ``ring_out_*`` through their clear pins, so those ports change at the tree's delay after a clock edge, inside the output budget (the assertion slack above).
@@ -503,47 +517,50 @@ Every flop is a scan flop in one of eight chains, stitched by the layout flow in
 =====  ========  ==========  ===========  =======
 Chain  Clock     In          Out          Flops
 =====  ========  ==========  ===========  =======
-0      clk       scan_in[0]  scan_out[0]  1311
-1      clk       scan_in[1]  scan_out[1]  1311
-2      clk       scan_in[2]  scan_out[2]  1311
+0      clk       scan_in[0]  scan_out[0]  1312
+1      clk       scan_in[1]  scan_out[1]  1312
+2      clk       scan_in[2]  scan_out[2]  1312
 3      clk       scan_in[3]  scan_out[3]  1311
 4      clk       scan_in[4]  scan_out[4]  1311
 5      clk       scan_in[5]  scan_out[5]  1311
 6      clk       scan_in[6]  scan_out[6]  1311
-7      ring_clk  scan_in[7]  scan_out[7]  307
+7      ring_clk  scan_in[7]  scan_out[7]  306
 =====  ========  ==========  ===========  =======
 
-Chain lengths are from the scan chain list of the layout of the release run. Chains 0 to 6 are balanced within one flop, and in run 38 they are of equal length. Each chain shifts in its first bit on ``scan_in`` and shows it on ``scan_out`` one chain length later.
+Chain lengths are from the scan chain list of the layout of run 41. Chains 0 to 6 are balanced within one flop. Each chain shifts in its first bit on ``scan_in`` and shows it on ``scan_out`` one chain length later.
 
 Spare cells
 -----------
 
-The block carries spare cells for metal-only fixes, in clusters spread over the units so that every synthesized cell is within reach of a cluster's centre. Since release 3.0 the plan puts a strong buffer in every cluster, because the buffers of drive 2 in release 2.2's clusters, about 225 um apart, could not drive a patch that crosses the die within the 0.75 ns slew limit at ss_100C_1v60. The layout of run 38 holds 86 clusters with three buf_4 cells in each, and every synthesized cell lies within 123 um of a cluster and within 121 um of a buf_4.
+The block carries spare cells for metal-only fixes, in clusters spread over the units so that every synthesized cell is within reach of a cluster's centre. Since release 3.0 the plan puts a strong buffer in every cluster, because the buffers of drive 2 in release 2.2's clusters, about 225 um apart, could not drive a patch that crosses the die within the 0.75 ns slew limit at ss_100C_1v60. The layout of run 41 holds 86 clusters with three buf_4 cells in each, and every synthesized cell lies within 123 um of a cluster and within 123 um of a buf_4.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Release 3.0 (run 33)
      - Release 3.1 (run 38)
+     - Release 3.2 (run 41)
    * - Cells of a cluster
      - one each of inv_2, nand2_1, nor2_1, a21oi_1, o21ai_1, xor2_1, buf_2 and sdfrtp_1, two mux2_1 and three buf_4 (the strong buffer), with one conb_1
-     - as in release 3.0
+     - as in release 3.1
    * - Reach (planned), reach on the final layout
-     - 122 um at the scan stage and 140 um at placement (layout settings), 126 um on the final layout (125 um to a buf_4)
      - 122 um at the scan stage and 140 um at placement (layout settings), 123 um on the final layout (121 um to a buf_4)
+     - 122 um at the scan stage and 140 um at placement (layout settings), 123 um on the final layout (123 um to a buf_4)
    * - Clusters, cells, area
-     - 83, 1,162, 9,554 um2 (1.94% of the cell area with taps, after placement)
      - 86, 1,204, 9,899 um2 (2.02% of the cell area with taps, after placement)
+     - 86, 1,204, 9,899 um2 (2.03% of the cell area with taps, after placement)
    * - Clusters by region
-     - buffer stage 29, DS3 engine 20, DS2 engine 18, alarm stage 9, ring node 2, line input 1, and 4 among cells of no one unit
      - buffer stage 29, DS2 engine 20, DS3 engine 19, alarm stage 13, ring node 1, line input 1, and 3 among cells of no one unit
+     - buffer stage 28, DS2 engine 21, DS3 engine 21, alarm stage 9, ring node 2, line input 1, and 4 among cells of no one unit
+   * - Spare flops on ``clk``, on ``ring_clk``
+     - 84, 2
+     - 85, 1
 
-The conb_1 of a cluster ties every input with its low output and the flop's reset with its high output. The gates' outputs are open. The spare flop runs on the clock of its region and is on a scan chain, with its D tied low, so it shifts and captures like any flop and holds 0 in functional operation. Spare cells are named ``spare_<cluster>_<kind>``, and their tie nets ``spare_<cluster>_lo`` and ``spare_<cluster>_hi``.
+The conb_1 of a cluster ties every input with its low output and the flop's reset with its high output. The gates' outputs are open. The spare flop is meant to run on the clock of its region and is on a scan chain, with its D tied low, so it shifts and captures like any flop and holds 0 in functional operation. In run 41 one flop does not follow its region: ``spare_10_flop`` lies in the ring node's region, as the spare plan and ``m13_rx_spares.csv`` give it, but its clock pin is on the ``clk`` tree and it is on a ``clk`` chain. ``spare_2_flop`` is the only spare flop on ``ring_clk``. The spare map does not check the clock, so read the flop's clock net in ``m13_rx.v`` before you use it in a fix. Spare cells are named ``spare_<cluster>_<kind>``, and their tie nets ``spare_<cluster>_lo`` and ``spare_<cluster>_hi``.
 
-``m13_rx_spares.csv`` lists every spare with its master, the origin of its placement in um, its orientation and its region (the unit with most cells within 150 um: ``line_input``, ``ds3_engine``, ``ds2_engine``, ``buffer_stage``, ``alarm``, ``ring_node``, ``config``, or ``other`` where none is near). ``scripts/spare_map.py`` writes it from the final layout and holds every planned spare to its master and place. The layout's own buffers and repeaters are not judged for reach.
+``m13_rx_spares.csv`` lists every spare with its master, the origin of its placement in um, its orientation and its region (the unit with most cells within 150 um: ``line_input``, ``ds3_engine``, ``ds2_engine``, ``buffer_stage``, ``alarm``, ``ring_node``, ``config``, or ``other`` where none is near). ``scripts/spare_map.py`` writes it from the final layout and holds every planned spare to its master and place, with 0 misses in run 41. The layout's own buffers and repeaters are not judged for reach.
 
-A metal-only fix takes the spare's inputs off their tie net, wires them and its output into the logic on metal and vias only, and leaves every base layer as it is. The functional ECO flow of the block (``eco/``) maps a gate-level patch in the spare types onto the placed spares, checks it against the synthesis of the changed RTL and routes only the changed nets. It holds no patch in release 3.1.
+A metal-only fix takes the spare's inputs off their tie net, wires them and its output into the logic on metal and vias only, and leaves every base layer as it is. The functional ECO flow of the block (``eco/``) maps a gate-level patch in the spare types onto the placed spares, checks it against the synthesis of the changed RTL and routes only the changed nets. It holds no patch in release 3.2.
 
 Cell list
 ---------
