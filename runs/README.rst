@@ -416,3 +416,23 @@ Each row is one run of the flow that decided something. The record named in the 
      - 13 (router), 0 (sign-off)
      - 521,918 um2, 45.89% on the L
      - `Release 3.1 <r22_release31.rst>`_
+   * - 40
+     - a6b828c (release 3.2 candidate)
+     - clean checkout: make signoff --record (SIGNOFF PASS m13_rx, 30 passed; power 66.59 mW), then the reset tree report failed at ss in the functional mode (-0.440 ns at ``ds1_trib[0]``)
+     - +1.378 (sign-off)
+     - 0
+     - +0.047 (sign-off)
+     - 2 tracks on 2 edges, none short
+     - 13 (router), 0 (sign-off)
+     - 519,195 um2, 45.87% on the L
+     - `Release 3.2 <r23_release32.rst>`_
+   * - 41
+     - e2add0a (release 3.2)
+     - clean checkout: make signoff --record (SIGNOFF PASS m13_rx, 30 passed; mutants 26 of 30 and 19 of 20; power 66.27 mW), reset tree report passed, make handoff (read-back 53 of 53, spare map 0 misses), check-handoff-case and check-cases passed
+     - +1.235 (sign-off)
+     - 0
+     - +0.045 (sign-off)
+     - 8 tracks on 8 edges, none short
+     - 13 (router), 0 (sign-off)
+     - 517,277 um2, 45.87% on the L
+     - `Release 3.2 <r23_release32.rst>`_
