@@ -3,6 +3,69 @@ Nankeen-M13 release notes
 
 Every release of ``m13_rx`` rebuilds from its own commit. Check out the commit in a clean clone with an empty ``build/`` and run the make targets that its section gives, which are the ones its own README named. The figures of a release are those of its release run in the run table (Runs) unless a row names another run. Releases 1.1 to 2.2 also need GNU patch, and releases 1.1 to 2.1 the Z3 solver for the ECO's proofs. Figures that rest on the typical-only SRAM views (SRAM timing, power and IR drop) are estimates in every release.
 
+Release 3.2
+-----------
+
+Release 3.2 is commit e2add0a. Its release run is run 41, from a clean checkout with an empty ``build/``::
+
+    make kit synth layout-finish
+    make signoff SIGNOFF_FLAGS=--record
+    make handoff check-handoff-case check-cases
+
+which ended::
+
+    PASS  mutants      2 of 2 items passed, 650 s
+    SIGNOFF PASS m13_rx: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Release 3.2 is signed off. The reset tree report passed in both modes at ss and ff, the power goal is met, the hand-off read-back passed 53 of 53 items, the spare map had 0 misses, and check-handoff-case and check-cases saw every check fail on its faulty input. The commits after e2add0a change only documents and run records.
+
+It is laid out again on release 3.1's footprint, with every target of release 3.1, and repairs one fault of its RTL:
+
+* After a candidate that missed in byte 190 of the hunt frame, with the line's byte 191 at the next clock edge, the E3 hunt compared the next frame with flags two frames old, and could enter frame on two alignment signals, also on a copy of the signal. A miss now also counts the end of the hunt frame that the line's next byte reached, and that byte is compared in the hunt state that the miss leaves, so the E3 hunt goes on after a miss as it would with the line's bytes spaced (the plan, DS3 context loop).
+* The bench has the test ``e3_hunt_pairs``, which fails on release 3.1's RTL. Twelve E3 lines send two bytes at a time, so that bytes 190 and 191 of every hunt frame come at consecutive edges.
+* The reset tree builder moves both stages of a reset synchronizer to the tree's root, however many cells synthesis puts in front of the root. Run 40 had failed the reset tree report at ss with -0.440 ns at ``ds1_trib[0]``, because the core synchronizer stayed at its placed spot, 1.3 ns of slew buffers away from the root.
+* The interface specification (Reframe time) says that a chance survivor costs the E3 hunt at most one frame whatever the spacing of a line's bytes. No figure of the specification changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.1 (run 39)
+     - Release 3.2 (run 41)
+   * - Setup slack at ss_100C_1v60 (func, shift)
+     - +0.769 ns, +14.468 ns
+     - +1.235 ns, +15.456 ns
+   * - Hold slack at ff_n40C_1v95 (func, shift)
+     - +0.048 ns, +0.048 ns
+     - +0.045 ns, +0.045 ns
+   * - Power at the workload (goal at most 68.0 mW)
+     - 67.09 mW
+     - 66.27 mW
+   * - Cells after synthesis, standard-cell area
+     - 31,685, 521,918 um2
+     - 31,406, 517,277 um2
+   * - Starting utilization on the L, after placement
+     - 45.89%
+     - 45.87% (the floorplan check allows 46.00%)
+   * - Core reset tree at ss (func): skew, reset assertion slack at the DS1 ports
+     - 1.305 ns, +0.722 ns
+     - 0.710 ns, +0.599 ns
+   * - Spare cells
+     - 86 clusters, every logic cell within 123 um of a cluster
+     - 86 clusters, every logic cell within 123 um of a cluster
+   * - Mutants, bench time
+     - 26 of 30 (bar 26) and 19 of 20 in control logic, 44 s
+     - 26 of 30 (bar 26) and 19 of 20 in control logic, 47 s
+
+Open items of release 3.2:
+
+* The mutant draw leaves release 3.1's survivors 7, 18, 19 and 28, and 108 in control logic.
+* ``spare_10_flop`` lies in the ring node's region but is clocked by ``clk``, and the spare map does not check a spare flop's clock (integration guide, Spare cells).
+* The core synchronizer's first stage now sits at the tree's root, about 710 um from the ``rst_n`` pin, which moves the setup arc of ``rst_n`` in the functional models by 1.29 to 1.46 ns at ss (still negative).
+* The bench takes 47 s against the plan's 40 s.
+
+The README lists the items carried from earlier releases.
+
 Release 3.1
 -----------
 
@@ -778,7 +841,7 @@ From release 1.1 on, the latest reframe times leave out a chance of at most 9.9e
 Mutant survivors
 ----------------
 
-From release 1.1 to release 3.0, the same five mutants survived every draw, numbered by the draw of each release. Four of them change at most the course of a hunt or the cycle of a pick within the windows that the specification gives, and no bench test catches them. The accumulator survivor changes which bits a DS2 counts after its line enters frame, and the ``ais_entry`` test catches it from release 3.1 on. Release 3.0's draw also left survivor 7 (see Release 3.0), which release 3.1's draw keeps.
+From release 1.1 to release 3.0, the same five mutants survived every draw, numbered by the draw of each release. Four of them change at most the course of a hunt or the cycle of a pick within the windows that the specification gives, and no bench test catches them. The accumulator survivor changes which bits a DS2 counts after its line enters frame, and the ``ais_entry`` test catches it from release 3.1 on. Release 3.0's draw also left survivor 7 (see Release 3.0), which the draws of releases 3.1 and 3.2 keep.
 
 .. list-table::
    :header-rows: 1
@@ -789,10 +852,12 @@ From release 1.1 to release 3.0, the same five mutants survived every draw, numb
      - 2.1
      - 2.2
      - 3.1
+     - 3.2
      - Effect
    * - ``hunt_check[9]`` stuck at 1 in the DS2 hunt
      - 19
      - 19
+     - 18
      - 18
      - 18
      - 18
@@ -803,6 +868,7 @@ From release 1.1 to release 3.0, the same five mutants survived every draw, numb
      - 19
      - 19
      - 19
+     - 19
      - no input can show it, because the window at a frame end holds no deferred bits
    * - a constant bit of the DS3 accumulator's count
      - 27
@@ -810,8 +876,10 @@ From release 1.1 to release 3.0, the same five mutants survived every draw, numb
      - 27
      - 27
      - caught
+     - caught
      - gives DS2 3's accumulator of every line a count of 2 in place of 0 while the line is out of frame, so two bits held from before the loss of frame lead the DS2's bits when the line enters frame. They count in the DS2's first AIS period, which ``ais_entry`` sees when the DS2 sent zeros before the loss of frame and two zeros in that period.
    * - the flush clear of one candidate bit in the buffer stage
+     - 28
      - 28
      - 28
      - 28
@@ -823,5 +891,6 @@ From release 1.1 to release 3.0, the same five mutants survived every draw, numb
      - 108
      - 105
      - 106
+     - 108
      - 108
      - cancels a pick whenever any group of the line is flushed or starts, which only delays it within the DS1 output latency
